@@ -342,6 +342,7 @@ vector is cleared. The build writes all 64 entries of the bank in both groups
 loaded flag. A build takes about 70 cycles when nothing stalls it.
 
 The first command after ``rst_n`` must be a picture start (x = 0, y = 0).
+The reserved bits of ``ctu_cmd`` are ignored.
 
 Fetches
 ~~~~~~~
@@ -349,6 +350,8 @@ Fetches
 A fetch is served when its bank is loaded, the engine is in the bank's
 participation mask and the engine has not released the bank. Until then it
 waits in the port's intake register, and the port accepts no other request.
+
+An op 3 (reserved) request is served like a fetch and answered with kind 3.
 
 A served fetch of a word that is not pending returns kind 0 with the entry's
 data. Without contention ``rsp_valid`` is first sampled high at edge 4, the
@@ -415,7 +418,11 @@ store as group 16x+i. Right-column group r is written into the left store and
 is the final neighbor of entry 32+r of CTU (x+1, y). If that entry is pending
 in a bank, the word is written into the bank in both groups, its pending bit
 is cleared, and it is delivered to every port whose parked fetch waits for it
-and to every open candidate on it. The block can take one beat per cycle. It
+and to every open candidate on it. Beats of kind 2 and 3 are accepted and write nothing, but
+``wb_last`` on such a beat still ends the CTU. Bits 7:4 of ``wb_index`` and
+bits 255:204 of ``wb_data`` are ignored. The block writes where the beat's
+CTU x and y say, so a beat must name the CTU that is being written back. The
+block can take one beat per cycle. It
 drops ``wb_ready`` for a cycle when it saves the above-left group and while the
 forwarding buffer is full.
 
@@ -506,8 +513,10 @@ accepts a transfer while the logic behind it is in reset: ``req_ready``,
      - Held while the region is isolated and for 4 ``clk`` cycles after
        isolation ends. Resets ports 4 to 7 and group 1 only.
 
-The first request after a reset ends can be given in the first cycle in which
-the port's ready is high.
+``rst_n`` must be held low for at least 8 ``clk`` cycles, and ``presetn`` for
+at least 4 ``pclk`` cycles, with the clock running. The first request after a
+reset ends can be given in the first cycle in which the port's ready is
+high.
 
 Switched region
 ---------------
@@ -560,8 +569,8 @@ the table, a write to a read-only register or a read of ``CTRL`` ends with
      - ``STATUS``
      - RO
      - bit 0 idle, bit 1 region isolated, bit 2 BIST running, bit 3 BIST done,
-       bits 5:4 loaded flag of banks 0 and 1, bit 6 build waiting on its
-       dependency
+       bits 5:4 loaded flags of group 0's banks 1 and 0, bit 6 build waiting
+       on its dependency
    * - 0x010
      - ``CTU_COUNT``
      - RO
@@ -604,7 +613,8 @@ parallel at ``clk``, with solid backgrounds, and takes about 2,600 cycles.
 While it runs, every ready output is low and ``STATUS`` bit 2 is 1. At the
 end ``STATUS`` bit 3 is set and each macro's bit is set in ``BIST_PASS`` or
 ``BIST_FAIL``. A macro of the switched region that is isolated when the test
-starts is not tested, and neither of its bits is set. Macro numbering:
+starts is not tested, and neither of its bits is set. ``pwr_sw_iso`` must not
+change while the BIST runs. Macro numbering:
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,212 @@
+Lepidolite-NBU design review
+============================
+
+The plan of the block was reviewed before design work started, by reviewers
+who had no part in it and who worked from the customer's requirements and the
+plan alone. They worked concrete cases through the plan step by step
+(ordinary traffic cycle by cycle, limits, errors and mode changes), recomputed
+its area, pin counts and budgets, and reported only faults that they could
+show with a failing case. The plan was fixed for each finding, and no
+requirement was eased. A second reading of the fixed plan found six further
+cases (R2-1 to R2-6), which were fixed in the same way. A later change to the
+architecture is reviewed the same way and added here.
+
+The last column names the testbench run or the check that covers each case.
+The testbench runs are described in the specification, section Verification.
+None of them had been run when this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A late left word went through a separate broadcast register and
+       reached its waiting port after 5 cycles, where 4 are allowed.
+     - high
+     - The forwarding-buffer entry register drives the broadcast directly.
+     - late run (at most 4 cycles from the ``wb`` handshake), protocol models
+   * - DR-02
+     - Left-store entries had no CTU tag, so the build of CTU x+5 copied the
+       column of CTU x as final. A writeback between the stager's read and
+       its pending mark left a word pending for good.
+     - high
+     - Entries carry the tag of the CTU that wrote them and are copied only
+       for the CTU to their right. Read, tag check and pending mark are one
+       step that a writeback to the slot waits behind. Forwards go to the bank
+       of that CTU.
+     - workload run (rows of more than six CTUs), stress run with delayed
+       commands, protocol models
+   * - DR-03
+     - The kit's models of the two line-store macros OR new data into the old
+       word, so rewrites corrupt the line store and a march write of 0 over 1
+       fails in netlist simulation.
+     - high
+     - The project models all three macro types with plain overwrite.
+     - bist run, BIST netlist simulation on all 13 macros, workload run
+   * - DR-04
+     - In a picture two CTUs wide, the build of CTU (0,1) read its
+       above-right row about one CTU time before CTU (1,0) had written it.
+     - medium
+     - A build waits until CTU (min(x+1, W-1), y-1) has been written back.
+     - edges run
+   * - DR-05
+     - A candidate that arrived after its final waited for a writeback that
+       had passed. It blocked the engine's later verdicts and, through the
+       shared request channel, its release and every bank swap.
+     - medium
+     - The scoreboard keeps the final information of the latest left column
+       and answers such a candidate at once. A same-cycle arrival has a stated
+       outcome.
+     - reconcile run, protocol models
+   * - DR-06
+     - Root clock gates that were off kept the synchronous reset from their
+       branches. After isolation the region's valid bits came up random, and a
+       core reset left a half-built context in the stager.
+     - high
+     - Each gate's enable includes its branch's reset. After isolation the
+       region stays in reset for 4 cycles with its gates on and the clamps
+       closed.
+     - gate-level isolation run, resets run (core reset in mid-build, command
+       in the first cycle after it)
+   * - DR-07
+     - A release count freed a bank early when isolation changed the number
+       of engines in mid-CTU or an engine released twice. After power-up,
+       engines 4 to 7 could not release the bank that held them back.
+     - high
+     - A participation mask latched at build start and one release bit per
+       engine and bank. A second release is ignored and counted. Isolation
+       clears bits 4 to 7.
+     - region run, misuse run (double release), protocol models
+   * - DR-08
+     - A fetch of a phase whose bank was still being built passed the pending
+       check and returned old or unknown data.
+     - high
+     - Each bank has a loaded flag, set by the stager's last write. A fetch of
+       an unloaded phase waits in the intake register.
+     - latency run (fetch of every word in the cycle after the CTU
+       handshake), resets run, misuse run
+   * - DR-09
+     - A candidate on a word that no writeback carries (above words, no left
+       neighbor at x = 0, rows below a 1080p picture) was never answered and
+       blocked its engine.
+     - medium
+     - Candidates on words that are not pending are answered at once against
+       the bank. Words that are not available get the error kind. A release
+       squashes the engine's open candidates of that bank.
+     - misuse run, reconcile run
+   * - DR-10
+     - The clamp enable came only from a clocked synchronizer, so with VDD_SW
+       off and the clock not yet running the clamps were open on floating
+       inputs.
+     - medium
+     - The raw ``pwr_sw_iso`` also closes the clamps (narrowed by R2-5), the
+       synchronizer resets to 1, and ``scan_mode`` opens them.
+     - gate-level isolation run (``clk`` stopped, region unknown), resets run
+       (core reset with the region isolated)
+   * - DR-11
+     - Chains equal within one flip-flop are impossible with chains of their
+       own in the region. At depth 3 the region's chains would be 12% longer
+       than the rest.
+     - low
+     - The region gets the chain count that makes the longest chain shortest.
+       The longest chain is at most 10% above a sixteenth of all flip-flops.
+     - CI floorplan script (scan targets), scan shift simulation
+   * - DR-12
+     - A BIST start in mid-CTU overwrote the line store with march patterns,
+       and with the region off its two macros read as passed.
+     - medium
+     - A start is refused unless the block is idle, every ready stays low
+       during the run, and an isolated macro sets neither result bit.
+     - bist run (start in mid-CTU, start with the region isolated)
+   * - DR-13
+     - The floorplan did not fit. The bank pairs and the line store share one
+       band, whose planned widths came to about 292 um in a 258 um core.
+     - high
+     - Only the facing pairs of 256x128 stay in the band, the 256x64 move
+       south beside the left store, and port zones are about 30 um. The band
+       comes to about 249 um.
+     - CI floorplan script (utilization, macro legality), global-route
+       overflow at the first placement
+   * - DR-14
+     - Queue credits counted only reads, so a verdict could take a slot and a
+       late word for a parked fetch was lost under back-pressure.
+     - high
+     - Every word bound for the queue holds a credit from its commitment:
+       issued reads, parked fetches and verdicts. The scoreboard holds a
+       verdict until its port has a credit.
+     - stress run (random ``rsp_ready``, assertion that the port data
+       register is never overwritten)
+   * - DR-15
+     - A 60 ps SRAM clock lead set at the slow corner shrinks to about 21 ps
+       at the fast corner after OCV, short of the 50 ps macro hold.
+     - medium
+     - The lead is specified at the fast corner, at least 45 ps, and the
+       registers that launch into macros are RVT.
+     - sign-off hold at the fast corner on the macro pins
+   * - DR-16
+     - The east VDD strip for the clamps and port buffers had no supply path,
+       because the region's upper mesh carried VDD_SW in place of VDD.
+     - medium
+     - The region's M8/M9 carry VDD, VSS and VDD_SW, and VDD and VSS bumps
+       cover the whole block.
+     - ``check_power_grid`` on VDD after the floorplan, IR run on VDD
+   * - R2-1
+     - An engine that runs ahead to the next CTU fetches from a bank that
+       still holds the old CTU and takes its context as the new one.
+     - high
+     - A fetch or candidate is served only when its bank is loaded, the
+       engine is in the bank's mask and the engine has not released it.
+     - misuse run (fetch of a released phase), protocol models
+   * - R2-2
+     - A forwarded word and an SRAM word load the same port data register on
+       one edge, and one of them is lost.
+     - high
+     - A port with a parked fetch is granted no read in the cycle in which a
+       late word is decoded.
+     - late run, stress run (assertion on the port data register), protocol
+       models
+   * - R2-3
+     - A fetch that parks during the broadcast cycle of its word misses the
+       compare and is never woken.
+     - high
+     - A fetch or candidate whose pending check falls in the broadcast cycle
+       of its word is held one cycle in the intake register and then reads
+       the written bank.
+     - late run, protocol models
+   * - R2-4
+     - Requests for the next CTU wait in the intake register and block the
+       requests that the engine needs to finish the current CTU, whose
+       writeback then never comes.
+     - medium
+     - No hardware change, since the block cannot tell what an engine still
+       needs. The engine rule is specified: requests for the next CTU only
+       after releasing the current bank. The testbench's writeback waits on
+       its engines' answers, so a breach would show.
+     - protocol models (deadlock), stress run
+   * - R2-5
+     - The raw isolation input changed the clamps asynchronously while the
+       block was running, inside the setup window of always-on registers.
+     - medium
+     - The clamps follow a ``clk`` register, and the raw input is ORed in only
+       while ``rst_n`` is low.
+     - gate-level isolation run, region run
+   * - R2-6
+     - Old left-store tags match again after a reset, or in a small picture
+       where a slot is reused, and a stale column is copied as final.
+     - high
+     - Per-entry valid bits in flip-flops, cleared by reset and, for one
+       slot, when the build of the CTU that writes that slot starts.
+     - resets run, edges run
+
+The review recomputed these budgets and found them sound: the SRAM read to
+the port register (about 450 ps against 882 ps), the port budgets, 1,116
+engine pins on one 172 um edge, about 46,000 instances at a queue depth of 2
+with about 3,300 for each step of depth, idle power near 7 to 11% of full
+load, and leakage at SS, 100 C with 28% SLVT. The static IR drop could not be
+settled from the plan. The bumps are few for the block's current, so each
+bump feeds the mesh at several points under its pad, and the IR run decides.

@@ -1,0 +1,726 @@
+Lepidolite-NBU specification
+============================
+
+Lepidolite-NBU is the CTU neighbor prefetch and reconstruction writeback unit
+of a real-time HEVC/VVC encoder core. For each 64x64 CTU it builds the above,
+above-right and left neighbor context that the core's eight mode-decision
+engines read, and it writes the final reconstruction of each CTU back into the
+line stores that the next CTU row reads. The chip is a live-streaming
+transcoder with eight encoder cores and one of these blocks in each. The block
+handles 10-bit 4:2:0 pictures up to 3840 samples wide.
+
+The block is one flat ASAP7 design, ``nbu_top``, clocked at 1.1 GHz (909 ps),
+of about 48,000 instances and 13 SRAM macros. Engines 4 to 7 are switched off
+by the board regulator in 1080p and low-delay modes, so the logic that serves
+them sits in a switched region on ``VDD_SW``. Everything else is on ``VDD``.
+
+What can be seen at the ports and registers, with every cycle count and
+collision outcome that the testbench checks, is given in the interface
+specification. This page describes how the block is built to meet it, and
+derives its sizes, budgets and margins. No implementation run has been made
+yet. Areas, cell counts and power figures on this page are the plan's
+estimates, and figures that rest on the typical-only SRAM views are estimates
+as well.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Unit
+     - Job
+     - Supply
+   * - ``nbu_ctu_ctrl``
+     - Accepts CTU commands and holds each build until its bank is free and
+       its above-right source has been written back. Keeps the loaded flag,
+       the participation mask and one release bit per engine for each bank.
+     - VDD
+   * - ``nbu_stager``
+     - Reads the line store and the left store, substitutes picture edges,
+       writes the idle bank of both groups and marks late left words pending.
+     - VDD
+   * - ``nbu_linestore``
+     - Four 256x128 (samples and coding information) and four 256x64 (L0/L1
+       vectors) holding the CTU row above. Saves the above-left group before
+       the writeback overwrites it.
+     - VDD
+   * - ``nbu_leftstore``
+     - One 64x256 holding the right column of up to four CTUs, each entry
+       tagged with the CTU that wrote it, with valid bits in flip-flops.
+     - VDD
+   * - ``nbu_writeback``
+     - Accepts reconstruction beats, updates the line store and the left store,
+       and feeds the forwarding buffer and the scoreboard.
+     - VDD
+   * - ``nbu_fwd_buf``
+     - Four-entry forwarding buffer. The entry register drives the broadcast
+       to all eight ports and writes each late word into the bank of its CTU
+       in both groups.
+     - VDD
+   * - ``nbu_ctx_group`` (2)
+     - One bank pair (two 64x256), the round-robin arbiter of its four ports,
+       the pending vector of each bank, and the read pipeline with bank select
+       and late-write substitution.
+     - group 0 VDD, group 1 VDD_SW
+   * - ``nbu_port`` (8)
+     - Request intake, wait register with its forwarding compare, port data
+       register, and the output queue of ``QUEUE_DEPTH`` entries shared by
+       data and verdicts.
+     - ports 0 to 3 VDD, 4 to 7 VDD_SW
+   * - ``nbu_scoreboard``
+     - Up to four open candidates per engine, and the final coding information
+       and vectors of the latest left column (16 entries). Answers commit or
+       squash in the order of opening per engine.
+     - VDD
+   * - ``nbu_apb_regs``
+     - Control, status and counters on ``pclk``, with handshake crossings to
+       the core.
+     - VDD
+   * - ``nbu_mbist``
+     - March C- test of all 13 macros in parallel, with a compare in each SRAM
+       wrapper.
+     - VDD
+   * - ``nbu_region_sw``
+     - Wrapper of ports 4 to 7 and group 1, the one instance that the UPF
+       places on VDD_SW.
+     - VDD_SW
+   * - ``nbu_sram_256x128``, ``nbu_sram_256x64``, ``nbu_sram_64x256``
+     - SRAM wrappers with the BIST multiplexer, scan gating of the read data
+       and the BIST compare.
+     - as placed
+   * - ``nbu_clock_gate``, ``nbu_sync``, ``nbu_clock_mux``, ``nbu_iso_clamp``
+     - Root clock gates, two-flop synchronizers, the scan clock multiplexer of
+       the ``pclk`` registers, and the isolation clamps.
+     - as placed
+
+Data flow
+---------
+
+A CTU command enters ``nbu_ctu_ctrl``. Its build starts when the bank named
+by its phase is free and the CTU above and to the right has been written back
+(see the interface specification, section CTU builds). At the start the
+participation mask of the bank is latched, its release bits and pending vector
+are cleared, and the left-store valid bits of the slot that this CTU will
+write are cleared.
+
+The stager then fills the idle bank of each group. Line-store group g lives in
+memory g mod 4 at entry g/4, so 3840 samples (960 groups) take 240 of the 256
+entries. A 256x128 entry holds the samples and coding information of one group
+(40 + 40 + 48 bits), and the 256x64 entry at the same address holds its
+vectors. One read of a memory pair therefore gives a whole 192-bit context
+word, and the four pairs give four groups per cycle. The left column comes
+from the left store. The stager copies a left-store entry as final only when
+its valid bit is set and its tag names the CTU to the left of the one being
+built, and otherwise marks the entry pending in the bank. The read, the tag
+check and the pending mark are one step, and a right-column beat for the same
+slot waits behind it, so a late word is either copied or forwarded and cannot
+be lost. A bank entry is 256 bits: the context word and 64 bits of side
+information (availability, substitution, phase). The last write of the build
+sets the bank's loaded flag.
+
+Engines fetch words by index from the banks of their group. A fetch or a
+candidate is served only when its bank is loaded, the engine is in the bank's
+mask and the engine has not released the bank. Until then it waits in the
+port's intake register and blocks the port, which is why engines must request
+the next CTU only after releasing the bank of the current one (see the
+interface specification, section Releases).
+
+When the reconstruction stage finishes a CTU, the writeback writes its bottom
+row into the line store and its right column into the left store. A
+right-column word whose entry is pending in a bank is a late word. The
+forwarding buffer writes it into that bank in both groups, clears the pending
+bit and broadcasts it to the ports, where a parked fetch or an open candidate
+on that word takes it. Before the bottom-row beat of group 15 overwrites
+line-store group 16x+15, the old group is saved as the above-left neighbor of
+the next CTU. The save reads the memory for one cycle, and ``wb_ready`` falls
+for that cycle.
+
+The scoreboard holds each engine's speculative candidates and answers them
+with commit or squash against the final vectors. It keeps the final
+information of the latest left column, so a candidate that arrives after its
+final is answered at once.
+
+Pipelines and latency
+---------------------
+
+Edges are counted from the handshake edge, which is edge 0. A response is
+counted at the edge that first samples ``rsp_valid`` high, and the limit for
+both paths below is 4.
+
+.. list-table:: Fetch
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Work in the cycle before the edge
+     - Register loaded at the edge
+   * - 0
+     - request handshake
+     - intake register
+   * - 1
+     - arbiter checks the loaded flag, mask, release bit and pending bit,
+       grants and drives the macro address
+     - macro address, credit taken
+   * - 2
+     - SRAM read, bank select, late-write substitution
+     - port data register, beside the bank
+   * - 3
+     - transfer across the block
+     - output queue, beside the pins
+   * - 4
+     - ``rsp_valid`` presented
+     - engine samples the response
+
+A fetch whose word is pending at the edge 1 check parks in the port's wait
+register with a credit and issues no read.
+
+.. list-table:: Late word
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Work in the cycle before the edge
+     - Register loaded at the edge
+   * - 0
+     - ``wb`` handshake
+     - writeback input register
+   * - 1
+     - decode (the decode cycle)
+     - forwarding-buffer entry
+   * - 2
+     - broadcast from the entry register, wait-register compare in each port,
+       bank write in each group (the broadcast cycle)
+     - port data register, pending bit cleared
+   * - 3
+     - transfer across the block
+     - output queue
+   * - 4
+     - ``rsp_valid`` presented
+     - engine samples the response
+
+The entry register drives the broadcast directly, because a separate
+broadcast register would add a fifth cycle. The port data register takes its
+word from either bank of the pair or, for a parked fetch, from the broadcast
+(the late-write substitution). Two rules keep the pipelines apart where they
+meet on one word or one register (see the interface specification, section
+Ordering and collisions):
+
+* A port with a parked fetch is granted no read in the decode cycle. A read
+  granted then would load the port data register at edge 2, on the same edge
+  as the forwarded word.
+* A fetch or candidate whose pending check falls in the broadcast cycle is
+  held one cycle in the intake register. It would otherwise park after the
+  compare had passed and never be woken. One cycle later the bank holds the
+  word.
+
+A build writes the 64 entries of a bank one per cycle, in both groups at once.
+With a few cycles of read latency in front, it takes about 70 cycles. A late
+write into a bank that is being built goes first, and the stager waits one
+cycle. The writeback takes one beat per cycle, 32 beats per CTU.
+
+Credits and throughput
+----------------------
+
+Each group's bank pair delivers one context word per cycle, because its
+arbiter grants one read per cycle for both banks and all four ports. At 4Kp60
+the budget is about 9,000 cycles per CTU (1.1 GHz over 60 x 34 CTUs and 60
+pictures per second gives 8,987), and engines fetch the 48-word context again
+for every candidate partition. The goal is at least 950 words per 1,000
+cycles in each group while all eight ports stream and the writeback runs at
+full rate, and the same in group 0 while the region is isolated.
+
+Every word that will enter a port's output queue holds a credit from the
+moment it is committed. Issued reads, parked fetches and verdicts each take
+one, and the scoreboard holds a verdict until its port has a free credit. A
+port with no free credit is granted nothing. Without back-pressure a credit
+is taken at edge 1 and returns at the response handshake on edge 4, and the
+arbiter can grant it again in the next cycle. A credit therefore carries one
+word every 4 cycles, and a port streams at most ``QUEUE_DEPTH``/4 words per
+cycle.
+
+With depth 1 each port reaches 0.25 word per cycle, and four ports together
+reach exactly the bank rate with no slack. A port that skips one grant (for a
+verdict, a parked fetch or a cycle without a request) cannot make it up, so
+depth 1 is expected to miss 950. With depth 2 each port reaches 0.5, and the
+four ports ask for twice what the bank delivers, so the group stays saturated
+even with two ports waiting. Depth 3 adds nothing to a saturated group and only
+speeds up a port that streams with few others.
+
+A late write takes the macro for one cycle in each group, so it steals one
+read cycle there. That is 16 cycles per CTU against about 9,000, or 0.2%. A
+bank swap costs nothing, because requests carry their phase and both banks of
+a pair stay readable until they are released.
+
+Queue depth
+-----------
+
+``QUEUE_DEPTH`` on ``nbu_top`` sets the output queue of every port. Its range
+is 1 to 3, and 2 is planned. It is the parameter that moves the instance count
+most, about 3,300 instances a step (eight ports of about 200 bits each with
+their multiplexers). The final value is chosen after trial synthesis. If you
+change it, the outline and the throughput figures must be checked again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Port rate (words per cycle)
+     - Group rate, four ports streaming
+     - Instances (plan's estimate)
+   * - 1
+     - 0.25
+     - 1.0 with no slack, expected to miss
+     - about 42,700
+   * - 2
+     - 0.5
+     - 1.0, saturated
+     - about 46,000
+   * - 3
+     - 0.75
+     - 1.0, saturated
+     - about 49,300
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+     - Power for IR (mW each)
+   * - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - line store, samples and coding information
+     - 3.0
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - line store, L0/L1 vectors
+     - 2.0
+   * - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.8
+     - context banks, one pair per group
+     - 2.5
+   * - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - left store
+     - 2.5
+
+All 13 are single-port, with every pin on the left edge in M4. The kit gives
+them a typical view only (0.7 V, 25 C) with a 218 ps read, 50 ps setup and
+50 ps hold. Sign-off derates these views by 10%, which makes the read 240 ps,
+and every figure that rests on them is an estimate.
+
+The kit's behavioural models of ``fakeram_256x128`` and ``fakeram_256x64`` OR
+the new data into the old word. Line-store rewrites would corrupt, and the
+march element that writes 0 over 1 would fail in netlist simulation. The kit
+has only an empty black box for ``fakeram7_64x256``. The project therefore
+writes its own models of all three, in which a write replaces the word. Read
+data is used only in the cycle after a read, so a model may leave it unknown
+at other times.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - VDD_SW
+   * - ``func``
+     - 909 ps
+     - 10 ns, asynchronous
+     - on
+   * - ``func_swoff``
+     - 909 ps
+     - 10 ns, asynchronous
+     - off, region isolated
+   * - ``shift``
+     - 10 ns
+     - replaced by ``clk``
+     - on
+
+APB requests cross into the core through a handshake with two-stage
+synchronizers (``nbu_sync``), and the answer crosses back the same way. The
+data of a crossing is held stable by the handshake, so only its delay is
+constrained, by a ``set_max_delay -ignore_clock_latency`` of one ``clk``
+period on each crossing path. In scan mode ``nbu_clock_mux`` gives the
+``pclk`` registers ``clk``, so shift and capture use one clock and need no
+lockup latches.
+
+Each reset is synchronized by two flip-flops in its own domain. Every
+register resets synchronously, because ASAP7 has no scan flip-flop with an
+asynchronous reset. ``pwr_sw_iso`` is synchronized into ``clk`` the same way,
+by two flip-flops that reset to 1. What each reset does alone is given in the
+interface specification, section Resets.
+
+Clock gating and idle power
+---------------------------
+
+Clock gates with a test enable (``ICGx*``, SE from ``scan_en``) sit near the
+clock root, one for each port, each group, the stager, the writeback, the
+forwarding buffer, the scoreboard and the BIST, 15 in all. A gate at the root
+stops the whole subtree below it, buffers and wires included. A gate at the
+leaves stops only the flip-flop clock pins, while the tree above them keeps
+toggling. Synthesis may infer further gates below the root gates.
+
+Each gate's enable includes its branch's synchronous reset, so that a reset
+always reaches a gated branch. Without it a core reset left a half-built
+context in the stager, and the region's valid bits came up random after
+isolation.
+
+Idle means both rails on, the clock running and no CTU in flight. Only three
+parts must see an event in the cycle it arrives: the request intakes (one
+78-bit register per port), the CTU control, which must take a command, and
+the register file, which runs on ``pclk``. No reconstruction beat can arrive
+while no CTU is in flight, so the writeback, forwarding buffer, stager and
+groups start only after the CTU control has accepted a command, and the
+scoreboard and the rest of a port only after its intake has. Their gates can
+stay off until then. The intakes hold 624 flip-flops in all, a small share of
+the block's registers. The plan estimates idle standard-cell power at 7 to
+11% of full load, against the limit of 15%. It is measured from the
+testbench's idle and workload runs.
+
+Switched region
+---------------
+
+``nbu_region_sw`` holds ports 4 to 7, group 1 with its two banks, and the
+forwarding compare of those ports. It is on VDD_SW. Everything else is on VDD,
+and VSS is shared and joined in metal. The UPF declares both domains and an
+isolation strategy at the parent. The clamps are ``nbu_iso_clamp`` instances
+in ``nbu_top``, placed on the always-on side of the fence. Every signal that
+leaves the region is clamped, which includes the engine 4 to 7 outputs, the
+candidate and release traffic to the scoreboard and the CTU control, the BIST
+flags of the region's two macros, and the scan outputs of the region's chains.
+Outputs clamp to 0, which keeps every valid and ready low.
+
+The clamp enable is a ``clk`` register that follows the synchronized
+isolation and stays set through the 4 reset cycles after it. While ``rst_n``
+is low the raw ``pwr_sw_iso`` is ORed in, so that the clamps are closed
+before the clock runs. ``scan_mode`` opens the clamps, so shift and capture
+always see the region. The raw input is not used outside reset, because an
+asynchronous change of a clamp would reach always-on registers (the
+scoreboard, the CTU control, the counters) inside their setup window. A
+release or candidate could then be half taken. From the register the clamp
+changes just after a clock edge, on an ordinary timed path.
+
+.. list-table:: Isolation sequence
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Step
+     - Cycles
+     - Effect
+   * - ``pwr_sw_iso`` rises
+     - 2
+     - synchronized copy rises
+   * - region isolated
+     - at once
+     - region held in reset, bits 4 to 7 of every mask cleared, open
+       candidates of engines 4 to 7 dropped, group 1 no longer built,
+       ``pwr_sw_idle`` high
+   * - clamps close
+     - 1
+     - clamp register set
+   * - VDD_SW off, later on and good
+     - any
+     - power controller
+   * - ``pwr_sw_iso`` falls
+     - 2
+     - synchronized copy falls
+   * - region reset
+     - 4
+     - region gates forced on, region in reset, clamps closed
+   * - clamps open
+     - 1
+     - ports 4 to 7 can raise ``req_ready``, fetches wait for the next CTU
+       built with engines 4 to 7 in its mask
+
+The rise is asynchronous and can miss the first edge, so the clamps are closed
+at most 4 cycles after it. This is why the power controller must raise
+``pwr_sw_iso`` at least 4 ``clk`` cycles before VDD_SW falls. It must lower it
+at least 4 cycles after VDD_SW is good, so that the region has been clocked
+in reset before its release starts.
+
+Test
+----
+
+The block has full scan with 16 chains, and no chain crosses the region
+boundary. Scan flip-flops are swapped in after the floorplan and stitched by
+location after the first global placement. ``scan_en`` gets a buffer tree.
+Shift runs at 100 MHz, with ``clk`` at 10 ns.
+
+Chains equal within one flip-flop are impossible with chains of their own in
+the region. Let the region hold a share p of all F flip-flops and c of the
+chains. The longest chain is then F/16 times the larger of 16p/c and
+16(1-p)/(16-c). The region gets the chain count that makes this shortest. For
+counts c and c+1 the worst share is p = c/15, where both give 16/15, so the
+longest chain is at most 6.7% above F/16 (plus one flip-flop) for any region
+share. The limit is 10% above F/16, and chains on each side are equal within
+one flip-flop.
+
+The chip compacts scan responses, and an unknown in a compacted response
+masks errors from other chains (Arai, Fukumoto and Iwasaki on convolutional
+compactors over GF(2^q), section Introduction, where embedded RAMs are named
+as a main source of unknowns). No SRAM output or clamp may put an unknown into
+a scan flip-flop at capture. In scan mode each SRAM wrapper forces its read
+data to 0 ahead of any register. ``scan_mode`` opens the clamps, so the region
+is observed directly and no clamp value depends on the isolation synchronizer.
+
+The memory BIST runs March C- on all 13 macros in parallel at ``clk``. Ten
+operations over the 256 words of the line-store macros take 2,560 cycles, so
+a run takes about 2,600 cycles. It is started and read through the registers
+(see the interface specification, section Memory BIST).
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as it is tall, at 53% utilization
+counting cells and macros. The macro area is::
+
+   4 x 16.72 x 84.0 =  5,617.9 um2   (256x128)
+   4 x 16.72 x 42.0 =  2,809.0 um2   (256x64)
+   5 x 33.25 x 46.8 =  7,780.5 um2   (64x256)
+                      16,207.4 um2
+
+With the plan's first estimate of 7,300 um2 of cells the total is 23,507 um2,
+and at 53% the core is 44,354 um2. A height h with width 1.5h gives
+h = sqrt(44,354 / 1.5) = 172.0 um, so the core is about 258 x 172 um. The
+outline is recomputed from the first placed area and fixed at RTL freeze.
+
+A bank pair stacked with a 256x128 would need 2 x 46.8 + 84.0 = 177.6 um,
+more than the core height, so the bank pairs and the line store share one
+band across the block.
+
+.. list-table:: Band, west to east
+   :header-rows: 1
+
+   * - Zone
+     - Width (um)
+   * - ports 0 to 3, with the pin channel of group 0's pair
+     - about 30
+   * - group 0 bank pair
+     - 33.25
+   * - two facing pairs of 256x128 with their channels
+     - 4 x 16.72 + 2 x 14 = 94.88
+   * - gap to the fence
+     - 14
+   * - group 1 bank pair (region)
+     - 33.25
+   * - ports 4 to 7 (region)
+     - about 30
+   * - east strip on VDD
+     - 14
+   * - total, of 258
+     - about 249
+
+* West: ports 0 to 3 along the west edge, and group 0's bank pair stacked at
+  mid-height with its pins facing the port logic.
+* East: a strip at least 14 um wide along the east edge stays on VDD for the
+  clamps and the port buffers of engines 4 to 7. West of it the region holds
+  ports 4 to 7 and group 1's pair, mirrored so that its pins face the ports.
+* Center: the four 256x128 in two facing pairs along the north edge, with the
+  line-store control in the channels between their pin edges. The four 256x64
+  and the left store sit south, beside the writeback and the reconstruction
+  pins, with the forwarding buffer and the stager between them. The clock root
+  and its gate cluster sit near the middle, under the clock pin.
+
+When you place the macros, keep every gap beside one either abutted or at
+least 14 um wide, because narrower rows beside a macro get no tap cells. A 64x256 has about 520 signal
+pins on its 46.8 um left edge, about every other M4 track, so its pin edge
+keeps a channel of about 15 um with a soft placement blockage.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+   * - west
+     - engines 0 to 3
+     - 1,116
+   * - east
+     - engines 4 to 7
+     - 1,116
+   * - south
+     - reconstruction input
+     - 269
+   * - north
+     - CTU commands, APB, power control, scan, clocks and resets
+     - 155
+
+An engine has 79 request and 200 response pins. 1,116 pins on a 172 um edge
+are one every 0.154 um, about every third track of M4 (48 nm pitch). Signals
+route on M1 to M7, and M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8/M9 mesh under
+bumps at 50 um pitch. VDD and VSS bumps cover the whole block, and VDD_SW
+bumps are added over the region. The region's fence has its own VDD_SW and
+VSS rails and straps up to M7. Over the region the M8/M9 mesh carries VDD,
+VSS and VDD_SW, so VDD reaches the east strip across the region. Each bump
+feeds the mesh at several points under its pad.
+
+The limit is a static drop of 3% on VDD and on VDD_SW at 1.25 times the power
+of the peak workload (all eight ports streaming while writeback and line-store
+traffic run at full rate). Static drop is proportional to current, and at a
+fixed supply current is proportional to power, so the check is made at the
+workload's own power with 3% / 1.25 = 2.4%. At 0.63 V that is 15 mV. The
+power comes from the activity of the testbench's workload run, with the SRAMs
+at the powers in the memory table (27.5 mW of macros on VDD, 5.0 mW on
+VDD_SW). This limit covers the block's own drop from its bumps. The chip's
+drop comes on top.
+
+SRAM clock lead
+---------------
+
+Each macro's clock pin is tapped ahead of the registers that launch into it,
+by at least 45 ps at the fast corner. The lead replaces a hold buffer on each
+of the roughly 2,100 data and address inputs of the 13 macros. Hold at a
+macro input needs::
+
+   lead + clock-to-output + wire  >=  50 ps hold + 8 ps uncertainty + OCV loss
+
+where the OCV loss is 5% of the clock branches that the macro and the
+register do not share. With a 45 ps lead the launching register and its wire
+must still give 13 ps and the OCV loss. The registers that launch into macros
+are RVT, so that no faster threshold shortens their clock-to-output.
+
+The lead is specified at the fast corner because hold is closed there and the
+buffer delay that makes the lead shrinks there. A lead of 60 ps set at the
+slow corner shrinks to about 21 ps at the fast corner after OCV. At least
+45 ps at the fast corner is about 85 ps at the slow one. The same lead
+launches read data earlier and adds to the read path's margin, and the
+address and write-data paths into the macros give it up.
+
+Timing budgets
+--------------
+
+Timing is closed in all three modes at SS, 0.63 V, 100 C with 5% OCV, and hold
+also at the fast corner. Every port except the clocks, resets, ``pwr_sw_iso``
+and the scan ports is registered at the block boundary, so each port budget
+is met by one register and its port buffer. The inside share is the period
+less the outside budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Note
+   * - period
+     - 909 ps
+     - 882 ps after the setup uncertainty
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+     -
+   * - OCV
+     - 5%
+     -
+   * - engine ports
+     - 364 ps outside, 518 ps inside
+     - 40% of the period
+   * - CTU commands
+     - 409 ps outside, 473 ps inside
+     - 45%
+   * - reconstruction input
+     - 455 ps outside, 427 ps inside
+     - 50%
+   * - APB, against ``pclk``
+     - 4 ns outside, 5.97 ns inside
+     - 40% of 10 ns
+   * - other ports, and every port in ``shift``
+     - 40% of the clock period outside
+     - same share as the engine ports
+   * - SRAM read to port register
+     - about 450 ps of 882 ps
+     - see below
+
+The read path of a fetch is budgeted as 240 ps of
+derated read, about 90 ps of bank select and substitution, 60 ps of wire and
+25 ps of setup. That is 415 ps before OCV, and the plan carries about 450 ps
+with OCV against 882 ps.
+
+Verification
+------------
+
+The specification and a SystemVerilog reference model come before the RTL.
+The self-checking top-level testbench is written from the specification alone,
+by someone other than the RTL's author, and checks the block against the
+model. It has twelve runs, under 40 s in total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it drives and checks
+   * - workload
+     - all eight ports streaming with writeback at full rate, rows of more
+       than six CTUs checked word by word, throughput of each group, activity
+       for power
+   * - latency
+     - request to data and writeback to waiting port without contention, and
+       fetches of every word in the cycle after the CTU handshake
+   * - late
+     - late words with fetches and candidates at every offset around the
+       decode and broadcast cycles
+   * - reconcile
+     - candidates before, in the same cycle as and after their final, commit
+       and squash order per engine
+   * - region
+     - isolation raised and lowered in mid-traffic and mid-CTU, group 0
+       throughput while isolated
+   * - edges
+     - picture widths of 64, 128, 192, 256 and 3840 samples, top rows and
+       rows below the picture
+   * - resets
+     - each reset alone in mid-traffic and mid-build, an access in the first
+       cycle after it, the core reset with the region isolated
+   * - apb
+     - every register, slave errors, accesses during either reset
+   * - bist
+     - a run on all 13 macros, a start refused in mid-CTU, a start with the
+       region isolated
+   * - misuse
+     - double release, fetches of an unloaded or released phase, candidates
+       that no writeback answers
+   * - stress
+     - seeded collisions with random back-pressure and delayed CTU commands,
+       with an assertion that the port data register is never loaded twice on
+       one edge
+   * - idle
+     - the idle block with both rails on, activity for idle power
+
+The runs print the figures that the sign-off limits hold: the throughput of
+each group in the workload run, that of group 0 in the region run, and the
+longest latency of the fetch and late-word paths over every run. Their goals
+are given in sections Pipelines and latency and Credits and throughput.
+
+The project's own scripts cover what the sign-off command does not measure: a
+scan shift simulation through every chain, a four-state run in which no
+control output is unknown after reset, a capture check that no SRAM output or
+clamp puts an unknown into a scan flip-flop, a gate-level run with the region
+forced unknown and ``clk`` stopped at first, BIST on all 13 macros in netlist
+simulation, idle power, the SLVT share (at most 28% of instances),
+utilization, and skew and insertion delay at the port registers.
+
+None of these has been run yet.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The results of the message and pipeline models are added here once the
+models are run.
