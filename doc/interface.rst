@@ -514,7 +514,9 @@ accepts a transfer while the logic behind it is in reset: ``req_ready``,
        isolation ends. Resets ports 4 to 7 and group 1 only.
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles, and ``presetn`` for
-at least 4 ``pclk`` cycles, with the clock running. The first request after a
+at least 4 ``pclk`` cycles, with the clock running. At power-up ``presetn``
+must have been low for 4 ``pclk`` cycles before ``rst_n`` rises, so that no
+request left over from the power-up state of the APB side reaches the core. The first request after a
 reset ends can be given in the first cycle in which the port's ready is
 high.
 
@@ -547,7 +549,8 @@ Registers are 32 bits wide. Every access crosses into the core through a
 handshake and takes about 4 ``pclk`` cycles. An access to an address not in
 the table, a write to a read-only register or a read of ``CTRL`` ends with
 ``apb_pslverr``, returns 0 and changes nothing. Counters wrap and are cleared by ``rst_n`` and by
-``CTRL.CLEAR``.
+``CTRL.CLEAR``. Events in the cycle in which ``CLEAR`` acts are not counted.
+A write of ``CTRL`` that is refused (see Memory BIST) does not clear either.
 
 .. list-table::
    :header-rows: 1
