@@ -122,7 +122,7 @@ CTU commands
      - no CTU to the left (x = 0)
    * - 25
      - ``edge_right``
-     - last CTU of its row
+     - last CTU of its row, x = W-1 (informational, the block uses W)
    * - 26
      - reserved
      - must be 0
@@ -325,7 +325,8 @@ Operation
 CTU builds
 ~~~~~~~~~~
 
-A command is accepted when the command register is empty. Commands are built
+A command is accepted when the command register is empty and fewer than four
+accepted CTUs are waiting for their writeback. Commands are built
 in the order they are accepted, and every command that is accepted must later
 be written back, in the same order. The build of command k waits until:
 
@@ -403,15 +404,26 @@ loaded, or by an engine outside the mask) is ignored and counted in
 a fetch of that bank parked. A bank is free once every engine in its mask has
 released it.
 
-Engines must send requests for the next CTU only after releasing the bank of
-the current one, because a fetch or candidate that waits in the intake
-register blocks the port, and because the reconstruction of the current CTU
-depends on the engine's answers.
+Engines must keep three rules:
+
+* An engine sends requests for the next CTU only after releasing the bank of
+  the current one, because a fetch or candidate that waits in the intake
+  register blocks the port, and because the reconstruction of the current CTU
+  depends on the engine's answers.
+* An engine's first request for a CTU is a fetch or a candidate, and its
+  release follows it. The first request waits in the intake register until
+  the bank is loaded, so the release that follows always finds the right
+  CTU. A release that reaches an unloaded bank is ignored, and the bank is
+  then never freed. An engine that has no use for a CTU fetches its header
+  (entry 49) and then releases it.
+* After isolation ends, engines 4 to 7 work on the first CTU whose build
+  starts after their ``req_ready`` has risen.
 
 Writeback
 ~~~~~~~~~
 
-The writeback of one CTU is 32 beats, in any order: the 16 bottom-row groups
+The writeback of a CTU starts only after every engine in the CTU's mask has
+released its bank. The writeback of one CTU is 32 beats, in any order: the 16 bottom-row groups
 (``wb_kind`` 0) and the 16 right-column groups (``wb_kind`` 1). The last beat
 has ``wb_last`` = 1. Bottom-row group i of CTU (x, y) is written into the line
 store as group 16x+i. Right-column group r is written into the left store and
@@ -460,6 +472,13 @@ follows.
      - Right-column beats for a left-store slot wait while the stager checks
        that slot, so the entry is either copied by the stager or forwarded,
        never lost.
+   * - a late word and a verdict due for the same port
+     - In the cycle in which a late word is decoded, a port with a parked
+       fetch, or with a fetch in its intake register, takes no verdict. The
+       verdict is delivered in a later cycle.
+   * - a verdict, a parked fetch and a read due in one cycle on one port
+     - Each takes a credit, the verdict first, so a port never commits more
+       words than it has credits.
    * - a late write and a bank swap
      - A late word is written only into a bank that still holds the CTU it
        belongs to. A bank that was freed or rebuilt in the meantime is left

@@ -722,5 +722,111 @@ None of these has been run yet.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The results of the message and pipeline models are added here once the
-models are run.
+The ownership, forwarding and ordering rules of this page are checked by two
+Murphi models, run with ``make model`` outside CI. Each model is compiled
+with rumur and checked exhaustively on 4 threads. The target fails when a
+model reports an error, does not finish, or runs past 300 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Covers
+     - Size
+   * - ``nbu_messages``
+     - CTU builds, fetches, candidates, releases, right-column beats, late
+       words, isolation of the region, bank free and rebuild. A request
+       that the block's state does not expect is an error.
+     - Two engines (one in each group), four CTUs of one row, two left
+       words, two left-store slots, two requests per CTU on engine 0 and one
+       on engine 1, queue depth 1, two open candidates, one isolation.
+   * - ``nbu_pipeline``
+     - One clock edge per step: left store, stager, pending vector, wait
+       register, forwarding entry, port data register source, loaded flag,
+       release bits, scoreboard and credits, with the stalls and bypasses of
+       Ordering and collisions.
+     - One group with two ports, three CTUs, two left words, queue depth 2,
+       one open candidate per port, a forwarding buffer of one entry, CTU
+       commands arriving in any cycle.
+
+Both models check that every fetch returns the final word of the CTU it asked
+for, that no engine is served a bank it released or is not in the mask of,
+that every request is answered exactly once, that open candidates are
+answered in opening order, and that every picture can finish, so no fetch
+stays parked. The pipeline model also checks that the port data register
+never takes two words on one edge, that credits always cover the words bound
+for the queue, and the 4-edge latencies.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - ``nbu_messages``
+     - 12,419,873
+     - 60 s
+     - no error
+   * - ``nbu_pipeline``
+     - 749,283
+     - 30 s
+     - no error
+
+The models leave out the above rows, bottom-row beats, the line store and
+its above-left save, APB, BIST and resets. The pipeline model has no
+``rsp_ready`` back-pressure and does not model group 1 or isolation. Both
+models use exact CTU numbers, so the tag width below is derived, not checked.
+
+Findings
+^^^^^^^^
+
+Each finding has a test in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome before the fix
+     - Rule
+   * - An engine releases a CTU before its bank has loaded.
+     - The release is ignored, the bank is never freed, and builds stop.
+     - The first request of an engine for a CTU is a fetch or a candidate,
+       and the release follows it.
+   * - A verdict and a fetch that parks are committed in one cycle.
+     - Both take the last credit, and the output queue overflows.
+     - Credits count every commitment of the cycle, the verdict first.
+   * - A verdict is committed in the decode cycle of a late word while the
+       same port's fetch parks.
+     - The verdict and the forwarded word load the port data register on
+       one edge.
+     - In a decode cycle, a port with a parked fetch or a fetch in its
+       intake register takes no verdict.
+
+Removing any of these rules also gives a counterexample: the left-store tag
+check, the owner check on late words, the release waiting behind a parked
+fetch, the intake hold in the broadcast cycle, the decode-cycle grant rule
+and the slot lock. The late write going before the stager's bank write was
+not shown necessary at this size, and is kept.
+
+Decisions
+^^^^^^^^^
+
+* The forwarding entry writes the bank and clears the pending bit at edge 2
+  after the ``wb`` handshake. No read of that bank is granted in the cycle
+  before that edge.
+* A verdict committed in a cycle loads the port data register at the next
+  edge. A port whose verdict is committed gets no read grant in that cycle.
+* Any decoded right-column beat counts as a decode cycle, whether or not a
+  bank word is pending for it.
+* The left-store slot of the k-th accepted command is k mod 4 and its tag is
+  k mod 8. The start of a build clears the valid bits of the slot that the
+  CTU's own writeback will fill.
+* ``ctu_ready`` is low while four accepted CTUs wait for their writeback.
+  Without this bound the writeback can trail the builds without limit and no
+  tag width is safe. With it, the slot read for CTU k holds CTU k-1 or CTU
+  k-5, which the 3-bit tag separates.
+* After isolation ends, each engine of the region works on the first CTU
+  whose build starts after its ``req_ready`` rises.
+* The deadlock result assumes that the writeback of a CTU starts after every
+  engine of its mask has released it.
