@@ -435,8 +435,9 @@ and to every open candidate on it. Beats of kind 2 and 3 are accepted and write 
 bits 255:204 of ``wb_data`` are ignored. The block writes where the beat's
 CTU x and y say, so a beat must name the CTU that is being written back. The
 block can take one beat per cycle. It
-drops ``wb_ready`` for a cycle when it saves the above-left group and while the
-forwarding buffer is full.
+drops ``wb_ready`` for one cycle when it saves the above-left group, and
+holds it low while the stager checks the left-store slot that a right-column
+beat writes.
 
 Responses and queues
 ~~~~~~~~~~~~~~~~~~~~

@@ -55,7 +55,7 @@ Units
        and feeds the forwarding buffer and the scoreboard.
      - VDD
    * - ``nbu_fwd_buf``
-     - Four-entry forwarding buffer. The entry register drives the broadcast
+     - Forwarding buffer of one entry, whose register drives the broadcast
        to all eight ports and writes each late word into the bank of its CTU
        in both groups.
      - VDD
@@ -132,15 +132,19 @@ row into the line store and its right column into the left store. A
 right-column word whose entry is pending in a bank is a late word. The
 forwarding buffer writes it into that bank in both groups, clears the pending
 bit and broadcasts it to the ports, where a parked fetch or an open candidate
-on that word takes it. Before the bottom-row beat of group 15 overwrites
+on that word takes it. The buffer is one entry deep, because nothing can
+hold its head: no read of its bank is granted in the broadcast cycle, the
+stager replays a write that meets it, and a verdict yields to it. With one
+beat per cycle a second entry would never fill. Before the bottom-row beat of group 15 overwrites
 line-store group 16x+15, the old group is saved as the above-left neighbor of
 the next CTU. The save reads the memory for one cycle, and ``wb_ready`` falls
 for that cycle.
 
 The scoreboard holds each engine's speculative candidates and answers them
-with commit or squash against the final vectors. It keeps the final
-information of the latest left column, so a candidate that arrives after its
-final is answered at once.
+with commit or squash against the final vectors. A candidate on a word that
+is no longer pending is answered at once against the bank, which holds the
+final word from the moment the late write clears the pending bit, so a
+candidate that arrives after its final never waits.
 
 Pipelines and latency
 ---------------------
