@@ -442,6 +442,10 @@ beat writes.
 Responses and queues
 ~~~~~~~~~~~~~~~~~~~~
 
+Once ``rsp_valid`` is high, ``rsp_kind``, ``rsp_id`` and ``rsp_data`` stay
+unchanged until the handshake, unless a reset of the port's logic clears
+them.
+
 Each port has an output queue of ``QUEUE_DEPTH`` entries (default 2). A port
 holds one credit for each queue entry. A read, a parked fetch and a verdict
 each take a credit when they are committed, and the credit returns at the
@@ -592,8 +596,9 @@ A write of ``CTRL`` that is refused (see Memory BIST) does not clear either.
      - ``STATUS``
      - RO
      - bit 0 idle, bit 1 region isolated, bit 2 BIST running, bit 3 BIST done,
-       bits 5:4 loaded flags of group 0's banks 1 and 0, bit 6 build waiting
-       on its dependency
+       bits 5:4 loaded flags of group 0's banks 1 and 0 (1 from the end of
+       the build until the bank is free), bit 6 build waiting on its
+       dependency
    * - 0x010
      - ``CTU_COUNT``
      - RO
@@ -601,11 +606,11 @@ A write of ``CTRL`` that is refused (see Memory BIST) does not clear either.
    * - 0x014
      - ``WORD_COUNT``
      - RO
-     - kind 0 responses, all ports
+     - kind 0 responses of all ports, counted at the handshake
    * - 0x018
      - ``LATE_COUNT``
      - RO
-     - late words written into banks
+     - late words written into banks, one for each word
    * - 0x01C
      - ``DOUBLE_RELEASE``
      - RO
@@ -613,7 +618,7 @@ A write of ``CTRL`` that is refused (see Memory BIST) does not clear either.
    * - 0x020
      - ``ERROR_COUNT``
      - RO
-     - kind 3 responses, all ports
+     - kind 3 responses of all ports, counted at the handshake
    * - 0x024
      - ``BIST_PASS``
      - RO
@@ -633,7 +638,8 @@ Memory BIST
 A write of ``CTRL.BIST_START`` = 1 is refused with ``apb_pslverr`` unless the
 block is idle. Otherwise the BIST runs a March C- test on all 13 macros in
 parallel at ``clk``, with solid backgrounds, and takes about 2,600 cycles.
-While it runs, every ready output is low and ``STATUS`` bit 2 is 1. At the
+While it runs, every ready output is low and ``STATUS`` bit 2 is 1. A start clears
+``STATUS`` bit 3, ``BIST_PASS`` and ``BIST_FAIL``. At the
 end ``STATUS`` bit 3 is set and each macro's bit is set in ``BIST_PASS`` or
 ``BIST_FAIL``. A macro of the switched region that is isolated when the test
 starts is not tested, and neither of its bits is set. ``pwr_sw_iso`` must not
