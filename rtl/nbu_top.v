@@ -137,7 +137,7 @@ module nbu_top #(
   wire apb_rst_n;
   wire apb_rst;
   wire iso_sync;
-  wire clamp_n;
+  (* keep *) wire clamp_n;
   reg [1:0] hold_count_q;
   reg region_off_q;
   reg clamp_closed_q;

@@ -1,0 +1,128 @@
+# Lepidolite-NBU build
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PLATFORM_DIR
+
+.DEFAULT_GOAL := synth
+.PHONY: lint synth equiv sim model floorplan place stamp-force
+
+include tools/tools.mk
+-include flow/flow.mk
+-include model/murphi/model.mk
+
+RTL := $(sort $(wildcard rtl/*.v))
+SDC := $(sort $(wildcard constraints/*.sdc))
+MACRO_MODELS := $(sort $(wildcard sim/*.v))
+
+# Write a stage's content stamp
+# The stamp holds the sums of the stage's inputs and its command, and is
+# rewritten only when they change, so that a stage runs again on new content
+# and never on a new date alone. $(call content_stamp,INPUTS,COMMAND)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1) /dev/null; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@D)): inputs changed"; fi
+endef
+
+stamp-force:
+
+# Lint
+lint_inputs := $(RTL) $(MACRO_MODELS) tools/lint.sh
+lint: $(BUILD)/lint/lint.log
+
+$(BUILD)/lint/inputs.sum: stamp-force
+	$(call content_stamp,$(lint_inputs),$(LINT_RUN) $(TOOL_VERSIONS))
+
+$(BUILD)/lint/lint.log: $(BUILD)/lint/inputs.sum
+	@echo "lint: $(words $(RTL)) RTL files"
+	@$(LINT_RUN) $(@D) $(RTL) > $@.new 2>&1 || { cat $@.new; echo "lint: failed"; exit 1; }
+	@mv $@.new $@
+	@grep '^lint:' $@
+
+# Synthesis
+synth_inputs := $(RTL) $(SDC) tools/synth.tcl
+synth: $(BUILD)/synth/nbu_top.v
+
+$(BUILD)/synth/inputs.sum: stamp-force
+	$(call content_stamp,$(synth_inputs),$(SYNTH_RUN) $(TOOL_VERSIONS))
+
+$(BUILD)/synth/nbu_top.v: $(BUILD)/synth/inputs.sum
+	@echo "synth: $(words $(RTL)) RTL files on $(SYNTH_THREADS) threads"
+	@rm -f $@
+	@$(SYNTH_RUN) $(@D) $(SYNTH_THREADS) $(RTL) > $(@D)/synth.log 2>&1 || \
+		{ tail -n 30 $(@D)/synth.log; echo "synth: failed, see $(@D)/synth.log"; exit 1; }
+	@if grep -E '$(SYNTH_LOG_ERRORS)' $(@D)/synth.log; then \
+		rm -f $@; echo "synth: constraints not taken, see $(@D)/synth.log"; exit 1; fi
+	@grep '^synth:' $(@D)/synth.log
+	@grep '$(SYNTH_LOG_SUMMARY)' $(@D)/synth.log
+	@cat $(@D)/cell_counts.txt
+
+# Equivalence of the netlist with the RTL
+equiv: $(BUILD)/equiv/equivalent
+
+$(BUILD)/equiv/equivalent: $(BUILD)/synth/nbu_top.v
+	@rm -f $@
+	@$(EQUIV_RUN) $(BUILD)/synth $(@D)
+	@touch $@
+
+# Testbench runs in Verilator, as design.json lists them
+DESIGN_JSON := design.json
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))' 2>/dev/null)
+BENCH_TOP = $(call design_field,d["bench"]["top"])
+DESIGN_FILES = $(call design_field," ".join(d["files"]))
+BENCH_SOURCES = $(call design_field," ".join(d["bench"]["files"]))
+BENCH_FILES = $(DESIGN_FILES) $(filter-out $(DESIGN_FILES),$(MACRO_MODELS)) $(BENCH_SOURCES)
+KIT_MODELS = $(BUILD)/sim/kit_cells.v
+BENCH_INCLUDES = $(call design_field," ".join("+incdir+" + i for i in d["inc"] + d["bench"]["inc"]))
+BENCH_PERIOD = $(call design_field,d["clocks"][0]["period_ns"])
+sim_inputs = $(DESIGN_JSON) $(BENCH_FILES) tools/kit_models.sh
+sim: $(BUILD)/sim/runs.log
+
+$(BUILD)/sim/inputs.sum: stamp-force
+	@test -f $(DESIGN_JSON) || { echo "sim: $(DESIGN_JSON) is missing"; exit 1; }
+	$(call content_stamp,$(sim_inputs),$(call sim_build,FOLDER,$(BENCH_TOP),$(BENCH_INCLUDES)) $(TOOL_VERSIONS))
+
+$(BUILD)/sim/bench: $(BUILD)/sim/inputs.sum
+	@echo "sim: building $(BENCH_TOP) from $(words $(BENCH_FILES)) files"
+	@rm -rf $(@D)/obj $@
+	@$(KIT_MODELS_RUN) $(KIT_MODELS) $(DESIGN_FILES)
+	@$(call sim_build,$(@D)/obj,$(BENCH_TOP),$(BENCH_INCLUDES) $(KIT_MODELS) $(BENCH_FILES)) > $(@D)/build.log 2>&1 || \
+		{ tail -n 30 $(@D)/build.log; echo "sim: build failed, see $(@D)/build.log"; exit 1; }
+	@ln -sfn obj/$(BENCH_TOP) $@
+
+# Run every plusargs entry with the first clock's period last, as sign-off does
+# A run passes when its last line, ahead of the simulator's closing report,
+# is BENCH PASS.
+$(BUILD)/sim/runs.log: $(BUILD)/sim/bench
+	@rm -f $@
+	@python3 -c 'import json; [print(a) for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' > $(@D)/plusargs.txt
+	@passed=0; failed=0; number=0; \
+	while read -r args; do \
+		number=$$((number + 1)); \
+		log=$(@D)/run_$$number.log; \
+		echo "sim: run $$number, $$args"; \
+		$(@D)/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; status=$$?; \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			passed=$$((passed + 1)); echo "sim: run $$number passed"; \
+		else \
+			failed=$$((failed + 1)); tail -n 5 $$log; echo "sim: run $$number failed, see $$log"; \
+		fi; \
+		echo "$$number $$args: $$last" >> $@.new; \
+	done < $(@D)/plusargs.txt; \
+	echo "sim: $$passed passed, $$failed failed"; \
+	test $$number -gt 0 || { echo "sim: design.json lists no run"; exit 1; }; \
+	test $$failed -eq 0 && mv $@.new $@
+
+# Stages that other includes provide
+ifeq ($(wildcard model/murphi/model.mk),)
+model:
+	@echo "model: model/murphi/model.mk is missing"; exit 1
+endif
+
+ifeq ($(wildcard flow/flow.mk),)
+floorplan place:
+	@echo "$@: flow/flow.mk is missing"; exit 1
+endif
