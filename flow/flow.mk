@@ -1,0 +1,66 @@
+# Layout flow through detailed placement
+
+PNR_RESULTS ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/synth/nbu_top.v
+PNR_SDC ?= constraints/nbu_func.sdc
+PNR_THREADS ?= 8
+PICTURE_TOOL ?= openroad -exit
+export PNR_RESULTS PNR_NETLIST PNR_SDC PNR_THREADS
+
+.PHONY: floorplan place picture check-floorplan
+
+floorplan: $(PNR_RESULTS)/floorplan.odb
+place: $(PNR_RESULTS)/place.odb $(PNR_RESULTS)/place_timing.rpt
+picture: $(PNR_RESULTS)/placed.png
+check-floorplan: $(PNR_RESULTS)/check_floorplan.log
+
+# Inputs of each stage, whose content decides whether it runs again
+pnr_settings := flow/settings.tcl flow/supply.tcl
+pnr_constraints := $(sort $(PNR_SDC) $(wildcard constraints/*.sdc))
+floorplan_inputs := $(PNR_NETLIST) $(pnr_constraints) $(pnr_settings) \
+	flow/floorplan.tcl flow/macros.tcl flow/region.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl
+place_inputs := $(pnr_constraints) $(pnr_settings) flow/place.tcl flow/scan_stitch.tcl
+report_inputs := $(pnr_constraints) $(pnr_settings) flow/report.tcl
+picture_inputs := $(pnr_settings) flow/picture.tcl
+check_inputs := $(pnr_settings) scripts/check_floorplan.tcl
+
+# Stamp each stage; missing inputs such as the netlist are built first
+define pnr_stamp_rule
+$(PNR_RESULTS)/$(1).sum: stamp-force | $($(1)_inputs)
+	$$(call content_stamp,$($(1)_inputs),$(2) $$(TOOL_VERSIONS))
+endef
+$(eval $(call pnr_stamp_rule,floorplan,$(PNR)))
+$(eval $(call pnr_stamp_rule,place,$(PNR)))
+$(eval $(call pnr_stamp_rule,report,$(PNR)))
+$(eval $(call pnr_stamp_rule,picture,$(PICTURE_TOOL)))
+$(eval $(call pnr_stamp_rule,check,$(PNR)))
+
+# Run a stage script, keep its log and show how it ended
+define run_stage
+	$(if $(2),,$(error PNR is not set; tools/tools.mk gives it))
+	@echo "$(3): running $(1)"
+	@$(2) $(1) > $(PNR_RESULTS)/$(3).log 2>&1 < /dev/null || \
+		{ tail -n 30 $(PNR_RESULTS)/$(3).log; echo "$(3): failed, see $(PNR_RESULTS)/$(3).log"; exit 1; }
+	@grep -E '^(Measured|Core|Macro band|Fence|Scan|Supplies|Placement:|Placement stage|Floorplan stage|Reports|Global route|Picture|wns|tns)' $(PNR_RESULTS)/$(3).log || true
+endef
+
+$(PNR_RESULTS)/floorplan.odb: $(PNR_RESULTS)/floorplan.sum
+	$(call run_stage,flow/floorplan.tcl,$(PNR),floorplan)
+
+$(PNR_RESULTS)/place.odb: $(PNR_RESULTS)/place.sum $(PNR_RESULTS)/floorplan.odb
+	$(call run_stage,flow/place.tcl,$(PNR),place)
+
+$(PNR_RESULTS)/place_timing.rpt: $(PNR_RESULTS)/report.sum $(PNR_RESULTS)/place.odb
+	$(call run_stage,flow/report.tcl,$(PNR),report)
+
+$(PNR_RESULTS)/placed.png: $(PNR_RESULTS)/picture.sum $(PNR_RESULTS)/place.odb
+	$(call run_stage,flow/picture.tcl,QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL),picture)
+
+# Hold the placed design to the floorplan and scan targets
+$(PNR_RESULTS)/check_floorplan.log: $(PNR_RESULTS)/check.sum $(PNR_RESULTS)/place.odb
+	$(if $(PNR),,$(error PNR is not set; tools/tools.mk gives it))
+	@echo "check-floorplan: running scripts/check_floorplan.tcl"
+	@$(PNR) scripts/check_floorplan.tcl > $@.new 2>&1 < /dev/null; status=$$?; \
+		grep -E '^(PASS|FAIL|Floorplan check)' $@.new || tail -n 5 $@.new; \
+		if [ $$status -ne 0 ]; then echo "check-floorplan: failed, see $@.new"; exit 1; fi
+	@mv $@.new $@
