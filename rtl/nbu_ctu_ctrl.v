@@ -40,7 +40,7 @@ module nbu_ctu_ctrl (
   wire accept;
   wire [7:0] accepted_next;
   wire [7:0] written_next;
-  wire [7:0] outstanding_next;
+  wire [7:0] waiting_after_write;
   wire [5:0] command_x;
   wire [5:0] command_y;
   wire [9:0] command_width;
@@ -84,7 +84,9 @@ module nbu_ctu_ctrl (
   // keeps the 3-bit CTU numbers of the left store and the late-word owners unique
   assign accepted_next = accepted_count_q + {7'd0, accept};
   assign written_next = written_count_q + {7'd0, ctu_written};
-  assign outstanding_next = accepted_next - written_next;
+  // Leave the accepted command out of the count, since ready falls after an
+  // accept anyway; this keeps the ctu_valid pin off the subtractor
+  assign waiting_after_write = accepted_count_q - written_next;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -92,7 +94,7 @@ module nbu_ctu_ctrl (
       command_valid_q <= 1'b0;
       accepted_count_q <= 8'd0;
     end else begin
-      ready_q <= ~bist_running & ~(command_valid_q & ~start) & ~accept & (outstanding_next < 8'd4);
+      ready_q <= ~bist_running & ~(command_valid_q & ~start) & ~accept & (waiting_after_write < 8'd4);
       command_valid_q <= (command_valid_q & ~start) | accept;
       accepted_count_q <= accepted_next;
     end

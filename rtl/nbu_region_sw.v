@@ -2,7 +2,7 @@
 
 module nbu_region_sw #(
   parameter QUEUE_DEPTH = 2,
-  parameter REGION_CHAINS = 6
+  parameter REGION_CHAINS = 5
 ) (
   input clk,
   input rst,

@@ -128,7 +128,7 @@ module nbu_top #(
   output [15:0] scan_out
 );
 
-  localparam REGION_CHAINS = 6;
+  localparam REGION_CHAINS = 5;
 
   // Resets and isolation
   wire core_rst_n;
@@ -137,10 +137,10 @@ module nbu_top #(
   wire apb_rst_n;
   wire apb_rst;
   wire iso_sync;
-  (* keep *) wire clamp_n;
+  (* keep *) wire [9:0] clamp_n;
   reg [1:0] hold_count_q;
   reg region_off_q;
-  reg clamp_closed_q;
+  reg [9:0] clamp_closed_q;
 
   // Engine pins as buses
   wire [7:0] req_valid;
@@ -364,13 +364,15 @@ module nbu_top #(
     region_off_q <= core_rst | iso_sync | (hold_count_q != 2'd0);
   end
 
-  // Drive the clamps from a register of their own, apart from the region reset and its load
+  // Drive the clamps from registers of their own, one for each clamp instance
+  // A single enable register fans out to over 1,100 clamp cells, and its
+  // buffer tree alone took half the period ahead of the engine 4 to 7 pins.
   always @(posedge clk) begin
-    clamp_closed_q <= core_rst | iso_sync | (hold_count_q != 2'd0);
+    clamp_closed_q <= {10{core_rst | iso_sync | (hold_count_q != 2'd0)}};
   end
 
   // Close the clamps from the raw pins while rst_n is low, before any clock edge
-  assign clamp_n = ~((clamp_closed_q | (pwr_sw_iso & ~rst_n)) & ~scan_mode);
+  assign clamp_n = ~((clamp_closed_q | {10{pwr_sw_iso & ~rst_n}}) & {10{~scan_mode}});
 
   // Gather the engine pins
   assign req_valid = {eng7_req_valid, eng6_req_valid, eng5_req_valid, eng4_req_valid, eng3_req_valid, eng2_req_valid, eng1_req_valid, eng0_req_valid};
@@ -794,7 +796,7 @@ module nbu_top #(
     .WIDTH(200)
   ) u_clamp_eng4 (
     .data_in({region_req_ready[0], region_rsp_valid[0], region_rsp_kind[1:0], region_rsp_id[3:0], region_rsp_data[191:0]}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[0]),
     .data_out({eng4_req_ready, eng4_rsp_valid, eng4_rsp_kind, eng4_rsp_id, eng4_rsp_data})
   );
 
@@ -802,7 +804,7 @@ module nbu_top #(
     .WIDTH(200)
   ) u_clamp_eng5 (
     .data_in({region_req_ready[1], region_rsp_valid[1], region_rsp_kind[3:2], region_rsp_id[7:4], region_rsp_data[383:192]}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[1]),
     .data_out({eng5_req_ready, eng5_rsp_valid, eng5_rsp_kind, eng5_rsp_id, eng5_rsp_data})
   );
 
@@ -810,7 +812,7 @@ module nbu_top #(
     .WIDTH(200)
   ) u_clamp_eng6 (
     .data_in({region_req_ready[2], region_rsp_valid[2], region_rsp_kind[5:4], region_rsp_id[11:8], region_rsp_data[575:384]}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[2]),
     .data_out({eng6_req_ready, eng6_rsp_valid, eng6_rsp_kind, eng6_rsp_id, eng6_rsp_data})
   );
 
@@ -818,7 +820,7 @@ module nbu_top #(
     .WIDTH(200)
   ) u_clamp_eng7 (
     .data_in({region_req_ready[3], region_rsp_valid[3], region_rsp_kind[7:6], region_rsp_id[15:12], region_rsp_data[767:576]}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[3]),
     .data_out({eng7_req_ready, eng7_rsp_valid, eng7_rsp_kind, eng7_rsp_id, eng7_rsp_data})
   );
 
@@ -826,7 +828,7 @@ module nbu_top #(
     .WIDTH(296)
   ) u_clamp_cand (
     .data_in({region_open_valid, region_open_phase, region_open_row, region_open_id, region_open_cand}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[4]),
     .data_out({open_valid[7:4], open_phase[7:4], open_row[31:16], open_id[31:16], open_cand[511:256]})
   );
 
@@ -834,7 +836,7 @@ module nbu_top #(
     .WIDTH(4)
   ) u_clamp_take (
     .data_in(region_verdict_take),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[5]),
     .data_out(verdict_take[7:4])
   );
 
@@ -842,7 +844,7 @@ module nbu_top #(
     .WIDTH(8)
   ) u_clamp_release (
     .data_in({region_release_valid, region_release_phase}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[6]),
     .data_out({release_valid[7:4], release_phase[7:4]})
   );
 
@@ -850,7 +852,7 @@ module nbu_top #(
     .WIDTH(12)
   ) u_clamp_status (
     .data_in({region_port_busy, region_word_sent, region_error_sent}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[7]),
     .data_out({port_busy[7:4], word_sent[7:4], error_sent[7:4]})
   );
 
@@ -858,7 +860,7 @@ module nbu_top #(
     .WIDTH(2)
   ) u_clamp_bist (
     .data_in(region_bist_fail),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[8]),
     .data_out(macro_fail[11:10])
   );
 
@@ -866,7 +868,7 @@ module nbu_top #(
     .WIDTH(REGION_CHAINS)
   ) u_clamp_scan (
     .data_in(region_scan_out),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[9]),
     .data_out(clamped_scan_out)
   );
 

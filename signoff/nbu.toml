@@ -83,7 +83,7 @@ reason = "read data and error of an access, held in clk while the acknowledge is
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "pwr_sw_iso"]
-reason = "while rst_n is low, pwr_sw_iso closes the clamps through gates before any clock runs; a register that samples the change is reset by the synchronized core reset two cycles later, and clamp_closed_q keeps the clamps closed until 4 cycles after the reset ends"
+reason = "while rst_n is low, pwr_sw_iso closes the clamps through gates before any clock runs; a register that samples the change is reset by the synchronized core reset two cycles later, and the clamp_closed_q registers keep the clamps closed until 4 cycles after the reset ends"
 
 # Scan, added in layout
 [[inserted]]
