@@ -6,7 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME PLATFORM_DIR
 
 .DEFAULT_GOAL := synth
-.PHONY: lint synth equiv sim model floorplan place stamp-force
+.PHONY: lint synth equiv equiv-place sim model floorplan place stamp-force
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -59,12 +59,23 @@ $(BUILD)/synth/nbu_top.v: $(BUILD)/synth/inputs.sum
 	@grep '$(SYNTH_LOG_SUMMARY)' $(@D)/synth.log
 	@cat $(@D)/cell_counts.txt
 
-# Equivalence of the netlist with the RTL
+# Equivalence of the synthesized and the placed netlist with the RTL
+# The placed netlist carries the stitched chains, so its scan outputs are
+# left out and scan_en is held low.
 equiv: $(BUILD)/equiv/equivalent
+equiv-place: $(BUILD)/equiv-place/equivalent
 
 $(BUILD)/equiv/equivalent: $(BUILD)/synth/nbu_top.v
 	@rm -f $@
-	@$(EQUIV_RUN) $(BUILD)/synth $(@D)
+	@$(EQUIV_RUN) $< $(BUILD)/synth $(@D)
+	@touch $@
+
+$(BUILD)/pnr/place.v: $(BUILD)/pnr/place.odb
+	@test -f $@
+
+$(BUILD)/equiv-place/equivalent: $(BUILD)/pnr/place.v $(BUILD)/synth/nbu_top.v
+	@rm -f $@
+	@$(EQUIV_RUN) $< $(BUILD)/synth $(@D) scan
 	@touch $@
 
 # Testbench runs in Verilator, as design.json lists them
