@@ -28,6 +28,13 @@ set global_done [clock seconds]
 # Stitch the chains
 source $flow_dir/scan_stitch.tcl
 
+# Keep flops and clock gates on RVT, and hold SLVT back for the last repair
+# The registers that launch into the SRAMs must keep their clock-to-output
+# for hold at the macro inputs, and the clock lead assumes RVT flops.
+set_dont_use {DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
 # Buffer the ports, then repair slew and load with the clamps kept as they are
 set known_names [dict create]
 foreach inst [$block getInsts] {
@@ -45,6 +52,49 @@ set_dont_touch $clamps
 repair_design
 join_region_cells $known_names
 connect_supplies
+
+# Repair setup on RVT and LVT
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
+join_region_cells $known_names
+connect_supplies
+
+# Legalize, then repair the paths that legalizing moved
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+puts [format "Placement: worst slack %.1f ps on RVT and LVT" [sta::worst_slack -max]]
+
+# Let SLVT take only what RVT and LVT left failing
+if {[sta::worst_slack -max] < 0} {
+    unset_dont_use $slvt_cells
+    set_dont_use $dont_use_cells
+    set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+    repair_timing -setup -setup_margin $setup_margin
+    puts [format "Placement: worst slack %.1f ps with SLVT" [sta::worst_slack -max]]
+}
+join_region_cells $known_names
+connect_supplies
+
+# Count the SLVT share of the standard cells
+set slvt_limit 28.0
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+        continue
+    }
+    incr cell_count
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_count
+    }
+}
+set slvt_share [expr {100.0 * $slvt_count / max($cell_count, 1)}]
+puts [format "Placement: %d cells, %d SLVT (%.1f%%, limit %.0f%%)" $cell_count $slvt_count $slvt_share $slvt_limit]
+if {$slvt_share > $slvt_limit} {
+    error "placement: SLVT share [format %.1f $slvt_share]% is over $slvt_limit%"
+}
 
 # Legalize
 detailed_placement

@@ -65,12 +65,16 @@ proc connect_supplies {} {
 }
 
 # Put cells added by the repair steps on the side of the fence they serve.
-# A cell joins the fence when its driver or all of its loads are inside it,
-# unless it buffers a port, which the always-on strip serves.
+# A cell joins the fence when its driver is inside it, so that a region
+# output reaches its clamp from the switched supply alone. A cell whose loads
+# are all inside joins only where the repair placed it inside the fence,
+# because the legalizer would otherwise carry it across the fence, away from
+# the wire it buffers. Port buffers stay in the always-on strip.
 proc join_region_cells {known_names} {
     global region_name
     set block [ord::get_db_block]
     set group [$block findGroup $region_name]
+    set fence [lindex [[$block findRegion $region_name] getBoundaries] 0]
     set added {}
     foreach inst [$block getInsts] {
         if {![dict exists $known_names [$inst getName]]} {
@@ -110,7 +114,9 @@ proc join_region_cells {known_names} {
                     }
                 }
             }
-            if {!$at_port && ($driver_inside || $loads_inside)} {
+            lassign [$inst getLocation] x y
+            set placed_inside [expr {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]}]
+            if {!$at_port && ($driver_inside || ($loads_inside && $placed_inside))} {
                 $group addInst $inst
                 incr joined
                 set changed 1
