@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at 909 ps. Timing is for
+mode ``func`` at the SS corner with 5% derates and 27 ps setup uncertainty.
+Placed figures come from the placement stage's report (parasitics estimated
+from placement); overflow is the global router's estimate at that stage.
+Runs that decided something have a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - synth-01
+     - before 67c2de1
+     - synthesis, placement
+     - -3,432
+     - not kept
+     - not run
+     - 148 tracks
+     - not run
+     - 41,084
+     - synth-01-clock-mux.rst
+   * - synth-02
+     - 67c2de1
+     - synthesis
+     - -30 (estimate)
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 43,311
+     - synth-02-clamp-enable.rst
+   * - place-02
+     - 67c2de1
+     - detailed placement
+     - -739
+     - -1,209,331
+     - not run
+     - 319 tracks
+     - not run
+     - 51,695 with taps
+     - place-02-no-repair.rst
+   * - place-03
+     - 942b9bc
+     - detailed placement
+     - +29.9
+     - 0
+     - not run
+     - 177 tracks
+     - not run
+     - 50,229 placed
+     - place-03-repair.rst
+   * - depth-3
+     - 942b9bc, depth 3
+     - detailed placement
+     - +26.4
+     - not kept
+     - not run
+     - 545 tracks
+     - not run
+     - 54,265 placed
+     - queue-depth.rst
