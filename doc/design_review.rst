@@ -13,7 +13,12 @@ architecture is reviewed the same way and added here.
 
 The last column names the testbench run or the check that covers each case.
 The testbench runs are described in the specification, section Verification.
-None of them had been run when this table was written.
+The twelve testbench runs, the protocol models, the floorplan and scan
+check and ``check_power_grid`` have been run on the design and pass (runs
+place-03 and the bench on the commit that the README names). The gate-level
+isolation run, the BIST netlist simulation, the scan shift simulation,
+sign-off hold at the fast corner and the IR run have not been run yet, so
+the cases that only they cover are still open.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +40,9 @@ None of them had been run when this table was written.
        column of CTU x as final. A writeback between the stager's read and
        its pending mark left a word pending for good.
      - high
-     - Entries carry the tag of the CTU that wrote them and are copied only
-       for the CTU to their right. Read, tag check and pending mark are one
+     - Entries carry the tag of the CTU that wrote them (its command number
+       modulo 8, with at most four CTUs waiting for writeback) and are copied
+       only for the CTU to their right. Read, tag check and pending mark are one
        step that a writeback to the slot waits behind. Forwards go to the bank
        of that CTU.
      - workload run (rows of more than six CTUs), stress run with delayed
@@ -59,8 +65,9 @@ None of them had been run when this table was written.
        had passed. It blocked the engine's later verdicts and, through the
        shared request channel, its release and every bank swap.
      - medium
-     - The scoreboard keeps the final information of the latest left column
-       and answers such a candidate at once. A same-cycle arrival has a stated
+     - A candidate on a word that is no longer pending is answered at once
+       against the bank, which holds the final word from the moment the late
+       write clears the pending bit. A same-cycle arrival has a stated
        outcome.
      - reconcile run, protocol models
    * - DR-06

@@ -500,7 +500,9 @@ counting cells and macros. The macro area is::
 With the plan's first estimate of 7,300 um2 of cells the total is 23,507 um2,
 and at 53% the core is 44,354 um2. A height h with width 1.5h gives
 h = sqrt(44,354 / 1.5) = 172.0 um, so the core is about 258 x 172 um. The
-outline is recomputed from the first placed area and fixed at RTL freeze.
+outline is recomputed from the synthesized area at every floorplan and fixed
+at RTL freeze. The first full netlist measured 6,707 um2 of cells with scan
+flops, which gives a core of 254.3 x 169.6 um at 53.1% (run place-03).
 
 A bank pair stacked with a 256x128 would need 2 x 46.8 + 84.0 = 177.6 um,
 more than the core height, so the bank pairs and the line store share one
@@ -535,8 +537,12 @@ band across the block.
   ports 4 to 7 and group 1's pair, mirrored so that its pins face the ports.
 * Center: the four 256x128 in two facing pairs along the north edge, with the
   line-store control in the channels between their pin edges. The four 256x64
-  and the left store sit south, beside the writeback and the reconstruction
-  pins, with the forwarding buffer and the stager between them. The clock root
+  sit south, beside the writeback and the reconstruction pins, with the
+  forwarding buffer and the stager between them. The south row has no room
+  left for the left store beside the 256x64 once group 0's pair and the
+  line store take their widths, so the left store is placed under group 0's
+  pair in the south-west corner, and the pair sits about 8.5 um above
+  mid-height. The clock root
   and its gate cluster sit near the middle, under the clock pin.
 
 When you place the macros, keep every gap beside one either abutted or at
