@@ -58,7 +58,7 @@
     ],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=latency",

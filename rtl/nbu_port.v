@@ -227,8 +227,15 @@ module nbu_port #(
 
 `ifndef SYNTHESIS
   // Check that one source at most loads the port data register on an edge
+  // The check waits for a reset to act, because a random start state can
+  // show any mix of sources before it.
+  reg reset_seen = 1'b0;
+
   always @(posedge gated_clk) begin
-    if (~rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (~rst & reset_seen) begin
       assert ({1'b0, inflight_q} + {1'b0, forward_hit} + {1'b0, take} <= 2'd1);
     end
   end
