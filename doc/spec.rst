@@ -727,7 +727,45 @@ forced unknown and ``clk`` stopped at first, BIST on all 13 macros in netlist
 simulation, idle power, the SLVT share (at most 28% of instances),
 utilization, and skew and insertion delay at the port registers.
 
-None of these has been run yet.
+Of these, the SLVT share and utilization are measured by the placement stage
+and the floorplan check, and the four-state start of the RTL was run in the
+simulator from three random starts and from all ones, with every run passing
+and no assertion firing once reset has acted. The scan shift simulation, the
+capture check, the gate-level isolation run, BIST in netlist simulation,
+idle power and the port-register skew need the clock tree and the routed
+netlist and have not been run yet.
+
+Results
+~~~~~~~
+
+On the RTL of the commit that the README names, the sign-off command's
+function checks give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 of 12 runs pass, 2 s of simulation
+   * - coverage
+     - 99.0% of lines (616 of 622), 98.7% of branches (301 of 305)
+   * - mutants
+     - 27 of 30 caught over all modules, 19 of 20 in control logic
+
+The lines and branches not reached are the BIST compare-failure paths of the
+SRAM wrappers and one branch of the BIST controller, since no macro model
+fails. Two mutants survive and are listed as misses of the testbench:
+
+* ``~writeback_busy`` stuck at 1 in the block's idle term. The block then
+  reports idle a few cycles early after the last writeback beat. A BIST start
+  can't reach the core that soon through the APB crossing, so no run sees it.
+* The BIST write enable stuck at 1 in one line-store wrapper's port mux. The
+  March test then also writes during its reads, but always the value it
+  expects to read, so the macro's contents never change.
+
+A third survivor of an earlier draw (the BIST element register's reset
+value) is not seen at the ports either.
 
 Protocol models
 ~~~~~~~~~~~~~~~
