@@ -52,6 +52,8 @@ $(PNR_RESULTS)/place.odb: $(PNR_RESULTS)/place.sum $(PNR_RESULTS)/floorplan.odb
 
 $(PNR_RESULTS)/place_timing.rpt: $(PNR_RESULTS)/report.sum $(PNR_RESULTS)/place.odb
 	$(call run_stage,flow/report.tcl,$(PNR),report)
+	@! grep -E 'STA-0366|not found' $(PNR_RESULTS)/report.log || \
+		{ rm -f $@; echo "report: a constraint matches nothing, see $(PNR_RESULTS)/report.log"; exit 1; }
 
 $(PNR_RESULTS)/placed.png: $(PNR_RESULTS)/picture.sum $(PNR_RESULTS)/place.odb
 	$(call run_stage,flow/picture.tcl,QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL),picture)

@@ -13,6 +13,12 @@ foreach lib [concat $slow_libs $macro_libs] {
 read_sdc $sdc_file
 source $rc_script
 
+# Stop on an unconstrained endpoint or a clock without a definition
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+    error "report: check_setup found unconstrained endpoints or clock problems in $sdc_file"
+}
+puts "Constraints: check_setup is clean"
+
 # Time the functional mode at the slow corner from placement parasitics
 estimate_parasitics -placement
 set timing_file $results_dir/place_timing.rpt
