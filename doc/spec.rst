@@ -771,7 +771,10 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 The ownership, forwarding and ordering rules of this page are checked by two
-Murphi models, run with ``make model`` outside CI. Each model is compiled
+Murphi models, run with ``make model`` outside CI. The models were written
+before the RTL of the ports, the context groups, the forwarding buffer and
+the scoreboard. Their runs ended while that RTL was being written, and the
+RTL took their findings before it was first simulated. Each model is compiled
 with rumur and checked exhaustively on 4 threads. The target fails when a
 model reports an error, does not finish, or runs past 300 s.
 
