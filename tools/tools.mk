@@ -16,6 +16,8 @@ KIT_MODELS_RUN = sh tools/kit_models.sh
 # $(call sim_build,FOLDER,TOP,FILES)
 sim_build = $(SIM) verilate --binary --timing -j $(SIM_THREADS) -Wno-fatal \
 	--Mdir $(1) --top-module $(2) -o $(2) $(3)
+# Four-state netlist run without cell delays: $(call sim_gate,FILE_LIST,TOP,SEED)
+sim_gate = $(SIM) sim -nospecify --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 
 # Equivalence
 EQUIV ?= eqcheck
