@@ -11,6 +11,7 @@ export FLOW_HOME PLATFORM_DIR
 include tools/tools.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include scripts/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard constraints/*.sdc))

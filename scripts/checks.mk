@@ -1,0 +1,26 @@
+# Netlist checks of the placed design
+
+.PHONY: scan-shift xcheck gate-models
+
+CHECK_NETLIST ?= $(BUILD)/pnr/place.v
+CHECK_RESULTS ?= $(BUILD)/checks
+CHECK_CELLS = $(CHECK_RESULTS)/cells.f
+
+# Never build the netlist from here, because these checks only read it
+check_netlist_present = @test -f $(CHECK_NETLIST) || \
+	{ echo "$@: $(CHECK_NETLIST) is missing, run make place first"; exit 1; }
+
+# Write the cell models and their file list
+gate-models:
+	$(check_netlist_present)
+	@python3 scripts/scan_shift.py models $(CHECK_NETLIST) $(CHECK_RESULTS)
+
+# Shift patterns through every scan chain
+scan-shift: gate-models
+	@python3 scripts/scan_shift.py run $(CHECK_NETLIST) $(CHECK_RESULTS)/scan_shift --cells $(CHECK_CELLS) \
+		-- $(call sim_gate,$(CHECK_RESULTS)/scan_shift/run.f,scan_shift_tb,1)
+
+# Look for unknown control outputs after reset
+xcheck: gate-models
+	@sh scripts/xcheck_reset.sh $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_RESULTS)/xcheck \
+		-- $(call sim_gate,$(CHECK_RESULTS)/xcheck/run.f,xcheck_reset_tb,1)
