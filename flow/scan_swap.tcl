@@ -50,3 +50,34 @@ foreach entry [lrange $plain_left 0 9] {
 if {$swapped == 0} {
     error "scan swap: no flop matches $scan_flop_pattern"
 }
+
+# Open every clock gate while the chains shift
+# Synthesis ties the test enable of the gates that it infers low, which would
+# stop the clock of their registers in shift, so each gate's SE goes on
+# scan_en and tie cells left without a load are removed.
+set gates_opened 0
+set ties_removed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable_pin [$inst findITerm SE]
+    set old_net [$enable_pin getNet]
+    if {$old_net eq $scan_enable_net} {
+        continue
+    }
+    if {$old_net ne "NULL"} {
+        $enable_pin disconnect
+    }
+    $enable_pin connect $scan_enable_net
+    incr gates_opened
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+        set tie [[lindex [$old_net getITerms] 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $old_net
+            incr ties_removed
+        }
+    }
+}
+puts "Scan swap: $gates_opened clock gates put on $scan_enable_port, $ties_removed tie cells removed"
