@@ -70,3 +70,13 @@ Runs that decided something have a record in this folder.
      - not run
      - 54,265 placed
      - queue-depth.rst
+   * - place-04
+     - eb0283a
+     - detailed placement
+     - +27.4
+     - 0
+     - not run
+     - 151 tracks
+     - not run
+     - 49,746 placed
+     - place-04-scan-clock-gates.rst
