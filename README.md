@@ -12,7 +12,7 @@ that serves engines 4 to 7.
 
 ![Placed layout](doc/images/placed.png)
 
-*Placement 03 (commit 942b9bc): 254.3 x 169.6 um core, the switched region
+*Placement 04 (commit eb0283a): 254.3 x 169.6 um core, the switched region
 shaded on the east side.*
 
 ## Status
@@ -25,19 +25,22 @@ given; `runs/` has the records.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Testbench on the RTL | every run passes | 12 of 12 runs pass | sign-off `bench`, 5d3766c | closed |
-| Context words per 1,000 cycles, eight ports streaming | at least 950 | 985 | bench `workload`, 5d3766c | closed |
-| Group 0 words per 1,000 cycles, region isolated | at least 950 | 984 | bench `region`, 5d3766c | closed |
-| Request to data, no contention | at most 4 cycles | 4 | bench `latency`, 5d3766c | closed |
-| Writeback to waiting port | at most 4 cycles | 4 | bench `late`, 5d3766c | closed |
-| Setup at 909 ps, func, SS, 5% OCV, after placement | WNS no worse than -45 ps | +29.9 ps, TNS 0 | place-03, 942b9bc | closed at placement |
+| Testbench on the RTL | every run passes | 12 of 12 runs pass | sign-off `bench`, 53ba478 | closed |
+| Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 99.0% and 98.7%, 27 of 30 and 19 of 20 | sign-off `coverage`, `mutants`, 53ba478 | closed, survivors listed in `doc/spec.rst` |
+| Context words per 1,000 cycles, eight ports streaming | at least 950 | 985 | bench `workload`, 53ba478 | closed |
+| Group 0 words per 1,000 cycles, region isolated | at least 950 | 984 | bench `region`, 53ba478 | closed |
+| Request to data, no contention | at most 4 cycles | 4 | bench `latency`, 53ba478 | closed |
+| Writeback to waiting port | at most 4 cycles | 4 | bench `late`, 53ba478 | closed |
+| Setup at 909 ps, func, SS, 5% OCV, after placement | WNS no worse than -45 ps | +27.4 ps, TNS 0 | place-04, eb0283a | closed at placement |
 | Setup and hold in all three modes, routed | slack not negative | not run | | open |
-| Port budgets (engine 364, CTU 409, reconstruction 455 ps, APB 4 ns) | in the SDC, checked | early constraint check passes | `--early`, 5d3766c | closed for constraints, open for routed timing |
-| SLVT share | at most 28% of instances | 0% | place-03, 942b9bc | closed at placement |
-| Instances | about 48,000 | 43,311 synthesized, 50,229 placed cells (no taps or macros) | place-03, 942b9bc | recorded, `runs/queue-depth.rst` |
-| Outline and utilization | 1.5:1 at 53% | 1.5:1 at 53.1% | floorplan check, 942b9bc | closed |
-| Scan chains | 16, none crossing the region, balanced | 5 region chains of 565, 11 of 619 to 620, limit 662 | floorplan check, 942b9bc | closed at placement |
-| Equivalence of the placed netlist with the RTL | proved | proved (scan held off) | `make equiv-place`, 942b9bc | closed |
+| Port budgets (engine 364, CTU 409, reconstruction 455 ps, APB 4 ns) | in the SDC, checked | early constraint check passes | `--early`, 53ba478 | closed for constraints, open for routed timing |
+| SLVT share | at most 28% of instances | 0% | place-04, eb0283a | closed at placement |
+| Instances | about 48,000 | 43,311 synthesized, 49,746 placed cells (no taps or macros) | place-04, eb0283a | recorded, `runs/queue-depth.rst` |
+| Outline and utilization | 1.5:1 at 53% | 1.5:1 at 53.1% | floorplan check, eb0283a | closed |
+| Scan chains | 16, none crossing the region, balanced | 5 region chains of 565, 11 of 619 to 620, limit 662 | floorplan check, eb0283a | closed at placement |
+| Scan shift through every chain | every chain shifts | 16 of 16, placed netlist, no delays | `make scan-shift`, eb0283a | closed at placement |
+| No control output unknown after reset | none | 29 of 29 outputs known, placed netlist | `make xcheck`, eb0283a | closed at placement |
+| Equivalence of the placed netlist with the RTL | proved | proved (scan held off) | `make equiv-place`, eb0283a | closed |
 | Static IR drop, VDD and VDD_SW | at most 3% at 1.25 times peak power | not run | | open |
 | Idle standard-cell power | at most 15% of full load | not run | | open |
 | Region forced unknown at gate level, clamps at 0 | every clamped output at 0 | not run | | open |
@@ -63,6 +66,7 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make synth` | netlist in `build/synth/` |
 | `make floorplan place picture check-floorplan` | placed database, timing and congestion reports, picture, floorplan and scan check in `build/pnr/` |
 | `make equiv-place` | proof of the placed netlist against the RTL |
+| `make scan-shift xcheck` | scan shift through every chain and the reset X check, on the placed netlist |
 | `signoff run signoff/nbu.toml --only lock,design,bench` | the function checks of the sign-off |
 | `.ci/run` | what CI runs on every landing |
 
