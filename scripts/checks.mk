@@ -1,6 +1,6 @@
 # Netlist checks of the placed design
 
-.PHONY: scan-shift xcheck gate-models
+.PHONY: scan-shift xcheck netlist-bench gate-models
 
 CHECK_NETLIST ?= $(BUILD)/pnr/place.v
 CHECK_RESULTS ?= $(BUILD)/checks
@@ -24,3 +24,8 @@ scan-shift: gate-models
 xcheck: gate-models
 	@sh scripts/xcheck_reset.sh $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_RESULTS)/xcheck \
 		-- $(call sim_gate,$(CHECK_RESULTS)/xcheck/run.f,xcheck_reset_tb,1)
+
+# Run the testbench on the netlist, four-state and without cell delays
+netlist-bench: gate-models
+	@sh scripts/netlist_bench.sh $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_RESULTS)/bench \
+		-- $(call sim_gate,run.f,nbu_tb,1)

@@ -44,7 +44,8 @@ given; `runs/` has the records.
 | Static IR drop, VDD and VDD_SW | at most 3% at 1.25 times peak power | not run | | open |
 | Idle standard-cell power | at most 15% of full load | not run | | open |
 | Region forced unknown at gate level, clamps at 0 | every clamped output at 0 | not run | | open |
-| Memory BIST in netlist simulation | passes on all 13 macros | passes on the RTL only | bench `bist` | open for the netlist |
+| Memory BIST in netlist simulation | passes on all 13 macros | passes on the placed netlist (13 of 13 macros) | `make netlist-bench`, run `bist`, eb0283a | closed at placement, open for the routed netlist |
+| Testbench on the placed netlist | every run passes | 12 of 12, four-state, no cell delays | `make netlist-bench`, eb0283a | closed at placement |
 | Sign-off | SIGNOFF PASS | only `lock`, `design`, `bench` and `--early` run | | open |
 
 The SRAM timing rests on the kit's typical-only views, derated by 10%, so
@@ -66,7 +67,7 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make synth` | netlist in `build/synth/` |
 | `make floorplan place picture check-floorplan` | placed database, timing and congestion reports, picture, floorplan and scan check in `build/pnr/` |
 | `make equiv-place` | proof of the placed netlist against the RTL |
-| `make scan-shift xcheck` | scan shift through every chain and the reset X check, on the placed netlist |
+| `make scan-shift xcheck netlist-bench` | scan shift through every chain, the reset X check and the twelve testbench runs, on the placed netlist |
 | `signoff run signoff/nbu.toml --only lock,design,bench` | the function checks of the sign-off |
 | `.ci/run` | what CI runs on every landing |
 
