@@ -13,12 +13,13 @@ architecture is reviewed the same way and added here.
 
 The last column names the testbench run or the check that covers each case.
 The testbench runs are described in the specification, section Verification.
-The twelve testbench runs, the protocol models, the floorplan and scan
-check and ``check_power_grid`` have been run on the design and pass (runs
-place-03 and the bench on the commit that the README names). The gate-level
-isolation run, the BIST netlist simulation, the scan shift simulation,
-sign-off hold at the fast corner and the IR run have not been run yet, so
-the cases that only they cover are still open.
+The twelve testbench runs (on the RTL and on the placed netlist, the BIST
+run included), the protocol models, the floorplan and scan check, the scan
+shift simulation and ``check_power_grid`` have been run on the design and
+pass (run place-04 and the commit that the README names). The gate-level run
+with the region forced unknown, sign-off hold at the fast corner and the IR
+run have not been run yet, so the cases that only they cover are still
+open.
 
 .. list-table::
    :header-rows: 1

@@ -728,12 +728,13 @@ simulation, idle power, the SLVT share (at most 28% of instances),
 utilization, and skew and insertion delay at the port registers.
 
 Of these, the SLVT share and utilization are measured by the placement stage
-and the floorplan check, and the four-state start of the RTL was run in the
-simulator from three random starts and from all ones, with every run passing
-and no assertion firing once reset has acted. The scan shift simulation, the
-capture check, the gate-level isolation run, BIST in netlist simulation,
-idle power and the port-register skew need the clock tree and the routed
-netlist and have not been run yet.
+and the floorplan check. On the placed netlist, ``make scan-shift`` shifts
+patterns through all 16 chains, ``make xcheck`` finds no control output
+unknown after reset from an all-unknown start, and ``make netlist-bench``
+passes all twelve testbench runs, BIST on the 13 macros included, four-state
+and without cell delays. The capture check, the gate-level run with the
+region forced unknown, idle power and the port-register skew need the clock
+tree or the routed netlist and have not been run yet.
 
 Results
 ~~~~~~~
