@@ -17,9 +17,9 @@ The twelve testbench runs (on the RTL and on the placed netlist, the BIST
 run included), the protocol models, the floorplan and scan check, the scan
 shift simulation and ``check_power_grid`` have been run on the design and
 pass (run place-04 and the commit that the README names). The gate-level run
-with the region forced unknown, sign-off hold at the fast corner and the IR
-run have not been run yet, so the cases that only they cover are still
-open.
+with the region forced unknown passes on the placed netlist. Sign-off hold
+at the fast corner and the IR run have not been run yet, so the cases that
+only they cover are still open.
 
 .. list-table::
    :header-rows: 1

@@ -732,9 +732,16 @@ and the floorplan check. On the placed netlist, ``make scan-shift`` shifts
 patterns through all 16 chains, ``make xcheck`` finds no control output
 unknown after reset from an all-unknown start, and ``make netlist-bench``
 passes all twelve testbench runs, BIST on the 13 macros included, four-state
-and without cell delays. The capture check, the gate-level run with the
-region forced unknown, idle power and the port-register skew need the clock
-tree or the routed netlist and have not been run yet.
+and without cell delays. ``make region-x`` runs the region run on the placed
+netlist with every net that a region cell drives forced unknown from 6
+cycles after ``pwr_sw_iso`` rises until it falls: every clamped output stays
+0, group 0 delivers 984 words per 1,000 cycles, and after the release the
+region reset clears the unknown state and engines 4 to 7 are served again.
+It was seen to fail on a netlist copy with one clamp bypassed. The run with
+``clk`` stopped at first is covered only by the reset X check, which starts
+the clock with ``rst_n`` low. The capture check, idle power and the
+port-register skew need the clock tree or the routed netlist and have not
+been run yet.
 
 Results
 ~~~~~~~

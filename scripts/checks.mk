@@ -1,6 +1,6 @@
 # Netlist checks of the placed design
 
-.PHONY: scan-shift xcheck netlist-bench gate-models
+.PHONY: scan-shift xcheck netlist-bench region-x gate-models
 
 CHECK_NETLIST ?= $(BUILD)/pnr/place.v
 CHECK_RESULTS ?= $(BUILD)/checks
@@ -29,3 +29,11 @@ xcheck: gate-models
 netlist-bench: gate-models
 	@sh scripts/netlist_bench.sh $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_RESULTS)/bench \
 		-- $(call sim_gate,run.f,nbu_tb,1)
+
+# Force the region unknown while it is isolated, in the region run
+region-x: gate-models
+	@mkdir -p $(CHECK_RESULTS)/region_x
+	@python3 scripts/region_x.py $(CHECK_NETLIST) $(CHECK_RESULTS)/region_x/region_x_tb.sv
+	@sh scripts/netlist_bench.sh $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_RESULTS)/region_x \
+		--only "+test=region" --extra $(abspath $(CHECK_RESULTS))/region_x/region_x_tb.sv \
+		-- $(call sim_gate,run.f,region_x_tb,1)

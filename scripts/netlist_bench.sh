@@ -1,13 +1,24 @@
 #!/bin/sh
 # Testbench runs on a netlist
 
-# Arguments: netlist, cell model list, results folder, then -- and the
-# simulator's command for one run, to which each run's plusargs are added
+# Arguments: netlist, cell model list, results folder, optionally
+# --only PLUSARGS (one run) and --extra FILE (a further bench file), then --
+# and the simulator's command for one run, to which the plusargs are added
 set -u
 netlist=$1
 cells=$2
 results=$3
-shift 4
+shift 3
+only=""
+extra=""
+while [ "$1" != "--" ]; do
+  case "$1" in
+    --only) only=$2; shift 2 ;;
+    --extra) extra=$2; shift 2 ;;
+    *) echo "netlist-bench: unknown argument $1"; exit 2 ;;
+  esac
+done
+shift
 mkdir -p "$results"
 
 # List the files of the run
@@ -19,12 +30,17 @@ repository=$(pwd)
     *) echo "$repository/$netlist" ;;
   esac
   python3 -c 'import json; d = json.load(open("design.json")); [print("+incdir+" + i) for i in d["bench"]["inc"]]; [print(f) for f in d["bench"]["files"]]'
+  [ -n "$extra" ] && echo "$extra"
 } > "$results/run.f"
 sed -i "s|^+incdir+\([^/]\)|+incdir+$repository/\1|; s|^\(model/\)|$repository/\1|; s|^\(tb/\)|$repository/\1|" "$results/run.f"
 
 # Run every plusargs entry of design.json with the core period last
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' > "$results/plusargs.txt"
+if [ -n "$only" ]; then
+  echo "$only" > "$results/plusargs.txt"
+else
+  python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' > "$results/plusargs.txt"
+fi
 passed=0
 failed=0
 number=0

@@ -43,7 +43,7 @@ given; `runs/` has the records.
 | Equivalence of the placed netlist with the RTL | proved | proved (scan held off) | `make equiv-place`, eb0283a | closed |
 | Static IR drop, VDD and VDD_SW | at most 3% at 1.25 times peak power | not run | | open |
 | Idle standard-cell power | at most 15% of full load | not run | | open |
-| Region forced unknown at gate level, clamps at 0 | every clamped output at 0 | not run | | open |
+| Region forced unknown at gate level, clamps at 0 | every clamped output at 0, engines 0 to 3 at full rate | clamped outputs 0, group 0 at 984 words per 1,000 cycles while the region's 10,170 nets are unknown | `make region-x`, placed netlist, eb0283a | closed at placement, open for the routed netlist |
 | Memory BIST in netlist simulation | passes on all 13 macros | passes on the placed netlist (13 of 13 macros) | `make netlist-bench`, run `bist`, eb0283a | closed at placement, open for the routed netlist |
 | Testbench on the placed netlist | every run passes | 12 of 12, four-state, no cell delays | `make netlist-bench`, eb0283a | closed at placement |
 | Sign-off | SIGNOFF PASS | only `lock`, `design`, `bench` and `--early` run | | open |
@@ -67,7 +67,7 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make synth` | netlist in `build/synth/` |
 | `make floorplan place picture check-floorplan` | placed database, timing and congestion reports, picture, floorplan and scan check in `build/pnr/` |
 | `make equiv-place` | proof of the placed netlist against the RTL |
-| `make scan-shift xcheck netlist-bench` | scan shift through every chain, the reset X check and the twelve testbench runs, on the placed netlist |
+| `make scan-shift xcheck netlist-bench region-x` | scan shift through every chain, the reset X check, the twelve testbench runs and the region run with the region forced unknown, on the placed netlist |
 | `signoff run signoff/nbu.toml --only lock,design,bench` | the function checks of the sign-off |
 | `.ci/run` | what CI runs on every landing |
 
