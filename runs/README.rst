@@ -80,3 +80,13 @@ Runs that decided something have a record in this folder.
      - not run
      - 49,746 placed
      - place-04-scan-clock-gates.rst
+   * - netlist checks
+     - 1fd00bd
+     - placed netlist simulation
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 49,746 placed
+     - netlist-checks.rst
