@@ -737,9 +737,10 @@ netlist with every net that a region cell drives forced unknown from 6
 cycles after ``pwr_sw_iso`` rises until it falls: every clamped output stays
 0, group 0 delivers 984 words per 1,000 cycles, and after the release the
 region reset clears the unknown state and engines 4 to 7 are served again.
-It was seen to fail on a netlist copy with one clamp bypassed. The run with
-``clk`` stopped at first is covered only by the reset X check, which starts
-the clock with ``rst_n`` low. The capture check, idle power and the
+It was seen to fail on a netlist copy with one clamp bypassed. The reset X
+check also holds ``clk`` stopped for its first 20 ns, with ``rst_n`` low,
+``pwr_sw_iso`` high and the region unknown, and finds the outputs of engines
+4 to 7 at 0 before any clock edge; with one clamp bypassed it fails. The capture check, idle power and the
 port-register skew need the clock tree or the routed netlist and have not
 been run yet.
 

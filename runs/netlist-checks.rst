@@ -17,7 +17,8 @@ delays.
      - 6 s
      - a netlist copy with one chain cut
    * - ``make xcheck``
-     - 29 of 29 control outputs known after both resets
+     - 29 of 29 control outputs known after both resets, and the outputs of
+       engines 4 to 7 at 0 while ``clk`` is still stopped
      - 2 s
      - a netlist copy with one reset connection cut
    * - ``make netlist-bench``
@@ -37,6 +38,5 @@ delays.
    region-x: region released at 12118000
    BENCH PASS
 
-Not covered: cell delays and shift timing, scan capture, the routed netlist,
-and a start with ``clk`` stopped and the region unknown (the reset check
-starts the clock with ``rst_n`` low).
+Not covered: cell delays and shift timing, scan capture and the routed
+netlist.

@@ -11,7 +11,7 @@ netlist=$1
 cell_list=$2
 folder=$3
 shift 4
-signal_count=29
+signal_count=30
 timeout_seconds=${XCHECK_TIMEOUT:-1800}
 bench=$(dirname "$0")/../tests/cases/xcheck_reset_tb.sv
 
@@ -38,7 +38,7 @@ start=$(date +%s)
 timeout "$timeout_seconds" "$@" > "$folder/sim.log" 2>&1 < /dev/null
 status=$?
 echo "xcheck: simulation ended with status $status after $(( $(date +%s) - start )) s, see $folder/sim.log"
-grep -E '^XCHECK (resets|first|rst_n|isolation|checking|read|.* unknown at)' "$folder/sim.log" | sed 's/^XCHECK /xcheck: /'
+grep -E '^XCHECK (resets|first|rst_n|isolation|checking|read|clamps|.* unknown at|.* not clamped)' "$folder/sim.log" | sed 's/^XCHECK /xcheck: /'
 
 # Count the outputs that stayed known
 passed=0

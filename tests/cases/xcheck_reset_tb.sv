@@ -90,8 +90,30 @@ module xcheck_reset_tb;
     .eng7_rsp_id(), .eng7_rsp_data()
   );
 
-  always #(CLK_PERIOD_NS / 2) clk = ~clk;
+  // Hold clk stopped at first, with the region isolated and unknown
+  localparam real STOPPED_NS = 20.0;
+  logic clk_running = 1'b0;
+
+  initial #(STOPPED_NS) clk_running = 1'b1;
+
+  always #(CLK_PERIOD_NS / 2) clk = clk_running ? ~clk : 1'b0;
   always #(PCLK_PERIOD_NS / 2) pclk = ~pclk;
+
+  // Check the clamps before clk has run
+  // With rst_n low and pwr_sw_iso high, the raw term of the clamp enable
+  // must hold the outputs of engines 4 to 7 at 0 without a clock edge.
+  int stopped_unclamped = 0;
+
+  initial begin
+    #(STOPPED_NS / 2);
+    for (int port = 4; port < PORTS; port++) begin
+      if (req_ready[port] !== 1'b0 || rsp_valid[port] !== 1'b0 || rsp_kind[port] !== 2'b00) begin
+        $display("XCHECK eng%0d outputs not clamped with clk stopped", port);
+        stopped_unclamped++;
+      end
+    end
+    $display("XCHECK clamps checked with clk stopped at %0t ps", $realtime);
+  end
 
   // Apply the resets
   // rst_n rises 10 clk cycles after presetn, so presetn has been low for
@@ -205,6 +227,7 @@ module xcheck_reset_tb;
     for (int index = 0; index < SIGNALS; index++) begin
       $display("XCHECK signal %s unknown %0d of %0d", names[index], unknown[index], CHECK_CYCLES);
     end
+    $display("XCHECK signal stopped_clock_clamps unknown %0d of %0d", stopped_unclamped, PORTS - 4);
     $display("XCHECK done");
     $finish;
   end
