@@ -1,4 +1,4 @@
-# Layout flow through detailed placement
+# Layout flow through the clock tree
 
 PNR_RESULTS ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/nbu_top.v
@@ -7,10 +7,11 @@ PNR_THREADS ?= 8
 PICTURE_TOOL ?= openroad -exit
 export PNR_RESULTS PNR_NETLIST PNR_SDC PNR_THREADS
 
-.PHONY: floorplan place picture check-floorplan
+.PHONY: floorplan place cts picture check-floorplan
 
 floorplan: $(PNR_RESULTS)/floorplan.odb
 place: $(PNR_RESULTS)/place.odb $(PNR_RESULTS)/place_timing.rpt
+cts: $(PNR_RESULTS)/cts.odb
 picture: $(PNR_RESULTS)/placed.png
 check-floorplan: $(PNR_RESULTS)/check_floorplan.log
 
@@ -20,6 +21,7 @@ pnr_constraints := $(sort $(PNR_SDC) $(wildcard constraints/*.sdc))
 floorplan_inputs := $(PNR_NETLIST) $(pnr_constraints) $(pnr_settings) \
 	flow/floorplan.tcl flow/macros.tcl flow/region.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl
 place_inputs := $(pnr_constraints) $(pnr_settings) flow/place.tcl flow/scan_stitch.tcl
+cts_inputs := $(pnr_constraints) $(pnr_settings) flow/cts.tcl
 report_inputs := $(pnr_constraints) $(pnr_settings) flow/report.tcl
 picture_inputs := $(pnr_settings) flow/picture.tcl
 check_inputs := $(pnr_settings) scripts/check_floorplan.tcl
@@ -31,6 +33,7 @@ $(PNR_RESULTS)/$(1).sum: stamp-force | $($(1)_inputs)
 endef
 $(eval $(call pnr_stamp_rule,floorplan,$(PNR)))
 $(eval $(call pnr_stamp_rule,place,$(PNR)))
+$(eval $(call pnr_stamp_rule,cts,$(PNR)))
 $(eval $(call pnr_stamp_rule,report,$(PNR)))
 $(eval $(call pnr_stamp_rule,picture,$(PICTURE_TOOL)))
 $(eval $(call pnr_stamp_rule,check,$(PNR)))
@@ -49,6 +52,11 @@ $(PNR_RESULTS)/floorplan.odb: $(PNR_RESULTS)/floorplan.sum
 
 $(PNR_RESULTS)/place.odb: $(PNR_RESULTS)/place.sum $(PNR_RESULTS)/floorplan.odb
 	$(call run_stage,flow/place.tcl,$(PNR),place)
+
+# Build the clock tree, and show the SRAM clock leads and the timing after it
+$(PNR_RESULTS)/cts.odb: $(PNR_RESULTS)/cts.sum $(PNR_RESULTS)/place.odb
+	$(call run_stage,flow/cts.tcl,$(PNR),cts)
+	@grep -E '^(Clock tree:|SRAM clock lead)' $(PNR_RESULTS)/cts.log | tail -n 18
 
 $(PNR_RESULTS)/place_timing.rpt: $(PNR_RESULTS)/report.sum $(PNR_RESULTS)/place.odb
 	$(call run_stage,flow/report.tcl,$(PNR),report)
