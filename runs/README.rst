@@ -90,3 +90,13 @@ Runs that decided something have a record in this folder.
      - not run
      - 49,746 placed
      - netlist-checks.rst
+   * - cts-01
+     - the commit that adds the stage
+     - clock tree
+     - +15.9
+     - 0
+     - +6.2 (FF)
+     - not run
+     - not run
+     - 56,298 placed
+     - cts-01.rst
