@@ -91,7 +91,7 @@ Runs that decided something have a record in this folder.
      - 49,746 placed
      - netlist-checks.rst
    * - cts-01
-     - the commit that adds the stage
+     - bfc23ac
      - clock tree
      - +15.9
      - 0

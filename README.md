@@ -17,10 +17,11 @@ shaded on the east side.*
 
 ## Status
 
-The RTL, testbench, protocol models, constraints and the flow through
-detailed placement are in place. Timing closes at placement. The clock
-tree, routing, GDS and the whole sign-off run have not been made yet, so the
-block is **not signed off**. Figures come from the runs named, on the commit
+The RTL, testbench, protocol models, constraints and the flow through the
+clock tree are in place. Timing closes at placement and after the clock
+tree, with parasitics estimated from placement. Routing, the GDS and the
+whole sign-off run have not been made yet, so the block is **not signed
+off**. Figures come from the runs named, on the commit
 given; `runs/` has the records.
 
 | Target | Specification | Measured | Run, commit | State |
@@ -32,6 +33,8 @@ given; `runs/` has the records.
 | Request to data, no contention | at most 4 cycles | 4 | bench `latency`, 53ba478 | closed |
 | Writeback to waiting port | at most 4 cycles | 4 | bench `late`, 53ba478 | closed |
 | Setup at 909 ps, func, SS, 5% OCV, after placement | WNS no worse than -45 ps | +27.4 ps, TNS 0 | place-04, eb0283a | closed at placement |
+| Setup and hold after the clock tree, func, placement parasitics | slack not negative | setup +15.9 ps at SS, hold +6.2 ps at FF | cts-01, bfc23ac | closed before routing |
+| SRAM clock lead at the fast corner | at least 45 ps | 52.4 to 77.3 ps | cts-01, bfc23ac | closed before routing |
 | Setup and hold in all three modes, routed | slack not negative | not run | | open |
 | Port budgets (engine 364, CTU 409, reconstruction 455 ps, APB 4 ns) | in the SDC, checked | early constraint check passes | `--early`, 53ba478 | closed for constraints, open for routed timing |
 | SLVT share | at most 28% of instances | 0% | place-04, eb0283a | closed at placement |
@@ -66,6 +69,7 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make model` | the two protocol models (Murphi, needs the `rumur` package), outside CI |
 | `make synth` | netlist in `build/synth/` |
 | `make floorplan place picture check-floorplan` | placed database, timing and congestion reports, picture, floorplan and scan check in `build/pnr/` |
+| `make cts` | clock tree, setup and hold repair, reports at SS and FF in `build/pnr/` |
 | `make equiv-place` | proof of the placed netlist against the RTL |
 | `make scan-shift xcheck netlist-bench region-x` | scan shift through every chain, the reset X check, the twelve testbench runs and the region run with the region forced unknown, on the placed netlist |
 | `signoff run signoff/nbu.toml --only lock,design,bench` | the function checks of the sign-off |
