@@ -3,26 +3,12 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/supply.tcl
+source $flow_dir/fence.tcl
 set stage_start [clock seconds]
 set_thread_count $thread_count
 
 # Read the placement at the slow and the fast corner
-# The macros have a typical view only, so both corners read it.
-define_corners slow fast
-set fast_libs {}
-foreach lib $slow_libs {
-    set fast_lib [string map {_SS_ _FF_} $lib]
-    if {![file exists $fast_lib]} {
-        error "cts: no fast view $fast_lib"
-    }
-    lappend fast_libs $fast_lib
-}
-foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $fast_libs $macro_libs] {
-    read_liberty -corner fast $lib
-}
+source $flow_dir/corners.tcl
 read_db $results_dir/place.odb
 read_sdc $sdc_file
 source $rc_script
@@ -44,40 +30,6 @@ foreach inst [$block getInsts] {
 }
 
 set fence [lindex [[$block findRegion $region_name] getBoundaries] 0]
-
-# Move cells that stay on the always-on supply out of the fence
-# The legalizer would otherwise carry such a clock or repair buffer deep
-# inside the fence out by a long way, or stop on it.
-proc move_out_of_fence {} {
-    global region_name domain_gap
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set fence [lindex [[$block findRegion $region_name] getBoundaries] 0]
-    set gap [expr {round($domain_gap * $dbu)}]
-    set moved 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$inst getGroup] ne "NULL" || [$master isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
-            continue
-        }
-        if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        if {$x + [$master getWidth] <= [$fence xMin] || $x >= [$fence xMax] || $y < [$fence yMin] || $y >= [$fence yMax]} {
-            continue
-        }
-        set west [expr {[$fence xMin] - $gap - [$master getWidth]}]
-        set east [expr {[$fence xMax] + $gap}]
-        if {$x - $west < $east - $x} {
-            $inst setLocation $west $y
-        } else {
-            $inst setLocation $east $y
-        }
-        incr moved
-    }
-    puts "Clock tree: $moved always-on cells moved out of the fence"
-}
 
 # Gather the root clock gates
 set root_gates {}
@@ -509,10 +461,17 @@ if {[sta::worst_slack -max] < 0} {
     puts [format "Clock tree: worst slack %.1f ps with SLVT" [sta::worst_slack -max]]
 }
 
-# Repair hold without SLVT
+# Repair hold without SLVT, with the delay cells as well
+# The port inputs count hold from the mean clock arrival with no minimum
+# delay outside, so each intake register clocked late needs 20 to 30 ps at
+# the fast corner. A delay cell gives that in one or two cells where plain
+# buffers take three or four.
 set hold_margin 5
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
 puts "Clock tree: hold repair added [expr {[llength [$block getInsts]] - $before_hold}] cells"
 
 # Legalize, then repair what legalizing moved

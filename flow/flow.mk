@@ -7,11 +7,13 @@ PNR_THREADS ?= 8
 PICTURE_TOOL ?= openroad -exit
 export PNR_RESULTS PNR_NETLIST PNR_SDC PNR_THREADS
 
-.PHONY: floorplan place cts picture check-floorplan
+.PHONY: floorplan place cts groute route picture check-floorplan
 
 floorplan: $(PNR_RESULTS)/floorplan.odb
 place: $(PNR_RESULTS)/place.odb $(PNR_RESULTS)/place_timing.rpt
 cts: $(PNR_RESULTS)/cts.odb
+groute: $(PNR_RESULTS)/groute.odb
+route: $(PNR_RESULTS)/route.odb
 picture: $(PNR_RESULTS)/placed.png
 check-floorplan: $(PNR_RESULTS)/check_floorplan.log
 
@@ -21,7 +23,10 @@ pnr_constraints := $(sort $(PNR_SDC) $(wildcard constraints/*.sdc))
 floorplan_inputs := $(PNR_NETLIST) $(pnr_constraints) $(pnr_settings) \
 	flow/floorplan.tcl flow/macros.tcl flow/region.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl
 place_inputs := $(pnr_constraints) $(pnr_settings) flow/place.tcl flow/scan_stitch.tcl
-cts_inputs := $(pnr_constraints) $(pnr_settings) flow/cts.tcl
+stage_common := flow/corners.tcl flow/fence.tcl
+cts_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/cts.tcl
+groute_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/groute.tcl
+route_inputs := $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/route.tcl
 report_inputs := $(pnr_constraints) $(pnr_settings) flow/report.tcl
 picture_inputs := $(pnr_settings) flow/picture.tcl
 check_inputs := $(pnr_settings) scripts/check_floorplan.tcl
@@ -34,6 +39,8 @@ endef
 $(eval $(call pnr_stamp_rule,floorplan,$(PNR)))
 $(eval $(call pnr_stamp_rule,place,$(PNR)))
 $(eval $(call pnr_stamp_rule,cts,$(PNR)))
+$(eval $(call pnr_stamp_rule,groute,$(PNR)))
+$(eval $(call pnr_stamp_rule,route,$(PNR)))
 $(eval $(call pnr_stamp_rule,report,$(PNR)))
 $(eval $(call pnr_stamp_rule,picture,$(PICTURE_TOOL)))
 $(eval $(call pnr_stamp_rule,check,$(PNR)))
@@ -57,6 +64,16 @@ $(PNR_RESULTS)/place.odb: $(PNR_RESULTS)/place.sum $(PNR_RESULTS)/floorplan.odb
 $(PNR_RESULTS)/cts.odb: $(PNR_RESULTS)/cts.sum $(PNR_RESULTS)/place.odb
 	$(call run_stage,flow/cts.tcl,$(PNR),cts)
 	@grep -E '^(Clock tree:|SRAM clock lead)' $(PNR_RESULTS)/cts.log | tail -n 18
+
+# Route globally and repair on the global routes
+$(PNR_RESULTS)/groute.odb: $(PNR_RESULTS)/groute.sum $(PNR_RESULTS)/cts.odb
+	$(call run_stage,flow/groute.tcl,$(PNR),groute)
+	@grep -E '^(Global route|\[INFO GRT-0096\]|Total)' $(PNR_RESULTS)/groute.log | tail -n 20
+
+# Route in detail and fill the rows
+$(PNR_RESULTS)/route.odb: $(PNR_RESULTS)/route.sum $(PNR_RESULTS)/groute.odb
+	$(call run_stage,flow/route.tcl,$(PNR),route)
+	@grep -E '^(Detailed route)' $(PNR_RESULTS)/route.log
 
 $(PNR_RESULTS)/place_timing.rpt: $(PNR_RESULTS)/report.sum $(PNR_RESULTS)/place.odb
 	$(call run_stage,flow/report.tcl,$(PNR),report)
