@@ -91,3 +91,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after the first global placement"
+
+# Power of the workload's steady streaming, at the specification's corner
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Bump feed points, written by scripts/bumps.py from the floorplan's DEF
+# (make bumps). VDD and VSS bumps at 50 um pitch over the whole block, half a
+# pitch apart, VDD_SW bumps over the region, and points on the M9 straps
+# under each 16 um pad.
+sources.VDD = [
+    ["M9", 30.740, 19.000], ["M9", 30.740, 25.000], ["M9", 30.740, 31.000], ["M9", 20.740, 19.000], ["M9", 20.740, 25.000], ["M9", 20.740, 31.000],
+    ["M9", 30.740, 69.000], ["M9", 30.740, 75.000], ["M9", 30.740, 81.000], ["M9", 20.740, 69.000], ["M9", 20.740, 75.000], ["M9", 20.740, 81.000],
+    ["M9", 30.740, 119.000], ["M9", 30.740, 125.000], ["M9", 30.740, 131.000], ["M9", 20.740, 119.000], ["M9", 20.740, 125.000], ["M9", 20.740, 131.000],
+    ["M9", 80.740, 19.000], ["M9", 80.740, 25.000], ["M9", 80.740, 31.000], ["M9", 70.740, 19.000], ["M9", 70.740, 25.000], ["M9", 70.740, 31.000],
+    ["M9", 80.740, 69.000], ["M9", 80.740, 75.000], ["M9", 80.740, 81.000], ["M9", 70.740, 69.000], ["M9", 70.740, 75.000], ["M9", 70.740, 81.000],
+    ["M9", 80.740, 119.000], ["M9", 80.740, 125.000], ["M9", 80.740, 131.000], ["M9", 70.740, 119.000], ["M9", 70.740, 125.000], ["M9", 70.740, 131.000],
+    ["M9", 130.740, 19.000], ["M9", 130.740, 25.000], ["M9", 130.740, 31.000], ["M9", 120.740, 19.000], ["M9", 120.740, 25.000], ["M9", 120.740, 31.000],
+    ["M9", 130.740, 69.000], ["M9", 130.740, 75.000], ["M9", 130.740, 81.000], ["M9", 120.740, 69.000], ["M9", 120.740, 75.000], ["M9", 120.740, 81.000],
+    ["M9", 130.740, 119.000], ["M9", 130.740, 125.000], ["M9", 130.740, 131.000], ["M9", 120.740, 119.000], ["M9", 120.740, 125.000], ["M9", 120.740, 131.000],
+    ["M9", 180.740, 19.000], ["M9", 180.740, 25.000], ["M9", 180.740, 31.000], ["M9", 170.740, 19.000], ["M9", 170.740, 25.000], ["M9", 170.740, 31.000],
+    ["M9", 180.740, 69.000], ["M9", 180.740, 75.000], ["M9", 180.740, 81.000], ["M9", 170.740, 69.000], ["M9", 170.740, 75.000], ["M9", 170.740, 81.000],
+    ["M9", 180.740, 119.000], ["M9", 180.740, 125.000], ["M9", 180.740, 131.000], ["M9", 170.740, 119.000], ["M9", 170.740, 125.000], ["M9", 170.740, 131.000],
+    ["M9", 232.936, 19.000], ["M9", 232.936, 25.000], ["M9", 232.936, 31.000], ["M9", 222.936, 19.000], ["M9", 222.936, 25.000], ["M9", 222.936, 31.000],
+    ["M9", 232.936, 69.000], ["M9", 232.936, 75.000], ["M9", 232.936, 81.000], ["M9", 222.936, 69.000], ["M9", 222.936, 75.000], ["M9", 222.936, 81.000],
+    ["M9", 232.936, 119.000], ["M9", 232.936, 125.000], ["M9", 232.936, 131.000], ["M9", 222.936, 119.000], ["M9", 222.936, 125.000], ["M9", 222.936, 131.000],
+]
+sources.VSS = [
+    ["M9", 55.740, 44.000], ["M9", 55.740, 50.000], ["M9", 55.740, 56.000], ["M9", 45.740, 44.000], ["M9", 45.740, 50.000], ["M9", 45.740, 56.000],
+    ["M9", 55.740, 94.000], ["M9", 55.740, 100.000], ["M9", 55.740, 106.000], ["M9", 45.740, 94.000], ["M9", 45.740, 100.000], ["M9", 45.740, 106.000],
+    ["M9", 55.740, 144.000], ["M9", 55.740, 150.000], ["M9", 55.740, 156.000], ["M9", 45.740, 144.000], ["M9", 45.740, 150.000], ["M9", 45.740, 156.000],
+    ["M9", 105.740, 44.000], ["M9", 105.740, 50.000], ["M9", 105.740, 56.000], ["M9", 95.740, 44.000], ["M9", 95.740, 50.000], ["M9", 95.740, 56.000],
+    ["M9", 105.740, 94.000], ["M9", 105.740, 100.000], ["M9", 105.740, 106.000], ["M9", 95.740, 94.000], ["M9", 95.740, 100.000], ["M9", 95.740, 106.000],
+    ["M9", 105.740, 144.000], ["M9", 105.740, 150.000], ["M9", 105.740, 156.000], ["M9", 95.740, 144.000], ["M9", 95.740, 150.000], ["M9", 95.740, 156.000],
+    ["M9", 155.740, 44.000], ["M9", 155.740, 50.000], ["M9", 155.740, 56.000], ["M9", 145.740, 44.000], ["M9", 145.740, 50.000], ["M9", 145.740, 56.000],
+    ["M9", 155.740, 94.000], ["M9", 155.740, 100.000], ["M9", 155.740, 106.000], ["M9", 145.740, 94.000], ["M9", 145.740, 100.000], ["M9", 145.740, 106.000],
+    ["M9", 155.740, 144.000], ["M9", 155.740, 150.000], ["M9", 155.740, 156.000], ["M9", 145.740, 144.000], ["M9", 145.740, 150.000], ["M9", 145.740, 156.000],
+    ["M9", 207.936, 44.000], ["M9", 207.936, 50.000], ["M9", 207.936, 56.000], ["M9", 197.936, 44.000], ["M9", 197.936, 50.000], ["M9", 197.936, 56.000],
+    ["M9", 207.936, 94.000], ["M9", 207.936, 100.000], ["M9", 207.936, 106.000], ["M9", 197.936, 94.000], ["M9", 197.936, 100.000], ["M9", 197.936, 106.000],
+    ["M9", 207.936, 144.000], ["M9", 207.936, 150.000], ["M9", 207.936, 156.000], ["M9", 197.936, 144.000], ["M9", 197.936, 150.000], ["M9", 197.936, 156.000],
+    ["M9", 255.740, 44.000], ["M9", 255.740, 50.000], ["M9", 255.740, 56.000], ["M9", 245.740, 44.000], ["M9", 245.740, 50.000], ["M9", 245.740, 56.000],
+    ["M9", 255.740, 94.000], ["M9", 255.740, 100.000], ["M9", 255.740, 106.000], ["M9", 245.740, 94.000], ["M9", 245.740, 100.000], ["M9", 245.740, 106.000],
+    ["M9", 255.740, 144.000], ["M9", 255.740, 150.000], ["M9", 255.740, 156.000], ["M9", 245.740, 144.000], ["M9", 245.740, 150.000], ["M9", 245.740, 156.000],
+]
+sources.VDD_SW = [
+    ["M9", 200.436, 19.000], ["M9", 200.436, 25.000], ["M9", 200.436, 31.000],
+    ["M9", 200.436, 69.000], ["M9", 200.436, 75.000], ["M9", 200.436, 81.000],
+    ["M9", 200.436, 119.000], ["M9", 200.436, 125.000], ["M9", 200.436, 131.000],
+]
