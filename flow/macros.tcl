@@ -78,7 +78,10 @@ proc put_macro {inst x y orientation} {
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Keep every macro on the pitch of its M4 pins, so that stacked macros abut on track
+# Keep every macro on the pitch of its M4 pins
+# Stacked macros stand a few tracks apart, under one row height so that no
+# row fits between them. Abutted, the wire to a pin at the corner of the
+# upper macro broke M4 spacing to the lower one's obstruction.
 set pin_pitch [expr {[[[$db getTech] findLayer M4] getPitch] / double($dbu)}]
 
 # Left store in the south-west corner, pins east towards the stager and writeback
@@ -87,12 +90,12 @@ set y [snap_up $core_y0 $pin_pitch]
 set left_store_box [put_macro $left_store $x $y MY]
 
 # Group 0 pair stacked on the left store, pins west towards ports 0 to 3
-set y [lindex $left_store_box 3]
+set y [snap_up [expr {[lindex $left_store_box 3] + $macro_stack_gap}] $pin_pitch]
 set group0_boxes {}
 foreach bank $group0_banks {
     set box [put_macro $bank $x $y R0]
     lappend group0_boxes $box
-    set y [lindex $box 3]
+    set y [snap_up [expr {[lindex $box 3] + $macro_stack_gap}] $pin_pitch]
 }
 
 # Line store columns, each 256x128 above its 256x64, in two facing pairs
@@ -119,7 +122,7 @@ set group1_boxes {}
 foreach bank $group1_banks {
     set box [put_macro $bank $fence_x0 $y MY]
     lappend group1_boxes $box
-    set y [lindex $box 3]
+    set y [snap_up [expr {[lindex $box 3] + $macro_stack_gap}] $pin_pitch]
 }
 
 # Keep the pin channel of every bank free for its wiring

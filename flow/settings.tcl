@@ -38,6 +38,7 @@ set target_utilization 0.53
 set aspect_ratio 1.5
 set core_margin_rows 8
 set macro_halo 2.0
+set macro_stack_gap 0.192
 set tap_distance 25.0
 set bank_channel 15.0
 set linestore_channel 14.0

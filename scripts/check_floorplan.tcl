@@ -103,7 +103,8 @@ foreach inst $macros {
 result [expr {[llength $macros] == 13 && [llength $macro_faults] == 0}] macros \
     "[llength $macros] macros placed and fixed inside the core[expr {[llength $macro_faults] ? ": [lrange $macro_faults 0 3]" : ""}]"
 
-# Gaps between macros, and to the core edge, are abutted or wide enough for rows with taps
+# Gaps between macros, and to the core edge, hold no row or are wide enough for rows with taps
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 proc gap_between {a0 a1 b0 b1} {
     return [expr {max($b0 - $a1, $a0 - $b1)}]
 }
@@ -112,7 +113,7 @@ foreach first $macros {
     set a [$first getBBox]
     foreach {edge gap} [list west [um [expr {[$a xMin] - [$core xMin]}]] east [um [expr {[$core xMax] - [$a xMax]}]] \
                              south [um [expr {[$a yMin] - [$core yMin]}]] north [um [expr {[$core yMax] - [$a yMax]}]]] {
-        if {$gap > 0.1 && $gap < $least_macro_gap} {
+        if {$gap >= $row_height && $gap < $least_macro_gap} {
             lappend gap_faults [format "%s %.2f um from the %s core edge" [$first getName] $gap $edge]
         }
     }
@@ -125,15 +126,15 @@ foreach first $macros {
         set gap_y [um [gap_between [$a yMin] [$a yMax] [$b yMin] [$b yMax]]]
         if {$gap_x < 0 && $gap_y < 0} {
             lappend gap_faults "[$first getName] overlaps [$second getName]"
-        } elseif {$gap_y < 0 && $gap_x > 0.1 && $gap_x < $least_macro_gap} {
+        } elseif {$gap_y < 0 && $gap_x >= $row_height && $gap_x < $least_macro_gap} {
             lappend gap_faults [format "%s and %s %.2f um apart" [$first getName] [$second getName] $gap_x]
-        } elseif {$gap_x < 0 && $gap_y > 0.1 && $gap_y < $least_macro_gap} {
+        } elseif {$gap_x < 0 && $gap_y >= $row_height && $gap_y < $least_macro_gap} {
             lappend gap_faults [format "%s and %s %.2f um apart" [$first getName] [$second getName] $gap_y]
         }
     }
 }
 result [expr {[llength $gap_faults] == 0}] macro_gaps \
-    "abutted or at least $least_macro_gap um[expr {[llength $gap_faults] ? ": [lrange $gap_faults 0 3]" : ""}]"
+    "under a row height or at least $least_macro_gap um[expr {[llength $gap_faults] ? ": [lrange $gap_faults 0 3]" : ""}]"
 
 # Pin edge of every macro, from its signal pins
 proc pin_edge {inst} {
