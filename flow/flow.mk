@@ -7,14 +7,17 @@ PNR_THREADS ?= 8
 PICTURE_TOOL ?= openroad -exit
 export PNR_RESULTS PNR_NETLIST PNR_SDC PNR_THREADS
 
-.PHONY: floorplan place cts groute route picture check-floorplan
+.PHONY: floorplan place cts groute route final gds picture routed-picture check-floorplan
 
 floorplan: $(PNR_RESULTS)/floorplan.odb
 place: $(PNR_RESULTS)/place.odb $(PNR_RESULTS)/place_timing.rpt
 cts: $(PNR_RESULTS)/cts.odb
 groute: $(PNR_RESULTS)/groute.odb
 route: $(PNR_RESULTS)/route.odb
+final: $(PNR_RESULTS)/final.def
+gds: $(PNR_RESULTS)/final.gds
 picture: $(PNR_RESULTS)/placed.png
+routed-picture: $(PNR_RESULTS)/routed.png
 check-floorplan: $(PNR_RESULTS)/check_floorplan.log
 
 # Inputs of each stage, whose content decides whether it runs again
@@ -27,6 +30,8 @@ stage_common := flow/corners.tcl flow/fence.tcl
 cts_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/cts.tcl
 groute_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/groute.tcl
 route_inputs := $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/route.tcl
+final_inputs := $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/final.tcl
+gds_inputs := $(pnr_settings) $(GDS_SCRIPT)
 report_inputs := $(pnr_constraints) $(pnr_settings) flow/report.tcl
 picture_inputs := $(pnr_settings) flow/picture.tcl
 check_inputs := $(pnr_settings) scripts/check_floorplan.tcl
@@ -41,6 +46,8 @@ $(eval $(call pnr_stamp_rule,place,$(PNR)))
 $(eval $(call pnr_stamp_rule,cts,$(PNR)))
 $(eval $(call pnr_stamp_rule,groute,$(PNR)))
 $(eval $(call pnr_stamp_rule,route,$(PNR)))
+$(eval $(call pnr_stamp_rule,final,$(PNR)))
+$(eval $(call pnr_stamp_rule,gds,$(PNR)))
 $(eval $(call pnr_stamp_rule,report,$(PNR)))
 $(eval $(call pnr_stamp_rule,picture,$(PICTURE_TOOL)))
 $(eval $(call pnr_stamp_rule,check,$(PNR)))
@@ -75,6 +82,16 @@ $(PNR_RESULTS)/route.odb: $(PNR_RESULTS)/route.sum $(PNR_RESULTS)/groute.odb
 	$(call run_stage,flow/route.tcl,$(PNR),route)
 	@grep -E '^(Detailed route)' $(PNR_RESULTS)/route.log
 
+# Write the views for sign-off, then extract and time the routed design
+$(PNR_RESULTS)/final.def: $(PNR_RESULTS)/final.sum $(PNR_RESULTS)/route.odb
+	$(call run_stage,flow/final.tcl,$(PNR),final)
+	@grep -E '^(Final)' $(PNR_RESULTS)/final.log
+
+# Stream the final database with the kit's cell layouts
+$(PNR_RESULTS)/final.gds: $(PNR_RESULTS)/gds.sum $(PNR_RESULTS)/final.def
+	$(call run_stage,$(GDS_SCRIPT),$(PNR),gds)
+	@grep -E '^gds:' $(PNR_RESULTS)/gds.log
+
 $(PNR_RESULTS)/place_timing.rpt: $(PNR_RESULTS)/report.sum $(PNR_RESULTS)/place.odb
 	$(call run_stage,flow/report.tcl,$(PNR),report)
 	@! grep -E 'STA-0366|not found' $(PNR_RESULTS)/report.log || \
@@ -82,6 +99,9 @@ $(PNR_RESULTS)/place_timing.rpt: $(PNR_RESULTS)/report.sum $(PNR_RESULTS)/place.
 
 $(PNR_RESULTS)/placed.png: $(PNR_RESULTS)/picture.sum $(PNR_RESULTS)/place.odb
 	$(call run_stage,flow/picture.tcl,QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL),picture)
+
+$(PNR_RESULTS)/routed.png: $(PNR_RESULTS)/picture.sum $(PNR_RESULTS)/final.def
+	$(call run_stage,flow/picture.tcl,QT_QPA_PLATFORM=offscreen PICTURE_ROUTING=1 PICTURE_DEF=$(PNR_RESULTS)/final.def PICTURE_FILE=$@ $(PICTURE_TOOL),routed_picture)
 
 # Hold the placed design to the floorplan and scan targets
 $(PNR_RESULTS)/check_floorplan.log: $(PNR_RESULTS)/check.sum $(PNR_RESULTS)/place.odb

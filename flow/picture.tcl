@@ -12,10 +12,12 @@ foreach lef [list $tech_lef {*}$cell_lefs {*}$macro_lefs] {
 }
 read_def $picture_def
 
-# Show cells, macros, pins and the fence, with the grid above M7 only
+# Show cells, macros, pins and the fence, and the signal layers of a routed layout
+set show_routing [expr {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)}]
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend options -display_option [list Layers/$layer false]
+    set shown [expr {$show_routing && $layer in {M2 M3 M4 M5 M6 M7}}]
+    lappend options -display_option [list Layers/$layer $shown]
 }
 lappend options -display_option {Misc/Regions true}
 lappend options -display_option {Misc/Instances/Names false}

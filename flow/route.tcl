@@ -21,7 +21,7 @@ detailed_route -output_drc $results_dir/route_drc.rpt -droute_end_iter 64 -verbo
 puts "Detailed route took [expr {[clock seconds] - $route_start}] s"
 
 # Fill the rows, the fence's fillers on the switched supply
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 connect_supplies
 check_placement
 

@@ -1,0 +1,49 @@
+# Final stage
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set stage_start [clock seconds]
+set_thread_count $thread_count
+
+# Read the routed design
+source $flow_dir/corners.tcl
+set routed_db [expr {[info exists ::env(PNR_ROUTED)] ? $::env(PNR_ROUTED) : "$results_dir/route.odb"}]
+read_db $routed_db
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Write the views for sign-off before extraction, which drops the router's patches
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+write_verilog $results_dir/final.v
+write_verilog -include_pwr_gnd $results_dir/final_pg.v
+write_sdc -no_timestamp $results_dir/final.sdc
+
+# Extract, and time both corners
+# The kit has one set of extraction rules, which serves both corners.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+puts [format "Final: worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Write the timing report, setup at the slow corner and hold at the fast one
+set timing_file $results_dir/final_timing.rpt
+file delete -force $timing_file
+foreach {title delay corner} {"Setup, slow corner" max slow "Hold, fast corner" min fast} {
+    set handle [open $timing_file a]
+    puts $handle "\n$title\n"
+    close $handle
+    report_checks -path_delay $delay -scenes $corner -format slack_only >> $timing_file
+    report_checks -path_delay $delay -scenes $corner -group_path_count $path_count -format summary >> $timing_file
+    report_checks -path_delay $delay -scenes $corner -group_path_count 3 -fields {slew cap fanout} >> $timing_file
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_file
+report_design_area >> $timing_file
+report_wns
+report_tns
+report_wns -min
+report_tns -min
+report_design_area
+puts "Final stage took [expr {[clock seconds] - $stage_start}] s"
