@@ -30,3 +30,6 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(firstword $(PNR)) $(SIM) $(EQUIV
 # summary of cells and slack by the layout estimate is shown
 SYNTH_LOG_ERRORS = SDC-002
 SYNTH_LOG_SUMMARY = FLOW-040
+
+# GDS merge, with the router's own stream writer
+GDS_SCRIPT = tools/gds.tcl
