@@ -169,7 +169,7 @@ Reconstruction input
    * - ``wb_data``
      - in
      - 256
-     - bits 191:0 context word, 197:192 CTU x, 203:198 CTU y, 255:204 zero
+     - bits 191:0 context word, 197:192 CTU x, 203:198 CTU y (not read), 255:204 zero
 
 APB
 ~~~
@@ -433,7 +433,9 @@ is cleared, and it is delivered to every port whose parked fetch waits for it
 and to every open candidate on it. Beats of kind 2 and 3 are accepted and write nothing, but
 ``wb_last`` on such a beat still ends the CTU. Bits 7:4 of ``wb_index`` and
 bits 255:204 of ``wb_data`` are ignored. The block writes where the beat's
-CTU x and y say, so a beat must name the CTU that is being written back. The
+CTU x says, so a beat must name the CTU that is being written back. Its CTU y
+(bits 203:198) is not read, because the line store is indexed by column group
+and the left store by slot. The
 block can take one beat per cycle. It
 drops ``wb_ready`` for one cycle when it saves the above-left group, and
 holds it low while the stager checks the left-store slot that a right-column

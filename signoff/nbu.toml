@@ -85,6 +85,32 @@ scheme = "other"
 from = ["rst_n", "pwr_sw_iso"]
 reason = "while rst_n is low, pwr_sw_iso closes the clamps through gates before any clock runs; a register that samples the change is reset by the synchronized core reset two cycles later, and the clamp_closed_q registers keep the clamps closed until 4 cycles after the reset ends"
 
+# Inputs that the interface specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address of 32-bit registers, and bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CTRL, bits 1:0, is the only writable register"
+
+[[allow]]
+what = "unread_input"
+names = ["ctu_cmd[25]", "ctu_cmd[26]", "ctu_cmd[27]"]
+reason = "edge_right is informational, since the block takes the row's end from the width, and bits 27:26 are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["wb_index[4]", "wb_index[5]", "wb_index[6]", "wb_index[7]"]
+reason = "bits 7:4 of wb_index must be 0 and are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["wb_data[198]", "wb_data[199]", "wb_data[200]", "wb_data[201]", "wb_data[202]", "wb_data[203]", "wb_data[204]", "wb_data[205]", "wb_data[206]", "wb_data[207]", "wb_data[208]", "wb_data[209]", "wb_data[210]", "wb_data[211]", "wb_data[212]", "wb_data[213]", "wb_data[214]", "wb_data[215]", "wb_data[216]", "wb_data[217]", "wb_data[218]", "wb_data[219]", "wb_data[220]", "wb_data[221]", "wb_data[222]", "wb_data[223]", "wb_data[224]", "wb_data[225]", "wb_data[226]", "wb_data[227]", "wb_data[228]", "wb_data[229]", "wb_data[230]", "wb_data[231]", "wb_data[232]", "wb_data[233]", "wb_data[234]", "wb_data[235]", "wb_data[236]", "wb_data[237]", "wb_data[238]", "wb_data[239]", "wb_data[240]", "wb_data[241]", "wb_data[242]", "wb_data[243]", "wb_data[244]", "wb_data[245]", "wb_data[246]", "wb_data[247]", "wb_data[248]", "wb_data[249]", "wb_data[250]", "wb_data[251]", "wb_data[252]", "wb_data[253]", "wb_data[254]", "wb_data[255]"]
+reason = "the line store is indexed by column group and the left store by slot, so the beat's CTU y (bits 203:198) is not needed, and bits 255:204 are zero and ignored"
+
 # Scan, added in layout
 [[inserted]]
 hold = { scan_en = 0 }
