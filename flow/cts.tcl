@@ -263,6 +263,13 @@ proc register_loads {net} {
     return $loads
 }
 
+# Name new cells and nets without hierarchy or bus characters
+# A net named after a bank, brackets included, came out of the DEF as
+# bank_port\_0\_, which extracted parasitics could not be read back with.
+proc plain_name {name} {
+    return [regsub -all {[^A-Za-z0-9_]+} $name _]
+}
+
 # Clock a root gate one tree level earlier
 # Delay buffers after its output, ahead of every load but the macro buffers,
 # give its own registers back the time they lost, so that only the macros
@@ -300,7 +307,7 @@ proc raise_gate {gate} {
     while {$before - [clock_arrival $first_load fast] > 6.0 && $before_slow - [clock_arrival $first_load slow] > 6.0} {
         incr buffer_count
         insert_buffer -load_pins [register_loads $output_net] -buffer_cell $gate_buffer \
-            -buffer_name "[$gate getName]_delay" -net_name "[$output_net getName]_delay"
+            -buffer_name "[plain_name [$gate getName]]_delay" -net_name "[plain_name [$output_net getName]]_delay"
         estimate_parasitics -placement
     }
     dict set gate_reference [$gate getName] [list $first_load $before $before_slow $buffer_count]
@@ -353,7 +360,7 @@ foreach inst $macros {
     set buffer_y [expr {([$driver_box yMin] + [$pin_box yMin]) / 2.0 / $dbu}]
     $pin connect $best
     insert_buffer -buffer_cell $macro_buffer -load_pins [list "[$inst getName]/clk"] \
-        -location [list $buffer_x $buffer_y] -buffer_name "[$inst getName]_clock" -net_name "[$inst getName]_clock"
+        -location [list $buffer_x $buffer_y] -buffer_name "[plain_name [$inst getName]]_clock" -net_name "[plain_name [$inst getName]]_clock"
     set buffer [[driver_pin [$pin getNet]] getInst]
     dict set macro_buffers [$buffer getName] 1
     set buffer_input [$buffer findITerm A]
@@ -385,7 +392,7 @@ foreach inst $macros {
     while {$lead > $lead_target + $trim_step} {
         incr trim_count
         insert_buffer -buffer_cell $gate_buffer -load_pins [list "[$buffer getName]/A"] \
-            -buffer_name "[$inst getName]_trim" -net_name "[$inst getName]_trim"
+            -buffer_name "[plain_name [$inst getName]]_trim" -net_name "[plain_name [$inst getName]]_trim"
         dict set macro_buffers [[[driver_pin [$buffer_input getNet]] getInst] getName] 1
         estimate_parasitics -placement
         set lead [macro_lead $inst $registers fast]
