@@ -10,6 +10,7 @@ export FLOW_HOME PLATFORM_DIR
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
 
