@@ -1,10 +1,12 @@
-# Netlist checks of the placed design
+# Netlist and layout checks
 
-.PHONY: scan-shift xcheck netlist-bench region-x gate-models
+.PHONY: scan-shift xcheck netlist-bench region-x gate-models capture-x idle-power layout-figures
 
 CHECK_NETLIST ?= $(BUILD)/pnr/place.v
 CHECK_RESULTS ?= $(BUILD)/checks
 CHECK_CELLS = $(CHECK_RESULTS)/cells.f
+CHECK_LAYOUT ?= $(BUILD)/pnr/final.def
+CHECK_SPEF ?= $(wildcard $(basename $(CHECK_LAYOUT)).spef)
 
 # Never build the netlist from here, because these checks only read it
 check_netlist_present = @test -f $(CHECK_NETLIST) || \
@@ -37,3 +39,24 @@ region-x: gate-models
 	@sh scripts/netlist_bench.sh $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_RESULTS)/region_x \
 		--only "+test=region" --extra $(abspath $(CHECK_RESULTS))/region_x/region_x_tb.sv \
 		-- $(call sim_gate,run.f,region_x_tb,1)
+
+# Capture with every SRAM output unknown, and look for unknowns in the scan flops
+capture-x: gate-models
+	@python3 scripts/capture_x.py $(CHECK_NETLIST) $(CHECK_RESULTS)/capture_x --cells $(CHECK_CELLS) \
+		-- $(call sim_gate,$(CHECK_RESULTS)/capture_x/run.f,capture_x_tb,1)
+
+# Compare the standard cells' idle power with full load at SS
+idle-power:
+	@python3 scripts/idle_power.py $(CHECK_LAYOUT) $(CHECK_RESULTS)/idle_power --pnr "$(PNR)" --spef "$(CHECK_SPEF)" \
+		-- $(call sim_gate,$(abspath $(CHECK_RESULTS))/idle_power/run.f,power_window_tb,1)
+
+# Count the SLVT share and the utilization of the layout
+layout-figures:
+	@mkdir -p $(CHECK_RESULTS)
+	@echo "layout-figures: measuring $(CHECK_LAYOUT)"
+	@CHECK_LAYOUT=$(CHECK_LAYOUT) $(PNR) scripts/layout_figures.tcl > $(CHECK_RESULTS)/layout_figures.log 2>&1; \
+	status=$$?; \
+	grep '^layout-figures:' $(CHECK_RESULTS)/layout_figures.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^layout-figures: FAIL' $(CHECK_RESULTS)/layout_figures.log; then \
+		tail -n 5 $(CHECK_RESULTS)/layout_figures.log; echo "layout-figures: FAIL"; fi; \
+	exit $$status
