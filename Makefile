@@ -139,3 +139,17 @@ ifeq ($(wildcard flow/flow.mk),)
 floorplan place:
 	@echo "$@: flow/flow.mk is missing"; exit 1
 endif
+
+# Whole sign-off from a clean checkout
+# Every stage to the GDS and the hand-off views, the project's own checks on
+# the final netlist and layout, then the sign-off command over all of it.
+SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x capture-x
+SIGNOFF_LAYOUT_CHECKS = idle-power layout-figures
+.PHONY: signoff
+signoff:
+	@$(MAKE) --no-print-directory check-floorplan gds routed-picture handoff
+	@$(MAKE) --no-print-directory CHECK_NETLIST=$(BUILD)/pnr/final.v CHECK_RESULTS=$(BUILD)/checks-final \
+		$(SIGNOFF_NETLIST_CHECKS)
+	@$(MAKE) --no-print-directory CHECK_LAYOUT=$(BUILD)/pnr/final.def CHECK_RESULTS=$(BUILD)/checks-final \
+		$(SIGNOFF_LAYOUT_CHECKS)
+	signoff run signoff/nbu.toml --out $(BUILD)/signoff/nbu

@@ -17,7 +17,14 @@ set block [ord::get_db_block]
 # Write the views for sign-off before extraction, which drops the router's patches
 write_db $results_dir/final.odb
 write_def $results_dir/final.def
-write_verilog $results_dir/final.v
+set physical_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} && [$master getName] ni $physical_masters} {
+        lappend physical_masters [$master getName]
+    }
+}
+write_verilog -remove_cells $physical_masters $results_dir/final.v
 write_verilog -include_pwr_gnd $results_dir/final_pg.v
 write_sdc -no_timestamp $results_dir/final.sdc
 

@@ -101,7 +101,7 @@ $(PNR_RESULTS)/placed.png: $(PNR_RESULTS)/picture.sum $(PNR_RESULTS)/place.odb
 	$(call run_stage,flow/picture.tcl,QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL),picture)
 
 $(PNR_RESULTS)/routed.png: $(PNR_RESULTS)/picture.sum $(PNR_RESULTS)/final.def
-	$(call run_stage,flow/picture.tcl,QT_QPA_PLATFORM=offscreen PICTURE_ROUTING=1 PICTURE_DEF=$(PNR_RESULTS)/final.def PICTURE_FILE=$@ $(PICTURE_TOOL),routed_picture)
+	$(call run_stage,flow/picture.tcl,QT_QPA_PLATFORM=offscreen PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.4 PICTURE_DEF=$(PNR_RESULTS)/final.def PICTURE_FILE=$@ $(PICTURE_TOOL),routed_picture)
 
 # Hold the placed design to the floorplan and scan targets
 $(PNR_RESULTS)/check_floorplan.log: $(PNR_RESULTS)/check.sum $(PNR_RESULTS)/place.odb
