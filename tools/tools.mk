@@ -33,3 +33,7 @@ SYNTH_LOG_SUMMARY = FLOW-040
 
 # GDS merge, with the router's own stream writer
 GDS_SCRIPT = tools/gds.tcl
+
+# Options of the router's own, which the layout scripts read when given
+PNR_OPTIONS = tools/pnr_options.tcl
+export PNR_OPTIONS
