@@ -28,7 +28,7 @@ floorplan_inputs := $(PNR_NETLIST) $(pnr_constraints) $(pnr_settings) \
 place_inputs := $(pnr_constraints) $(pnr_settings) flow/place.tcl flow/scan_stitch.tcl
 stage_common := flow/corners.tcl flow/fence.tcl
 cts_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/cts.tcl
-groute_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/groute.tcl
+groute_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/groute.tcl flow/shift_hold.tcl $(PNR_OPTIONS)
 route_inputs := $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/route.tcl
 final_inputs := $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/final.tcl
 gds_inputs := $(pnr_settings) $(GDS_SCRIPT)
@@ -72,10 +72,12 @@ $(PNR_RESULTS)/cts.odb: $(PNR_RESULTS)/cts.sum $(PNR_RESULTS)/place.odb
 	$(call run_stage,flow/cts.tcl,$(PNR),cts)
 	@grep -E '^(Clock tree:|SRAM clock lead)' $(PNR_RESULTS)/cts.log | tail -n 18
 
-# Route globally and repair on the global routes
+# Route globally and repair on the global routes, in func and then in scan shift
 $(PNR_RESULTS)/groute.odb: $(PNR_RESULTS)/groute.sum $(PNR_RESULTS)/cts.odb
 	$(call run_stage,flow/groute.tcl,$(PNR),groute)
 	@grep -E '^(Global route|\[INFO GRT-0096\]|Total)' $(PNR_RESULTS)/groute.log | tail -n 20
+	$(call run_stage,flow/shift_hold.tcl,$(PNR),shift_hold)
+	@grep -E '^(Shift hold|Total)' $(PNR_RESULTS)/shift_hold.log
 
 # Route in detail and fill the rows
 $(PNR_RESULTS)/route.odb: $(PNR_RESULTS)/route.sum $(PNR_RESULTS)/groute.odb

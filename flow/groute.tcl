@@ -38,45 +38,6 @@ puts [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps 
 report_checks -path_delay max -scenes slow -group_path_count 5 -format summary
 report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
 
-# Find the clock network, through every cell that is not a register or macro
-proc clock_network_cells {} {
-    set block [ord::get_db_block]
-    set found [dict create]
-    set pending {}
-    foreach port {clk pclk} {
-        set bterm [$block findBTerm $port]
-        if {$bterm ne "NULL"} {
-            lappend pending [$bterm getNet]
-        }
-    }
-    set seen [dict create]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
-                continue
-            }
-            dict set found [$inst getName] $inst
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return [dict values $found]
-}
-
 # Keep the tree as built, so that the SRAM clock leads stand
 set frozen [clock_network_cells]
 foreach inst $frozen {
@@ -185,6 +146,6 @@ report_wns -min
 report_tns -min
 report_design_area
 
-# Save the global routes
-write_db $results_dir/groute.odb
+# Save the global routes, which the scan shift repair takes on
+write_db $results_dir/groute_func.odb
 puts "Global route stage took [expr {[clock seconds] - $stage_start}] s"
