@@ -7,7 +7,7 @@ set_thread_count $thread_count
 
 # Read the routed design
 source $flow_dir/corners.tcl
-set routed_db [expr {[info exists ::env(PNR_ROUTED)] ? $::env(PNR_ROUTED) : "$results_dir/route.odb"}]
+set routed_db [expr {[info exists ::env(PNR_ROUTED)] ? $::env(PNR_ROUTED) : "$results_dir/eco.odb"}]
 read_db $routed_db
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -7,13 +7,14 @@ PNR_THREADS ?= 8
 PICTURE_TOOL ?= openroad -exit
 export PNR_RESULTS PNR_NETLIST PNR_SDC PNR_THREADS
 
-.PHONY: floorplan place cts groute route final gds picture routed-picture check-floorplan
+.PHONY: floorplan place cts groute route eco final gds picture routed-picture check-floorplan
 
 floorplan: $(PNR_RESULTS)/floorplan.odb
 place: $(PNR_RESULTS)/place.odb $(PNR_RESULTS)/place_timing.rpt
 cts: $(PNR_RESULTS)/cts.odb
 groute: $(PNR_RESULTS)/groute.odb
 route: $(PNR_RESULTS)/route.odb
+eco: $(PNR_RESULTS)/eco.odb
 final: $(PNR_RESULTS)/final.def
 gds: $(PNR_RESULTS)/final.gds
 picture: $(PNR_RESULTS)/placed.png
@@ -30,6 +31,7 @@ stage_common := flow/corners.tcl flow/fence.tcl
 cts_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/cts.tcl
 groute_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/groute.tcl flow/shift_hold.tcl $(PNR_OPTIONS)
 route_inputs := $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/route.tcl
+eco_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/eco.tcl $(PNR_OPTIONS)
 final_inputs := $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/final.tcl
 gds_inputs := $(pnr_settings) $(GDS_SCRIPT)
 report_inputs := $(pnr_constraints) $(pnr_settings) flow/report.tcl
@@ -46,6 +48,7 @@ $(eval $(call pnr_stamp_rule,place,$(PNR)))
 $(eval $(call pnr_stamp_rule,cts,$(PNR)))
 $(eval $(call pnr_stamp_rule,groute,$(PNR)))
 $(eval $(call pnr_stamp_rule,route,$(PNR)))
+$(eval $(call pnr_stamp_rule,eco,$(PNR)))
 $(eval $(call pnr_stamp_rule,final,$(PNR)))
 $(eval $(call pnr_stamp_rule,gds,$(PNR)))
 $(eval $(call pnr_stamp_rule,report,$(PNR)))
@@ -84,8 +87,13 @@ $(PNR_RESULTS)/route.odb: $(PNR_RESULTS)/route.sum $(PNR_RESULTS)/groute.odb
 	$(call run_stage,flow/route.tcl,$(PNR),route)
 	@grep -E '^(Detailed route)' $(PNR_RESULTS)/route.log
 
+# Repair what the extracted wires miss, on the routed database
+$(PNR_RESULTS)/eco.odb: $(PNR_RESULTS)/eco.sum $(PNR_RESULTS)/route.odb
+	$(call run_stage,flow/eco.tcl,$(PNR),eco)
+	@grep -E '^Routed repair' $(PNR_RESULTS)/eco.log
+
 # Write the views for sign-off, then extract and time the routed design
-$(PNR_RESULTS)/final.def: $(PNR_RESULTS)/final.sum $(PNR_RESULTS)/route.odb
+$(PNR_RESULTS)/final.def: $(PNR_RESULTS)/final.sum $(PNR_RESULTS)/eco.odb
 	$(call run_stage,flow/final.tcl,$(PNR),final)
 	@grep -E '^(Final)' $(PNR_RESULTS)/final.log
 

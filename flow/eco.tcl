@@ -1,0 +1,121 @@
+# Routed timing repair
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/supply.tcl
+source $flow_dir/fence.tcl
+set stage_start [clock seconds]
+set_thread_count $thread_count
+
+# Read the routed design with its extracted wires
+source $flow_dir/corners.tcl
+read_db $results_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/eco_before.spef
+read_spef $results_dir/eco_before.spef
+set block [ord::get_db_block]
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "Routed repair: worst setup slack %.1f ps, worst hold slack %.1f ps before repair" $setup_before $hold_before]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format summary
+report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
+
+# Keep the routed design unchanged when it meets timing
+# The file is copied, because extraction has dropped the router's patches
+# from the design in this session.
+if {$setup_before >= 0 && $hold_before >= 0} {
+    file copy -force $results_dir/route.odb $results_dir/eco.odb
+    puts "Routed repair: nothing to repair"
+    puts "Routed repair stage took [expr {[clock seconds] - $stage_start}] s"
+    exit
+}
+
+# Keep the tree, the clamps and the other cells in place
+set_dont_use $dont_use_cells
+set_dont_use {DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+set frozen [clock_network_cells]
+foreach inst $frozen {
+    $inst setDoNotTouch 1
+}
+set clamps {}
+foreach inst [$block getInsts] {
+    if {[regexp $clamp_pattern [$inst getName]]} {
+        lappend clamps [$inst getName]
+    }
+}
+set_dont_touch $clamps
+
+# Repair on the extracted wires, with room made in the rows
+# Detailed routing checks every net afterwards, so the patches that
+# extraction dropped are made again where they are needed.
+remove_fillers
+set known_names [dict create]
+set placed {}
+foreach inst [$block getInsts] {
+    dict set known_names [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+    }
+}
+global_route -start_incremental
+if {$setup_before < 0} {
+    repair_timing -setup -setup_margin 2
+}
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+set hold_repair_options {}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
+}
+set before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 2 {*}$hold_repair_options
+set_dont_use $delay_cells
+puts "Routed repair: [expr {[llength [$block getInsts]] - $before_hold}] cells added for hold"
+
+# Place the new cells with the others held where they are
+foreach inst $frozen {
+    $inst setDoNotTouch 0
+}
+foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+}
+join_region_cells $known_names
+connect_supplies
+detailed_placement
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Route the changed nets again
+global_route -end_incremental
+detailed_route -output_drc $results_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+connect_supplies
+check_placement
+set marker_count 0
+if {[file exists $results_dir/eco_drc.rpt]} {
+    set handle [open $results_dir/eco_drc.rpt]
+    set marker_count [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+puts "Routed repair: $marker_count router markers"
+
+# Save the repaired design before extraction, which drops the router's patches
+write_db $results_dir/eco.odb
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/eco_after.spef
+read_spef $results_dir/eco_after.spef
+puts [format "Routed repair: worst setup slack %.1f ps, worst hold slack %.1f ps after repair" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format summary
+report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
+puts "Routed repair stage took [expr {[clock seconds] - $stage_start}] s"
