@@ -22,14 +22,16 @@ read_spef $results_dir/eco_before.spef
 set block [ord::get_db_block]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts [format "Routed repair: worst setup slack %.1f ps, worst hold slack %.1f ps before repair" $setup_before $hold_before]
+set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "Routed repair: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and load violations before repair" \
+    $setup_before $hold_before $limits_before]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format summary
 report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
 
 # Keep the routed design unchanged when it meets timing
 # The file is copied, because extraction has dropped the router's patches
 # from the design in this session.
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
     file copy -force $results_dir/route.odb $results_dir/eco.odb
     puts "Routed repair: nothing to repair"
     puts "Routed repair stage took [expr {[clock seconds] - $stage_start}] s"
@@ -66,6 +68,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
 if {$setup_before < 0} {
     repair_timing -setup -setup_margin 2
 }
