@@ -52,6 +52,11 @@ set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set row_count [expr {2 * round($core_height / (2 * $row_height))}]
 set site_count [expr {round($row_count * $row_height * $aspect_ratio / $site_width)}]
+puts [format "Outline at %.0f%%: %d rows, %d sites" [expr {100 * $target_utilization}] $row_count $site_count]
+
+# Take the outline fixed at RTL freeze
+set row_count $core_rows
+set site_count $core_sites
 set core_width [expr {$site_count * $site_width}]
 set core_height [expr {$row_count * $row_height}]
 

@@ -61,7 +61,7 @@ define run_stage
 	@echo "$(3): running $(1)"
 	@$(2) $(1) > $(PNR_RESULTS)/$(3).log 2>&1 < /dev/null || \
 		{ tail -n 30 $(PNR_RESULTS)/$(3).log; echo "$(3): failed, see $(PNR_RESULTS)/$(3).log"; exit 1; }
-	@grep -E '^(Measured|Core|Macro band|Fence|Scan|Supplies|Placement:|Placement stage|Floorplan stage|Reports|Global route|Picture|wns|tns)' $(PNR_RESULTS)/$(3).log || true
+	@grep -E '^(Measured|Outline|Core|Macro band|Fence|Scan|Supplies|Placement:|Placement stage|Floorplan stage|Reports|Global route|Picture|wns|tns)' $(PNR_RESULTS)/$(3).log || true
 endef
 
 $(PNR_RESULTS)/floorplan.odb: $(PNR_RESULTS)/floorplan.sum

@@ -36,6 +36,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL
 # Floorplan
 set target_utilization 0.53
 set aspect_ratio 1.5
+
+# Outline, fixed at RTL freeze from the first full netlist at 53%
+set core_rows 628
+set core_sites 4710
 set core_margin_rows 8
 set macro_halo 2.0
 set macro_stack_gap 0.192

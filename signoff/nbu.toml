@@ -118,6 +118,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after the first global placement"
 
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 260.82
+max = 260.82
+
+[[goal]]
+figure = "die_height_um"
+min = 173.88
+max = 173.88
+
 # Power of the workload's steady streaming, at the specification's corner
 [power]
 workload = "test=workload"
