@@ -3,17 +3,18 @@ Lepidolite-NBU integration notes
 
 Lepidolite-NBU (``nbu_top``) is placed once in each encoder core, between the
 core's CTU control, its eight mode-decision engines and its reconstruction
-stage. It is a flat hard block of about 258 x 172 um with 13 SRAM macros
-inside, on two supplies: ``VDD`` for most of the block and ``VDD_SW`` for the
-switched region that serves engines 4 to 7. The outline is the plan's estimate
-and is fixed at RTL freeze. Ports, formats and register behaviour are given in
+stage. It is a flat hard block of 260.82 x 173.88 um (45,351 um2) with 13 SRAM
+macros inside, on two supplies: ``VDD`` for most of the block and ``VDD_SW`` for the
+switched region that serves engines 4 to 7. The outline is fixed at RTL
+freeze. Ports, formats and register behaviour are given in
 the interface specification, and sizes and budgets in the specification. This
 page tells you how to connect the block in the chip.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+``make handoff`` builds every view from the routed database into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -27,26 +28,35 @@ The Makefile builds every view from the routed database.
        of the same names, and your merge must supply their layout.
    * - LEF
      - Abstract with the outline, the signal pins on the edges given below,
-       obstructions on M1 to M7, and the ``VDD``, ``VSS`` and ``VDD_SW``
-       mesh on M8 and M9 where the bumps land.
+       and obstructions over the whole block on M1 to M9. The ``VDD``,
+       ``VSS`` and ``VDD_SW`` pins are the M9 straps of the mesh, where the
+       bumps land.
    * - Liberty
      - Timing model of the block at the slow (SS, 0.63 V, 100 C) and fast
-       corners. Its arcs through the SRAMs rest on derated typical views and
-       are estimates.
+       corners, each written in a session of its own from the functional
+       constraints without their driving cell. Its arcs through the SRAMs
+       rest on derated typical views and are estimates. The path exceptions
+       of the internal clock crossings are not in the model.
    * - Netlist
-     - Verilog of the routed block, with the scan chains stitched.
+     - Verilog of the routed block, with the scan chains stitched, without
+       taps and fillers, and a second one with every cell and the supplies.
    * - SPEF
-     - Parasitics extracted from the routed block, one file per corner.
+     - Parasitics extracted from the routed block. The kit has one set of
+       extraction rules, so one file serves both corners.
    * - SDC
      - One file per mode: ``func``, ``func_swoff`` (VDD_SW off, region
-       isolated) and ``shift`` (scan shift, ``clk`` at 10 ns).
+       isolated) and ``shift`` (scan shift, ``clk`` at 10 ns), with the
+       files that they source. The port budgets count from the mean clock
+       arrival through a helper of the sign-off command
+       (``/opt/signoff/sdc.tcl``), which your timing session needs as well.
    * - UPF
      - The two power domains, the supplies ``VDD``, ``VDD_SW`` and ``VSS``,
        the power states of the three modes, and the isolation strategy of the
        region with its clamps inside the block.
 
-The timing and IR reports of the sign-off run go with the views. No view has
-been built yet.
+The timing and IR reports of the sign-off run go with the views. The views
+have been built from the routed database once and not yet read back by a
+chip-level flow.
 
 Pins
 ----
@@ -67,7 +77,8 @@ Pins
 
 Each engine port carries 279 pins, so the west and east edges are dense. Place
 the engines so that their buses reach these edges without crossing the block.
-The block uses all nine metal layers, so no chip wiring passes over it.
+The block routes signals on M2 to M7 and its supply mesh on M8 and M9, so no
+chip wiring passes over it.
 
 Every port except the clocks, resets, ``pwr_sw_iso`` and the scan ports is
 registered at the block boundary. Your logic must meet the outside share of

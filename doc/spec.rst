@@ -17,10 +17,12 @@ them sits in a switched region on ``VDD_SW``. Everything else is on ``VDD``.
 What can be seen at the ports and registers, with every cycle count and
 collision outcome that the testbench checks, is given in the interface
 specification. This page describes how the block is built to meet it, and
-derives its sizes, budgets and margins. No implementation run has been made
-yet. Areas, cell counts and power figures on this page are the plan's
-estimates, and figures that rest on the typical-only SRAM views are estimates
-as well.
+derives its sizes, budgets and margins. Areas, cell counts and power figures
+are the plan's estimates unless a run is named, and figures that rest on the
+typical-only SRAM views are estimates as well.
+
+The RTL is frozen. No change to ``rtl/`` is made from here on except as an
+ECO, and the outline is fixed (see Floorplan).
 
 Units
 -----
@@ -500,9 +502,29 @@ counting cells and macros. The macro area is::
 With the plan's first estimate of 7,300 um2 of cells the total is 23,507 um2,
 and at 53% the core is 44,354 um2. A height h with width 1.5h gives
 h = sqrt(44,354 / 1.5) = 172.0 um, so the core is about 258 x 172 um. The
-outline is recomputed from the synthesized area at every floorplan and fixed
-at RTL freeze. The first full netlist measured 6,707 um2 of cells with scan
-flops, which gives a core of 254.3 x 169.6 um at 53.1% (run place-03).
+outline was recomputed from the synthesized area at every floorplan until RTL
+freeze. The first full netlist measured 6,707 um2 of cells with scan flops,
+which gives a core of 254.3 x 169.6 um at 53.1% (run place-03), and the
+outline is now fixed there.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - core, 628 rows of 4,710 sites
+     - 254.34
+     - 169.56
+     - 43,125.9
+   * - die, with 8 rows of margin
+     - 260.82
+     - 173.88
+     - 45,351.4
+
+The floorplan stage still prints the row and site counts that 53% of the
+current netlist would give, and takes the fixed ones.
 
 A bank pair stacked with a 256x128 would need 2 x 46.8 + 84.0 = 177.6 um,
 more than the core height, so the bank pairs and the line store share one
@@ -719,30 +741,57 @@ each group in the workload run, that of group 0 in the region run, and the
 longest latency of the fetch and late-word paths over every run. Their goals
 are given in sections Pipelines and latency and Credits and throughput.
 
-The project's own scripts cover what the sign-off command does not measure: a
-scan shift simulation through every chain, a four-state run in which no
-control output is unknown after reset, a capture check that no SRAM output or
-clamp puts an unknown into a scan flip-flop, a gate-level run with the region
-forced unknown and ``clk`` stopped at first, BIST on all 13 macros in netlist
-simulation, idle power, the SLVT share (at most 28% of instances),
-utilization, and skew and insertion delay at the port registers.
+The project's own scripts cover what the sign-off command does not measure.
+``make signoff`` runs all of them on the final netlist and layout, after
+every stage of the flow and before the sign-off command.
 
-Of these, the SLVT share and utilization are measured by the placement stage
-and the floorplan check. On the placed netlist, ``make scan-shift`` shifts
-patterns through all 16 chains, ``make xcheck`` finds no control output
-unknown after reset from an all-unknown start, and ``make netlist-bench``
-passes all twelve testbench runs, BIST on the 13 macros included, four-state
-and without cell delays. ``make region-x`` runs the region run on the placed
-netlist with every net that a region cell drives forced unknown from 6
-cycles after ``pwr_sw_iso`` rises until it falls: every clamped output stays
-0, group 0 delivers 984 words per 1,000 cycles, and after the release the
-region reset clears the unknown state and engines 4 to 7 are served again.
-It was seen to fail on a netlist copy with one clamp bypassed. The reset X
-check also holds ``clk`` stopped for its first 20 ns, with ``rst_n`` low,
-``pwr_sw_iso`` high and the region unknown, and finds the outputs of engines
-4 to 7 at 0 before any clock edge; with one clamp bypassed it fails. The capture check, idle power and the
-port-register skew need the clock tree or the routed netlist and have not
-been run yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it checks
+   * - ``scan-shift``
+     - patterns shifted through all 16 chains come out unchanged
+   * - ``xcheck``
+     - from an all-unknown start, no control output is unknown after reset,
+       and with ``clk`` stopped for the first 20 ns, ``rst_n`` low,
+       ``pwr_sw_iso`` high and the region unknown, the outputs of engines 4
+       to 7 are 0 before any clock edge
+   * - ``netlist-bench``
+     - the twelve testbench runs, four-state and without cell delays, BIST
+       on all 13 macros included (``BIST_PASS`` of 0x1FFF, and 0x13FF with
+       the region isolated)
+   * - ``region-x``
+     - the region run with every net that a region cell drives forced
+       unknown from 6 cycles after ``pwr_sw_iso`` rises until it falls:
+       every clamped output stays 0 and group 0 keeps its throughput
+   * - ``capture-x``
+     - with every SRAM output unknown and ``scan_mode`` high, random
+       patterns are loaded through all chains and captured once, and no scan
+       flip-flop, clamp output or unloaded bit is unknown, with
+       ``pwr_sw_iso`` low and with it high during reset
+   * - ``idle-power``
+     - standard-cell power of the idle run against the workload run at SS,
+       from each run's activity on the netlist with extracted parasitics, at
+       most 15%
+   * - ``layout-figures``
+     - the SLVT share of standard-cell instances (at most 28%) and the
+       utilization against the 53% starting target
+
+Each was seen to fail on a bad copy of its input: a bypassed clamp
+(``region-x``, ``xcheck``), a bank's scan-mode gating tied open
+(``capture-x``), the root clock gates tied open (``idle-power``, 49%) and
+half of the RVT cells swapped to SLVT (``layout-figures``, 39.8%). Skew and
+insertion delay at the port registers are measured by the sign-off command's
+``clocks`` check, so the project has no script of its own for them. The block
+is flat, so flat timing across a hierarchy does not apply.
+
+``capture-x`` uses a few random patterns and is no proof. The same
+bypass at the left store, whose read data reaches only 97 flip-flops through
+rarely enabled loads, was not caught with four patterns per pass. Synthesis
+also merges the wrappers' scan-mode gating into read-mux cells outside the
+wrappers, so the gating is not found by the wrappers' instance names.
 
 Results
 ~~~~~~~

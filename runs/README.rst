@@ -100,3 +100,33 @@ Runs that decided something have a record in this folder.
      - not run
      - 56,298 placed
      - cts-01.rst
+   * - route-01
+     - 172992c
+     - detailed route
+     - +26.8 (global routes)
+     - 0
+     - +5.6 (FF, global routes)
+     - 181 tracks
+     - 3 router markers
+     - 57,848 placed
+     - route-01.rst
+   * - route-02, sign-off 01
+     - 76a4722
+     - whole sign-off run
+     - +18.2 (extracted)
+     - 0
+     - +6.2 (FF, extracted)
+     - 261 tracks
+     - 0 router, 0 DRC
+     - 58,143 placed
+     - route-02.rst
+   * - sign-off 02
+     - bd375d1
+     - whole sign-off run, stopped after its timing, power and IR checks
+     - +14.5 (extracted)
+     - 0
+     - +7.8 (FF, extracted); shift hold met
+     - not kept
+     - 0 router
+     - about 58,160 placed
+     - route-02.rst
