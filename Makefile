@@ -147,7 +147,7 @@ SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x capture-x
 SIGNOFF_LAYOUT_CHECKS = idle-power layout-figures
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory check-floorplan gds routed-picture handoff
+	@$(MAKE) --no-print-directory check-floorplan bumps gds routed-picture handoff
 	@$(MAKE) --no-print-directory CHECK_NETLIST=$(BUILD)/pnr/final.v CHECK_RESULTS=$(BUILD)/checks-final \
 		$(SIGNOFF_NETLIST_CHECKS)
 	@$(MAKE) --no-print-directory CHECK_LAYOUT=$(BUILD)/pnr/final.def CHECK_RESULTS=$(BUILD)/checks-final \

@@ -7,7 +7,7 @@ PNR_THREADS ?= 8
 PICTURE_TOOL ?= openroad -exit
 export PNR_RESULTS PNR_NETLIST PNR_SDC PNR_THREADS
 
-.PHONY: floorplan place cts groute route eco final gds picture routed-picture check-floorplan
+.PHONY: floorplan place cts groute route eco final gds picture routed-picture check-floorplan bumps
 
 floorplan: $(PNR_RESULTS)/floorplan.odb
 place: $(PNR_RESULTS)/place.odb $(PNR_RESULTS)/place_timing.rpt
@@ -121,3 +121,7 @@ $(PNR_RESULTS)/check_floorplan.log: $(PNR_RESULTS)/check.sum $(PNR_RESULTS)/plac
 		grep -E '^(PASS|FAIL|Floorplan check)' $@.new || tail -n 5 $@.new; \
 		if [ $$status -ne 0 ]; then echo "check-floorplan: failed, see $@.new"; exit 1; fi
 	@mv $@.new $@
+
+# Compare the bump feed points of the sign-off configuration with the floorplan
+bumps: $(PNR_RESULTS)/floorplan.odb
+	@python3 scripts/bumps.py $(PNR_RESULTS)/floorplan.def --check signoff/nbu.toml

@@ -65,6 +65,7 @@ def lattice(start_x, start_y, x_range, y_range):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--check", metavar="CONFIG", help="compare with the points in this configuration")
     args = parser.parse_args()
     die, fence, straps = read_def(args.def_file)
     width, height = die[2], die[3]
@@ -91,7 +92,13 @@ def main():
             rows.append("    " + ", ".join('["%s", %.3f, %.3f]' % (LAYER, x, y) for x, y in under) + ",")
         print("bumps: %s has %d bumps and %d feed points" % (net, len(sites), count), file=sys.stderr)
         lines.append("sources.%s = [\n%s\n]" % (net, "\n".join(rows)))
-    print("\n".join(lines))
+    text = "\n".join(lines)
+    if args.check:
+        if text not in open(args.check).read():
+            sys.exit("bumps: FAIL, the feed points in %s differ from the floorplan's" % args.check)
+        print("bumps: PASS, %s holds the floorplan's feed points" % args.check)
+        return
+    print(text)
 
 
 if __name__ == "__main__":
