@@ -17,9 +17,10 @@ The twelve testbench runs (on the RTL and on the placed netlist, the BIST
 run included), the protocol models, the floorplan and scan check, the scan
 shift simulation and ``check_power_grid`` have been run on the design and
 pass (run place-04 and the commit that the README names). The gate-level run
-with the region forced unknown passes on the placed netlist. Sign-off hold
-at the fast corner and the IR run have not been run yet, so the cases that
-only they cover are still open.
+with the region forced unknown passes on the placed netlist and on the
+routed one. The whole sign-off run on the routed block (run route-03) passed
+hold at the fast corner on the macro pins (DR-15) and the IR run on VDD,
+VDD_SW and VSS (DR-16).
 
 .. list-table::
    :header-rows: 1
@@ -217,4 +218,7 @@ engine pins on one 172 um edge, about 46,000 instances at a queue depth of 2
 with about 3,300 for each step of depth, idle power near 7 to 11% of full
 load, and leakage at SS, 100 C with 28% SLVT. The static IR drop could not be
 settled from the plan. The bumps are few for the block's current, so each
-bump feeds the mesh at several points under its pad, and the IR run decides.
+bump feeds the mesh at several points under its pad. The IR run on the
+routed block read 1.41% on VDD, 1.69% on VDD_SW and 1.95% on VSS at the
+workload's power, against 2.4% (run route-03). Idle power came out at 12.8%
+of full load, above the review's 7 to 11% and within the 15% limit.

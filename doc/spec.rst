@@ -796,8 +796,8 @@ wrappers, so the gating is not found by the wrappers' instance names.
 Results
 ~~~~~~~
 
-On the RTL of the commit that the README names, the sign-off command's
-function checks give:
+In the whole sign-off run on the routed block (run route-03), the sign-off
+command's function checks give:
 
 .. list-table::
    :header-rows: 1
@@ -807,9 +807,12 @@ function checks give:
    * - bench
      - 12 of 12 runs pass, 2 s of simulation
    * - coverage
-     - 99.0% of lines (616 of 622), 98.7% of branches (301 of 305)
+     - 99.0% of lines, 98.6% of branches
    * - mutants
-     - 27 of 30 caught over all modules, 19 of 20 in control logic
+     - 28 of 30 caught over all modules, 20 of 20 in control logic
+   * - gatesim
+     - 24 of 24: the twelve runs on the synthesized and on the final
+       netlist, from three random starts and from all ones
 
 The lines and branches not reached are the BIST compare-failure paths of the
 SRAM wrappers and one branch of the BIST controller, since no macro model
@@ -824,6 +827,10 @@ fails. Two mutants survive and are listed as misses of the testbench:
 
 A third survivor of an earlier draw (the BIST element register's reset
 value) is not seen at the ports either.
+
+The layout's results (timing in every mode and corner, power, IR drop,
+DRC, LVS and the project's own checks on the final netlist) are given in the
+record of run route-03.
 
 Protocol models
 ~~~~~~~~~~~~~~~

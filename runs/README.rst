@@ -130,3 +130,13 @@ Runs that decided something have a record in this folder.
      - 0 router
      - about 58,160 placed
      - route-02.rst
+   * - route-03, sign-off 03
+     - d101123
+     - whole sign-off run, SIGNOFF PASS
+     - +24.6 (sign-off)
+     - 0
+     - +6.9 (FF, func), +2.1 (FF, shift)
+     - 103 tracks
+     - 0 router, 0 DRC
+     - 58,183 placed
+     - route-03.rst
