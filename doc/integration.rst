@@ -47,7 +47,7 @@ Hand-off views
      - One file per mode: ``func``, ``func_swoff`` (VDD_SW off, region
        isolated) and ``shift`` (scan shift, ``clk`` at 10 ns), with the
        files that they source. The port budgets count from the mean clock
-       arrival through a helper of the sign-off command
+       arrival through a procedure file of the sign-off command
        (``/opt/signoff/sdc.tcl``), which your timing session needs as well.
    * - UPF
      - The two power domains, the supplies ``VDD``, ``VDD_SW`` and ``VSS``,
