@@ -767,7 +767,7 @@ every stage of the flow and before the sign-off command.
        unknown from 6 cycles after ``pwr_sw_iso`` rises until it falls:
        every clamped output stays 0 and group 0 keeps its throughput
    * - ``capture-x``
-     - with every SRAM output unknown and ``scan_mode`` high, random
+     - with every SRAM output unknown and ``scan_mode`` high, 32 random
        patterns are loaded through all chains and captured once, and no scan
        flip-flop, clamp output or unloaded bit is unknown, with
        ``pwr_sw_iso`` low and with it high during reset
@@ -787,9 +787,10 @@ insertion delay at the port registers are measured by the sign-off command's
 ``clocks`` check, so the project has no script of its own for them. The block
 is flat, so flat timing across a hierarchy does not apply.
 
-``capture-x`` uses a few random patterns and is no proof. The same
-bypass at the left store, whose read data reaches only 97 flip-flops through
-rarely enabled loads, was not caught with four patterns per pass. Synthesis
+``capture-x`` uses random patterns and is no proof. The same bypass at the
+left store, whose read data reaches only 97 flip-flops through rarely
+enabled loads, was not caught with four patterns per pass, and was caught in
+3 of 64 captures with 32, which the check now loads in each pass. Synthesis
 also merges the wrappers' scan-mode gating into read-mux cells outside the
 wrappers, so the gating is not found by the wrappers' instance names.
 

@@ -105,7 +105,9 @@ and layout:
    * - ``region-x``
      - passes with the region's 10,109 nets forced unknown
    * - ``capture-x``
-     - 9,637 scan flip-flops after each of 8 captures, no unknown
+     - 9,637 scan flip-flops after each of 8 captures, no unknown; after
+       the check was raised to 32 patterns in each pass (commit after
+       d101123), after each of 64 captures, no unknown
    * - ``idle-power``
      - idle 1.868 mW against 14.626 mW at full load, 12.8%, limit 15%
    * - ``layout-figures``

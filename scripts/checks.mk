@@ -42,7 +42,7 @@ region-x: gate-models
 
 # Capture with every SRAM output unknown, and look for unknowns in the scan flops
 capture-x: gate-models
-	@python3 scripts/capture_x.py $(CHECK_NETLIST) $(CHECK_RESULTS)/capture_x --cells $(CHECK_CELLS) \
+	@python3 scripts/capture_x.py $(CHECK_NETLIST) $(CHECK_RESULTS)/capture_x --cells $(CHECK_CELLS) --patterns 32 \
 		-- $(call sim_gate,$(CHECK_RESULTS)/capture_x/run.f,capture_x_tb,1)
 
 # Compare the standard cells' idle power with full load at SS

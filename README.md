@@ -49,7 +49,7 @@ records.
 | Scan chains | 16, none crossing the region, balanced | 5 region chains of 565, 11 of 619 to 620, limit 662 | floorplan check, d101123 | closed |
 | Scan shift through every chain | every chain shifts | 16 of 16, final netlist | `make scan-shift`, d101123 | closed |
 | No control output unknown after reset | none | 29 of 29 outputs known, final netlist | `make xcheck`, d101123 | closed |
-| No SRAM output or clamp puts an unknown into a scan flop | none | none in 9,637 flops over 8 captures (random patterns, no proof) | `make capture-x`, d101123 | closed, weakness listed in `doc/spec.rst` |
+| No SRAM output or clamp puts an unknown into a scan flop | none | none in 9,637 flops over 64 captures (random patterns, no proof) | `make capture-x` with 32 patterns a pass, on the layout of d101123 | closed, weakness listed in `doc/spec.rst` |
 | Region forced unknown at gate level, clamps at 0 | every clamped output at 0, engines 0 to 3 at full rate | passes on the final netlist, region's 10,109 nets unknown | `make region-x`, d101123 | closed |
 | Memory BIST in netlist simulation | passes on all 13 macros | passes on the final netlist | `make netlist-bench`, run `bist`, d101123 | closed |
 | DRC, LVS, routing | no violation | 0 router, 0 DRC beyond stock markers, LVS clean | sign-off 03, d101123 | closed |
