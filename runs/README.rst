@@ -140,3 +140,14 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - 58,183 placed
      - route-03.rst
+   * - make signoff
+     - ed1a2c8, clean clone
+     - every stage, the own checks and the whole sign-off run, SIGNOFF PASS
+       with the recorded figures compared
+     - +24.6 (sign-off)
+     - 0
+     - +6.9 (FF, func), +2.1 (FF, shift)
+     - 103 tracks
+     - 0 router, 0 DRC
+     - 58,183 placed, same DEF and GDS as route-03
+     - route-03.rst

@@ -20,7 +20,9 @@ M2 to M7, the switched region on the east side.*
 The RTL is frozen, and the outline is fixed at 254.34 x 169.56 um of core
 (die 260.82 x 173.88 um, 45,351 um2). The whole flow runs from a clean
 checkout to a routed GDS (`make signoff`), and the sign-off command has run
-in full on it. Its verdict is **SIGNOFF PASS** (sign-off 03, on the layout of commit
+in full on it. From a clean clone of commit ed1a2c8, `make signoff` rebuilt
+the same DEF and GDS byte for byte, passed the project's own checks, and the
+sign-off command passed again with its recorded figures. Its verdict is **SIGNOFF PASS** (sign-off 03, on the layout of commit
 d101123), so the block is signed off, and `signoff/pending` is not needed.
 Antenna rules are not applicable, because the kit has none, and fill is
 filler cells in every row, because the platform has no metal fill rules.
@@ -69,7 +71,7 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | Result |
 |---|---|
-| `make signoff` | every stage to the GDS and the hand-off views, the project's own checks on the final netlist and layout, then the whole sign-off run (about an hour) |
+| `make signoff` | every stage to the GDS and the hand-off views, the project's own checks on the final netlist and layout, then the whole sign-off run (73 minutes from a clean clone, 8 threads) |
 | `make lint` | lint of `rtl/*.v` |
 | `make sim` | the twelve testbench runs in the simulator |
 | `make model` | the two protocol models (Murphi, needs the `rumur` package), outside CI |
