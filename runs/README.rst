@@ -141,7 +141,7 @@ Runs that decided something have a record in this folder.
      - 58,183 placed
      - route-03.rst
    * - make signoff
-     - ed1a2c8, clean clone
+     - c023626, clean clone
      - every stage, the own checks and the whole sign-off run, SIGNOFF PASS
        with the recorded figures compared
      - +24.6 (sign-off)

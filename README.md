@@ -20,7 +20,7 @@ M2 to M7, the switched region on the east side.*
 The RTL is frozen, and the outline is fixed at 254.34 x 169.56 um of core
 (die 260.82 x 173.88 um, 45,351 um2). The whole flow runs from a clean
 checkout to a routed GDS (`make signoff`), and the sign-off command has run
-in full on it. From a clean clone of commit ed1a2c8, `make signoff` rebuilt
+in full on it. From a clean clone of commit c023626, `make signoff` rebuilt
 the same DEF and GDS byte for byte, passed the project's own checks, and the
 sign-off command passed again with its recorded figures. Its verdict is **SIGNOFF PASS** (sign-off 03, on the layout of commit
 d101123), so the block is signed off, and `signoff/pending` is not needed.
