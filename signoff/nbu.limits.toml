@@ -108,3 +108,10 @@ max = 4
 [[goal]]
 figure = "bench_max_forward_latency_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: a 1.5:1 die from 53% starting utilization,
+# 260.82 x 173.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 45351
+max = 45352
