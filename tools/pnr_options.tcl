@@ -1,6 +1,7 @@
 # Router options beyond OpenROAD's
 
 # Pad only the ends that miss the hold margin. By default the router's hold
-# repair also keeps slack in hand at ends that meet it, which after the
-# functional repair padded about 1,900 scan shift paths again.
+# repair also keeps slack in hand at ends that meet it: after the clock tree
+# it found 1,918 failing ends and added 3,084 cells, and on the global
+# routes 27 failing ends took 2,526 cells.
 set hold_repair_options {-hold_missed_only}
