@@ -734,7 +734,47 @@ model. It has twelve runs, under 40 s in total.
        with an assertion that the port data register is never loaded twice on
        one edge
    * - idle
-     - the idle block with both rails on, activity for idle power
+     - ``STATUS`` read back to back through six pictures of one CTU and the
+       idle cycles after each, then the idle block with both rails on,
+       activity for idle power
+
+Every run also checks both idle outputs against the model, which predicts
+them from the interface specification, sections Switched region and
+Registers. The block is busy from the handshake of a CTU command until the
+handshake of its last writeback beat, and while a port holds a request or a
+response. The region is busy while ports 4 to 7 hold one, and may be busy
+while a build can still write group 1. An output must follow a change within
+3 cycles when the block becomes busy and within 8 cycles when it becomes
+idle, and is not judged in between. ``pwr_sw_idle`` is checked in every
+cycle. The core samples the idle bit of ``STATUS`` in one cycle of a read
+that the testbench can't see, so each read is checked against every cycle
+that it spans (about 45) and is judged only where the model gives one answer
+for all of them.
+
+A second bench, ``bist_fault_tb``, is built around the testbench to see what
+the ports don't show. The sign-off command runs it in its coverage and
+mutant checks. A watch bound into every SRAM model checks each BIST run
+against March C- over the macro's own words (256 or 64). It checks the
+address of each access, upwards from word 0 or downwards from the last
+word, the solid write data, and the write enable. An assertion requires the
+write enable to be low in every read of the march, and the write enable
+must be high in every write. A macro of the switched region that is
+isolated at the start must see no access. The same watch holds a stuck cell
+at the read port of the macro that the run names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it drives and checks
+   * - bist_fault
+     - a stuck cell in each of the 13 macros in turn, each failing that
+       macro alone in ``BIST_FAIL`` and ``BIST_PASS``, a stuck cell in
+       group 1 with the region isolated, which is not tested, and a run with
+       every cell free, followed by a picture
+   * - bist
+     - the testbench's bist run, with every macro watched
 
 The runs print the figures that the sign-off limits hold: the throughput of
 each group in the workload run, that of group 0 in the region run, and the
@@ -806,28 +846,43 @@ command's function checks give:
    * - Check
      - Result
    * - bench
-     - 12 of 12 runs pass, 2 s of simulation
+     - 12 of 12 runs pass, 3.7 s of simulation (the stuck-cell bench's two
+       runs pass in 1.5 s more)
    * - coverage
-     - 99.0% of lines, 98.6% of branches
+     - 100% of lines (610 of 610) and 99.7% of branches (294 of 295) with
+       the stuck-cell bench, 99.0% and 98.6% by the testbench alone
    * - mutants
-     - 28 of 30 caught over all modules, 20 of 20 in control logic
+     - 29 of 30 caught over all modules, 20 of 20 in control logic (27 of 30
+       by the testbench alone)
    * - gatesim
      - 24 of 24: the twelve runs on the synthesized and on the final
        netlist, from three random starts and from all ones
 
-The lines and branches not reached are the BIST compare-failure paths of the
-SRAM wrappers and one branch of the BIST controller, since no macro model
-fails. Two mutants survive and are listed as misses of the testbench:
+The stuck-cell runs reach the BIST compare-failure paths of the three SRAM
+wrappers. The one branch not reached is the last ``else`` of the BIST
+controller's sequencer, which acts only on a clock edge at which the BIST is
+neither starting, running nor in reset. The controller's clock gate passes an
+edge only for one of those, or for ``scan_en``, so no functional run can
+reach it.
 
-* ``~writeback_busy`` stuck at 1 in the block's idle term. The block then
-  reports idle a few cycles early after the last writeback beat. A BIST start
-  can't reach the core that soon through the APB crossing, so no run sees it.
-* The BIST write enable stuck at 1 in one line-store wrapper's port mux. The
-  March test then also writes during its reads, but always the value it
-  expects to read, so the macro's contents never change.
+The BIST write enable stuck at 1 in a line-store wrapper's port mux is caught
+by the watch's assertion in the bist run of the stuck-cell bench. The watch
+also catches an address bit of a line-store macro inverted at its pins, which
+the sign-off command had set aside before as invisible at the ports, so that
+mutant now stays in the draw. One mutant survives and is listed as a miss of
+the testbench:
 
-A third survivor of an earlier draw (the BIST element register's reset
-value) is not seen at the ports either.
+* ``~writeback_busy`` stuck at 1 in the block's idle term. The writeback
+  holds a beat only while the CTU of that beat waits for its writeback, and
+  the CTU control's own idle term holds the block busy until the last beat
+  of every accepted CTU has been taken. The idle term is therefore the same
+  with and without the mutant in every cycle of every run, including the
+  cycles right after the last writeback beat. Only a beat that arrives with
+  no CTU in flight would show it, which the interface specification (section
+  Writeback) does not allow, so no test can see it.
+
+The BIST element register's reset value, a survivor of an earlier draw, is
+proved equivalent by the sign-off command.
 
 The layout's results (timing in every mode and corner, power, IR drop,
 DRC, LVS and the project's own checks on the final netlist) are given in the

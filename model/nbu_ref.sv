@@ -48,6 +48,17 @@ package nbu_ref_pkg;
   // pipeline stage or a crossing, before an order of events is certain
   localparam int SLACK = 8;
 
+  // Idle outputs in a cycle
+  localparam int IDLE_SURE = 0;
+  localparam int BUSY_SURE = 1;
+  localparam int IDLE_EITHER = 2;
+
+  // Cycles from a request or command until the idle outputs must show it
+  localparam int IDLE_ONSET = 3;
+
+  // Cycles of idle history kept for STATUS reads
+  localparam int IDLE_HISTORY = 4096;
+
   typedef struct {
     int x;
     int y;
@@ -120,8 +131,23 @@ package nbu_ref_pkg;
     int region_iso_cycle;
     int region_ready_cycle;
 
+    byte block_history [IDLE_HISTORY];
+    int block_history_cycle [IDLE_HISTORY];
+    int block_busy_from;
+    int block_quiet_from;
+    int region_busy_from;
+    int region_quiet_from;
+    int flying[$];
+    int unloaded[$];
+
     function new();
       pictures = 0;
+      block_busy_from = NONE;
+      block_quiet_from = NONE;
+      region_busy_from = NONE;
+      region_quiet_from = NONE;
+      for (int i = 0; i < IDLE_HISTORY; i++)
+        block_history_cycle[i] = NONE;
       clear_from = 0;
       clear_to = 0;
       region_iso_cycle = 0;
@@ -434,6 +460,102 @@ package nbu_ref_pkg;
       return RELEASE_IGNORED;
     endfunction
 
+    // Idle outputs
+    // An output may lag its cause by a few cycles, so a cycle is judged only
+    // once the cause has stood for IDLE_ONSET cycles (busy) or SLACK cycles
+    // (idle). A writeback starts only after its bank is released, so a CTU
+    // in flight also covers the command register, its build and its bank.
+
+    function bit ctu_in_flight();
+      while (flying.size() > 0 && (!ctu[flying[0]].live || ctu[flying[0]].done_cycle != NONE))
+        void'(flying.pop_front());
+      for (int i = 0; i < flying.size(); i++)
+        if (ctu[flying[i]].live && ctu[flying[i]].done_cycle == NONE)
+          return 1;
+      return 0;
+    endfunction
+
+    // A build may write group 1 from its acceptance until the bank is seen
+    // loaded, unless engines 4 to 7 are surely out of its mask
+    function bit group1_build_possible();
+      int k;
+      while (unloaded.size() > 0 && (!ctu[unloaded[0]].live || ctu[unloaded[0]].load_cycle != NONE ||
+                                     ctu[unloaded[0]].done_cycle != NONE))
+        void'(unloaded.pop_front());
+      for (int i = 0; i < unloaded.size(); i++) begin
+        k = unloaded[i];
+        if (ctu[k].live && ctu[k].hi != HI_OUT && ctu[k].load_cycle == NONE && ctu[k].done_cycle == NONE)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    function int judge(int cycle, bit busy, bit maybe, inout int busy_from, inout int quiet_from);
+      if (busy) begin
+        quiet_from = NONE;
+        if (busy_from == NONE)
+          busy_from = cycle;
+        return (cycle - busy_from >= IDLE_ONSET) ? BUSY_SURE : IDLE_EITHER;
+      end
+      busy_from = NONE;
+      if (maybe) begin
+        quiet_from = NONE;
+        return IDLE_EITHER;
+      end
+      if (quiet_from == NONE)
+        quiet_from = cycle;
+      return (cycle - quiet_from >= SLACK) ? IDLE_SURE : IDLE_EITHER;
+    endfunction
+
+    // Predict STATUS bit 0 for this cycle and keep it for later reads. held
+    // marks a core reset, after which the prediction waits SLACK cycles.
+    function int block_idle_step(int cycle, int open_requests, bit held);
+      int state;
+      state = judge(cycle, !held && (open_requests > 0 || ctu_in_flight()), held,
+                    block_busy_from, block_quiet_from);
+      block_history[cycle % IDLE_HISTORY] = byte'(state);
+      block_history_cycle[cycle % IDLE_HISTORY] = cycle;
+      return state;
+    endfunction
+
+    // Predict pwr_sw_idle for this cycle. isolated means the region is
+    // surely isolated, and moving that isolation is changing or the
+    // region is not yet ready.
+    function int region_idle_step(int cycle, int open_requests, bit isolated, bit moving);
+      if (isolated) begin
+        region_busy_from = NONE;
+        region_quiet_from = NONE;
+        return IDLE_SURE;
+      end
+      return judge(cycle, !moving && open_requests > 0, moving || group1_build_possible(),
+                   region_busy_from, region_quiet_from);
+    endfunction
+
+    // Check a STATUS bit 0 read against every cycle from first to last,
+    // in one of which the core sampled it. judged is 0 when the window
+    // holds a cycle that either value fits, or left the history.
+    function bit status_idle_fits(int first, int last, bit value, output bit judged);
+      bit all_busy;
+      bit all_idle;
+      int state;
+      judged = 0;
+      if (last - first >= IDLE_HISTORY)
+        return 1;
+      all_busy = 1;
+      all_idle = 1;
+      for (int c = first; c <= last; c++) begin
+        if (block_history_cycle[c % IDLE_HISTORY] != c)
+          return 1;
+        state = int'(block_history[c % IDLE_HISTORY]);
+        if (state != BUSY_SURE)
+          all_busy = 0;
+        if (state != IDLE_SURE)
+          all_idle = 0;
+      end
+      judged = all_busy || all_idle;
+      return value ? !all_busy : !all_idle;
+    endfunction
+
     // Count events
 
     function void count(int idx, int cycle, bit surely);
@@ -446,6 +568,8 @@ package nbu_ref_pkg;
 
     function void accepted(int k, int cycle);
       ctu[k].accept_cycle = cycle;
+      flying.push_back(k);
+      unloaded.push_back(k);
     endfunction
 
     function void loaded(int k, int cycle);

@@ -34,6 +34,15 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
+# Stuck cells and the March C- sequence at the macros' pins, in a bench
+# built around the testbench
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["model/nbu_ref.sv", "tb/nbu_tb.sv", "tests/cases/bist_fault_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist_fault", "+test=bist"]
+
 # Resets, each through two flops of its own domain
 [[crossing]]
 scheme = "reset"

@@ -155,6 +155,13 @@ module nbu_tb;
   bit apb_checks_on = 0;
   event tick;
 
+  // Cycles and reads in which the idle outputs were judged
+  int idle_low_cycles = 0;
+  int idle_high_cycles = 0;
+  int status_reads = 0;
+  int status_judged = 0;
+  int status_judged_busy = 0;
+
   // Draw random numbers the same way in every simulator
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -176,6 +183,8 @@ module nbu_tb;
   // Report the verdict
 
   task automatic finish_run();
+    note($sformatf("pwr_sw_idle judged in %0d busy and %0d idle cycles, STATUS idle bit judged in %0d of %0d reads (%0d busy)",
+                   idle_low_cycles, idle_high_cycles, status_judged, status_reads, status_judged_busy));
     if (errors == 0) begin
       $display("run %s ended after %0d cycles", test_name, cycle);
       $display("BENCH PASS");
@@ -309,6 +318,14 @@ module nbu_tb;
   int apb_reset_low = 0;
   int apb_reset_high = 0;
   int core_reset_pclk = 0;
+
+  // Stuck cells for a bench built around this one, which sets fault_bench,
+  // holds a stuck cell in macro fault_macro and checks the pins of the
+  // macros in bist_tested while bist_window is high
+  bit fault_bench = 0;
+  int fault_macro = NONE;
+  bit bist_window = 0;
+  logic [12:0] bist_tested = '0;
 
   function automatic request_t blank(int op, int k, int e);
     request_t r;
@@ -459,12 +476,45 @@ module nbu_tb;
         if (req_ready[n])
           bist_ready_cycle = cycle;
     end
-    if ((isolation_high >= 4 || reset_low >= 4) && !pwr_sw_idle)
-      fail("pwr_sw_idle is 0 while the region is isolated");
-    for (int n = 4; n < PORTS; n++)
-      for (int i = 0; i < 16; i++)
-        if (open_request[n][i].busy && open_request[n][i].handshake != NONE && cycle - open_request[n][i].handshake >= 6 && pwr_sw_idle && !clamped(n))
-          fail($sformatf("pwr_sw_idle is 1 while port %0d holds request id %0d", n, i));
+    check_idle();
+  endfunction
+
+  // Judge both idle outputs in every cycle. pwr_sw_idle is seen here, and
+  // STATUS bit 0 is kept for the reads that sample it.
+  function automatic bit region_moving();
+    if (reset_low > 0 || core_held())
+      return 1;
+    if (isolation_high > 0 && isolation_high < 4)
+      return 1;
+    return !pwr_sw_iso && region_ready_cycle == NONE;
+  endfunction
+
+  function automatic void check_idle();
+    int open_low;
+    int open_high;
+    int block;
+    int region;
+    open_low = 0;
+    open_high = 0;
+    for (int n = 0; n < PORTS; n++)
+      if (n < 4)
+        open_low += outstanding(n);
+      else
+        open_high += outstanding(n);
+    block = model.block_idle_step(cycle, open_low + open_high, reset_low > 0 || core_held());
+    region = model.region_idle_step(cycle, open_high, isolation_high >= 4 || reset_low >= 4, region_moving());
+    if (region == IDLE_SURE && pwr_sw_idle !== 1'b1) begin
+      if (isolation_high >= 4 || reset_low >= 4)
+        fail("pwr_sw_idle is 0 while the region is isolated");
+      else
+        fail("pwr_sw_idle is 0 while ports 4 to 7 hold nothing and no build can write group 1");
+    end
+    if (region == BUSY_SURE && pwr_sw_idle !== 1'b0)
+      fail($sformatf("pwr_sw_idle is 1 while ports 4 to 7 hold %0d requests", open_high));
+    if (region == IDLE_SURE)
+      idle_high_cycles++;
+    if (region == BUSY_SURE)
+      idle_low_cycles++;
   endfunction
 
   function automatic void check_response(int n, request_t r, int kind, logic [191:0] data);
@@ -838,15 +888,44 @@ module nbu_tb;
     end
   end
 
+  // Registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_CTU_COUNT = 12'h010;
+  localparam logic [11:0] REG_WORD_COUNT = 12'h014;
+  localparam logic [11:0] REG_LATE_COUNT = 12'h018;
+  localparam logic [11:0] REG_DOUBLE_RELEASE = 12'h01C;
+  localparam logic [11:0] REG_ERROR_COUNT = 12'h020;
+  localparam logic [11:0] REG_BIST_PASS = 12'h024;
+  localparam logic [11:0] REG_BIST_FAIL = 12'h028;
+  localparam logic [31:0] ID_VALUE = 32'h4E42_5501;
+
   bit apb_busy = 0;
+
+  // Check STATUS bit 0 against the cycles in which the core may have
+  // sampled it
+  function automatic void check_status_idle(int first, int last, logic [31:0] data);
+    bit judged;
+    status_reads++;
+    if (!model.status_idle_fits(first, last, data[0], judged))
+      fail($sformatf("STATUS 0x%08h read over cycles %0d to %0d: idle bit %0d, model gives %s throughout",
+                     data, first, last, data[0], data[0] ? "busy" : "idle"));
+    if (judged)
+      status_judged++;
+    if (judged && !data[0])
+      status_judged_busy++;
+  endfunction
 
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata,
                             output logic [31:0] rdata, output bit err);
     int waited;
+    int first;
     while (apb_busy)
       @(negedge pclk);
     apb_busy = 1;
     @(negedge pclk);
+    first = cycle;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -865,6 +944,8 @@ module nbu_tb;
     end
     rdata = apb_prdata;
     err = apb_pslverr;
+    if (!write && addr[11:2] == REG_STATUS[11:2] && apb_pready === 1'b1 && !err)
+      check_status_idle(first, cycle, rdata);
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -882,6 +963,17 @@ module nbu_tb;
   task automatic apb_write(logic [11:0] addr, logic [31:0] data, output bit err);
     logic [31:0] unused;
     apb_access(1'b1, addr, data, unused, err);
+  endtask
+
+  // Read STATUS back to back while status_watch is set, so that the idle
+  // bit is sampled all along
+  bit status_watch = 0;
+
+  task automatic watch_status();
+    logic [31:0] data;
+    bit err;
+    while (status_watch)
+      apb_read(REG_STATUS, data, err);
   endtask
 
   // Read a register that must answer without an error
@@ -909,18 +1001,6 @@ module nbu_tb;
     if (data !== 0)
       fail($sformatf("%s at 0x%03h returned 0x%08h, not 0", what, addr, data));
   endtask
-
-  localparam logic [11:0] REG_ID = 12'h000;
-  localparam logic [11:0] REG_CTRL = 12'h004;
-  localparam logic [11:0] REG_STATUS = 12'h008;
-  localparam logic [11:0] REG_CTU_COUNT = 12'h010;
-  localparam logic [11:0] REG_WORD_COUNT = 12'h014;
-  localparam logic [11:0] REG_LATE_COUNT = 12'h018;
-  localparam logic [11:0] REG_DOUBLE_RELEASE = 12'h01C;
-  localparam logic [11:0] REG_ERROR_COUNT = 12'h020;
-  localparam logic [11:0] REG_BIST_PASS = 12'h024;
-  localparam logic [11:0] REG_BIST_FAIL = 12'h028;
-  localparam logic [31:0] ID_VALUE = 32'h4E42_5501;
 
   // Compare the counters with the model
   task automatic check_counters(string when);
@@ -1424,6 +1504,7 @@ module nbu_tb;
       "resets": test_resets();
       "apb": test_apb();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "misuse": test_misuse();
       "stress": test_stress();
       "idle": test_idle();

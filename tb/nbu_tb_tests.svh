@@ -958,7 +958,7 @@
   // BIST run. A run on all 13 macros, a start refused in mid-CTU, results
   // cleared by rst_n, and a run with the region isolated.
 
-  task automatic run_bist(logic [31:0] expected);
+  task automatic run_bist(logic [31:0] expected_pass, logic [31:0] expected_fail);
     logic [31:0] data;
     bit err;
     int started;
@@ -966,9 +966,12 @@
     int read_start;
     int busy_reads;
     int write_start;
+    bist_tested = expected_pass[12:0] | expected_fail[12:0];
+    bist_window = 1;
     write_start = cycle;
     apb_write(REG_CTRL, 32'h2, err);
     if (err) begin
+      bist_window = 0;
       fail("BIST start refused on an idle block");
       return;
     end
@@ -1002,8 +1005,9 @@
     if (last_busy != NONE && bist_ready_cycle != NONE && bist_ready_cycle <= last_busy)
       fail($sformatf("a ready output was high at cycle %0d while the BIST ran", bist_ready_cycle));
     bist_from = NONE;
-    expect_read(REG_BIST_PASS, expected, "BIST_PASS");
-    expect_read(REG_BIST_FAIL, 32'd0, "BIST_FAIL");
+    bist_window = 0;
+    expect_read(REG_BIST_PASS, expected_pass, "BIST_PASS");
+    expect_read(REG_BIST_FAIL, expected_fail, "BIST_FAIL");
   endtask
 
   task automatic test_bist();
@@ -1011,7 +1015,7 @@
     logic [31:0] data;
     bit err;
     bring_up(0);
-    run_bist(32'h0000_1fff);
+    run_bist(32'h0000_1fff, 32'd0);
 
     // Start a picture after the BIST
     first = plan_picture(32, 1, 0);
@@ -1046,10 +1050,47 @@
     // Test with the region isolated
     isolate_region();
     cycles(20);
-    run_bist(32'h0000_13ff);
+    run_bist(32'h0000_13ff, 32'd0);
     end_isolation();
     first = plan_picture(64, 1, 0);
     run_ctus(first, first + 3, PAT_ALL);
+    final_checks();
+  endtask
+
+  // BIST fault run, in the stuck-cell bench. A stuck cell in each macro in
+  // turn fails that macro alone, a stuck cell in a region macro isolated at
+  // the start is not tested, and once the cells are freed every macro
+  // passes and a picture runs.
+
+  task automatic test_bist_fault();
+    int first;
+    logic [31:0] all;
+    bring_up(0);
+    if (!fault_bench) begin
+      fail("run bist_fault needs the stuck-cell bench built around nbu_tb");
+      return;
+    end
+    all = 32'h0000_1fff;
+
+    // Stick one cell of each macro
+    for (int m = 0; m < 13; m++) begin
+      fault_macro = m;
+      note($sformatf("stuck cell in macro %0d", m));
+      run_bist(all & ~(32'd1 << m), 32'd1 << m);
+    end
+
+    // Isolate the region around a stuck cell in group 1
+    fault_macro = 10;
+    isolate_region();
+    cycles(20);
+    run_bist(32'h0000_13ff, 32'd0);
+    end_isolation();
+
+    // Free the cells
+    fault_macro = NONE;
+    run_bist(all, 32'd0);
+    first = plan_picture(32, 1, 0);
+    run_ctus(first, first + 1, PAT_ALL);
     final_checks();
   endtask
 
@@ -1241,12 +1282,35 @@
 
   task automatic test_idle();
     int first;
+    int judged;
+    int busy;
     logic [31:0] status;
     bit ready_ctu;
     bit ready_wb;
     bit ready_req [PORTS];
     bit idle_out;
     bring_up(0);
+
+    // Read STATUS through pictures of one CTU and the idle cycles after
+    // each last writeback beat, moving the beats against the reads
+    judged = status_judged;
+    busy = status_judged_busy;
+    status_watch = 1;
+    fork
+      watch_status();
+    join_none
+    for (int i = 0; i < 6; i++) begin
+      first = plan_picture(16, 1, 0);
+      cycles(7 * i);
+      run_ctus(first, first, PAT_ALL);
+      cycles(120);
+    end
+    status_watch = 0;
+    while (apb_busy)
+      @(tick);
+    note($sformatf("STATUS read back to back: idle bit judged busy in %0d reads and idle in %0d",
+                   status_judged_busy - busy, status_judged - judged - (status_judged_busy - busy)));
+
     first = plan_picture(16, 1, 0);
     run_ctus(first, first, PAT_ALL);
     cycles(100);
