@@ -143,7 +143,7 @@ endif
 # Whole sign-off from a clean checkout
 # Every stage to the GDS and the hand-off views, the project's own checks on
 # the final netlist and layout, then the sign-off command over all of it.
-SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x capture-x
+SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x capture-x capture-proof
 SIGNOFF_LAYOUT_CHECKS = idle-power layout-figures
 .PHONY: signoff
 signoff:

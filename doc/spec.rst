@@ -811,6 +811,11 @@ every stage of the flow and before the sign-off command.
        patterns are loaded through all chains and captured once, and no scan
        flip-flop, clamp output or unloaded bit is unknown, with
        ``pwr_sw_iso`` low and with it high during reset
+   * - ``capture-proof``
+     - with ``scan_mode`` held at 1 and ``scan_en`` at 0, the timer finds no
+       path, unconstrained ones included, from any SRAM output pin or clamp
+       enable to the D or SI input of a scan flip-flop or the enable of a
+       clock gate, and every clamp enable is the constant 1
    * - ``idle-power``
      - standard-cell power of the idle run against the workload run at SS,
        from each run's activity on the netlist with extracted parasitics, at
@@ -830,15 +835,58 @@ is flat, so flat timing across a hierarchy does not apply.
 ``capture-x`` uses random patterns and is no proof. The same bypass at the
 left store, whose read data reaches only 97 flip-flops through rarely
 enabled loads, was not caught with four patterns per pass, and was caught in
-3 of 64 captures with 32, which the check now loads in each pass. Synthesis
-also merges the wrappers' scan-mode gating into read-mux cells outside the
-wrappers, so the gating is not found by the wrappers' instance names.
+3 of 64 captures with 32, which the check now loads in each pass. The rule
+is therefore proved by ``capture-proof``, and ``capture-x`` stays as a
+second check in simulation. For the clamps, the unknown is the enable, which
+carries the isolation state from the clamp registers and, while ``rst_n`` is
+low, from ``pwr_sw_iso``. The proof shows every clamp enable to be 1 under
+the held inputs, so no clamp output depends on the isolation synchronizer.
+
+Synthesis merges the wrappers' scan-mode gating into read-mux cells outside
+the wrappers, so neither check looks for the gating by the wrappers' instance
+names. In those AO and OA cells the held ``scan_mode`` clears one product
+term, and the timer's constant propagation cuts no arc there, because the
+cell's output is not constant. The proof therefore evaluates the Liberty
+function of each cell that the read data reaches, with the constants on its
+other pins and a net's buffered or inverted copies taken as one signal, and
+disables only the arcs whose input the output is shown to ignore. It fails
+when it can't decide, which includes a loop broken by the timer, a cell
+without a timing view or arc, a missing source or endpoint, and an arc
+disabled for any other reason. To see it fail, run it with
+``CAPTURE_PROOF_DAMAGE=u_leftstore.u_column``, which proves a copy of the
+netlist with every input that gates the left store's read data in scan mode
+tied to its functional value.
+
+.. list-table:: ``capture-proof`` on the final netlist of run route-03
+   :header-rows: 1
+
+   * - Netlist
+     - Endpoints reached with ``scan_mode`` free
+     - Reached by the constants alone
+     - Reached after the cell functions
+     - Time
+   * - final
+     - 1,845
+     - 11 (BIST fail flags)
+     - 0, with 2,359 arcs disabled
+     - 22 s
+   * - left store's gating tied open (567 inputs on 449 cells)
+     - 1,845
+     - 107
+     - 97, all from the left store
+     - 39 s
+
+The sources are the 2,048 read data pins of the 13 macros and the enables of
+the 1,127 clamp cells. The endpoints are the D and SI pins of the 9,637 scan
+flip-flops and the enables of the 510 clock gates.
 
 Results
 ~~~~~~~
 
 In the whole sign-off run on the routed block (run route-03), the sign-off
-command's function checks give:
+command's function checks give the rows below. The bench, coverage and
+mutant rows come from a later run of the design, bench, coverage and mutant
+checks alone, once the idle checks and the stuck-cell bench were added.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
 # Netlist and layout checks
 
-.PHONY: scan-shift xcheck netlist-bench region-x gate-models capture-x idle-power layout-figures
+.PHONY: scan-shift xcheck netlist-bench region-x gate-models capture-x capture-proof idle-power layout-figures
 
 CHECK_NETLIST ?= $(BUILD)/pnr/place.v
 CHECK_RESULTS ?= $(BUILD)/checks
@@ -44,6 +44,16 @@ region-x: gate-models
 capture-x: gate-models
 	@python3 scripts/capture_x.py $(CHECK_NETLIST) $(CHECK_RESULTS)/capture_x --cells $(CHECK_CELLS) --patterns 32 \
 		-- $(call sim_gate,$(CHECK_RESULTS)/capture_x/run.f,capture_x_tb,1)
+
+# Prove in the timer that no SRAM output or clamp enable reaches a scan flop at capture
+# With CAPTURE_PROOF_DAMAGE set to a wrapper instance (u_leftstore.u_column),
+# a copy without that wrapper's scan-mode gating is proved instead, which
+# must fail.
+CAPTURE_PROOF_DAMAGE ?=
+capture-proof:
+	$(check_netlist_present)
+	@sh scripts/capture_proof.sh $(CHECK_NETLIST) \
+		$(CHECK_RESULTS)/capture_proof$(if $(CAPTURE_PROOF_DAMAGE),_damaged) "$(CAPTURE_PROOF_DAMAGE)" -- $(PNR)
 
 # Compare the standard cells' idle power with full load at SS
 idle-power:
