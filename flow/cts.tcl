@@ -401,6 +401,13 @@ foreach inst $macros {
         [$inst getName] [[$buffer_input getNet] getName] $trim_count [llength $registers] $lead]
 }
 
+# Stitch the chains again by clock arrival
+# Chains stitched by location before the tree cross between leaves clocked
+# up to 40 ps apart, and those hops made most of the hold repair.
+source $flow_dir/scan_order.tcl
+scan_order_chains $scan_order_band fast
+estimate_parasitics -placement
+
 # Keep the repairs off the tree
 # Setup repair otherwise resizes tree buffers to skew the clock, which took
 # one lead under the target. The cells are freed again before the supplies
@@ -443,6 +450,35 @@ puts [format "Clock tree: worst setup slack %.1f ps, worst hold slack %.1f ps be
 report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
 report_checks -path_delay min -scenes slow -group_path_count 5 -format summary
 
+# Give each data input with few loads a delay cell as its port buffer
+# Inputs count hold from the mean clock arrival with no minimum delay
+# outside, and the 5% derates put the intake register's clock about 23 ps
+# after the reference register's at the fast corner, whatever its arrival.
+# One delay cell at the port covers that for every bit, where hold repair
+# padded each intake register on its own.
+set delay_master [[ord::get_db] findMaster $port_delay_cell]
+set delayed 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $synchronized_ports || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] > $port_delay_fanout + 1} {
+            continue
+        }
+        $inst swapMaster $delay_master
+        $inst setDoNotTouch 1
+        incr delayed
+    }
+}
+puts "Clock tree: $delayed input buffers made delay cells"
+estimate_parasitics -placement
+
 # Repair slew and load, then setup on RVT and LVT
 set clamps {}
 foreach inst [$block getInsts] {
@@ -469,15 +505,17 @@ if {[sta::worst_slack -max] < 0} {
 }
 
 # Repair hold without SLVT, with the delay cells as well
-# The port inputs count hold from the mean clock arrival with no minimum
-# delay outside, so each intake register clocked late needs 20 to 30 ps at
-# the fast corner. A delay cell gives that in one or two cells where plain
-# buffers take three or four.
+# Only the ends that miss the margin are padded. Left to itself the repair
+# also keeps slack in hand at ends that meet it, which tripled the cells.
 set hold_margin 5
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
+set hold_repair_options {}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
+}
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells
 puts "Clock tree: hold repair added [expr {[llength [$block getInsts]] - $before_hold}] cells"
 
@@ -495,7 +533,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
         $inst setDoNotTouch 1
     }
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin 0 {*}$hold_repair_options
     foreach inst $frozen {
         $inst setDoNotTouch 0
     }

@@ -71,15 +71,15 @@ if {[sta::worst_slack -max] < 0} {
     puts [format "Global route: worst slack %.1f ps with SLVT" [sta::worst_slack -max]]
 }
 
-# Repair hold with the delay cells as well
-# The port inputs count hold from the mean clock arrival with no minimum
-# delay outside, so each intake register clocked late needs 20 to 30 ps at
-# the fast corner. A delay cell gives that in one or two cells where plain
-# buffers take three or four.
+# Repair hold with the delay cells as well, only at the ends that miss
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
+set hold_repair_options {}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
+}
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 {*}$hold_repair_options
 set_dont_use $delay_cells
 puts "Global route: hold repair added [expr {[llength [$block getInsts]] - $before_hold}] cells"
 

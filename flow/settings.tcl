@@ -101,6 +101,12 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set serpentine_band 10.0
 
+# Clock tree
+set scan_order_band 3.0
+set synchronized_ports {clk pclk scan_en scan_mode rst_n presetn pwr_sw_iso}
+set port_delay_cell HB1xp67_ASAP7_75t_R
+set port_delay_fanout 4
+
 # Placement
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_R
