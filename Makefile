@@ -145,6 +145,7 @@ endif
 # the final netlist and layout, then the sign-off command over all of it.
 SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x capture-x capture-proof
 SIGNOFF_LAYOUT_CHECKS = idle-power layout-figures
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory check-floorplan bumps gds routed-picture handoff
@@ -152,4 +153,4 @@ signoff:
 		$(SIGNOFF_NETLIST_CHECKS)
 	@$(MAKE) --no-print-directory CHECK_LAYOUT=$(BUILD)/pnr/final.def CHECK_RESULTS=$(BUILD)/checks-final \
 		$(SIGNOFF_LAYOUT_CHECKS)
-	signoff run signoff/nbu.toml --out $(BUILD)/signoff/nbu
+	signoff run signoff/nbu.toml --out $(BUILD)/signoff/nbu $(SIGNOFF_ARGS)
