@@ -187,3 +187,81 @@ sources.VDD_SW = [
     ["M9", 200.436, 69.000], ["M9", 200.436, 75.000], ["M9", 200.436, 81.000],
     ["M9", 200.436, 119.000], ["M9", 200.436, 125.000], ["M9", 200.436, 131.000],
 ]
+
+# Own checks, each planted with a damage that it must catch
+# Each build damages a built file in place in the sign-off command's copy,
+# so that the same command passes on a clean copy. check-floorplan and bumps
+# get -o for the layout database they depend on, because make would
+# otherwise run the layout stages again wherever their stamps differ from
+# the flow files.
+[[fault]]
+name = "floorplan_cells_added"
+build = "python3 tests/faults/layout_faults.py grow-cells --share 0.2 build/pnr/floorplan.def build/pnr/floorplan.def"
+command = "make check-floorplan PNR_RESULTS=build/faults/check_floorplan -o build/faults/check_floorplan/place.odb CHECK_DB=build/pnr/place.odb CHECK_FLOORPLAN_DEF=build/pnr/floorplan.def PNR_THREADS=4"
+says = "FAIL utilization"
+needs = ["build/pnr/place.odb", "build/pnr/floorplan.def"]
+release = true
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/netlist_faults.py cut-chain --chain 5 --position 100 build/pnr/final.v build/pnr/final.v"
+command = "make scan-shift CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/scan_shift SIM_THREADS=4"
+says = "scan-shift: chain 5 failed"
+needs = ["build/pnr/final.v"]
+release = true
+
+[[fault]]
+name = "bist_reset_cut"
+build = "python3 tests/faults/netlist_faults.py cut-reset --flop u_mbist.running_q build/pnr/final.v build/pnr/final.v"
+command = "make xcheck CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/xcheck SIM_THREADS=4"
+says = "xcheck: wb_ready failed"
+needs = ["build/pnr/final.v"]
+release = true
+
+[[fault]]
+name = "region_clamp_open"
+build = "python3 tests/faults/netlist_faults.py open-clamp --port eng5_req_ready build/pnr/final.v build/pnr/final.v"
+command = "make region-x CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/region_x SIM_THREADS=4"
+says = "port 5 drives an unknown value"
+needs = ["build/pnr/final.v"]
+release = true
+
+[[fault]]
+name = "left_store_gating_removed"
+build = "PNR_THREADS=4 sh tests/faults/capture_gating.sh build/pnr/final.v build/pnr/final.v u_leftstore.u_column"
+command = "make capture-proof CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/capture_proof PNR_THREADS=4"
+says = "reached from SRAM read data"
+needs = ["build/pnr/final.v"]
+release = true
+
+[[fault]]
+name = "line_store_read_bit_stuck"
+build = "python3 tests/faults/netlist_faults.py stick-read-bit --macro 'u_linestore.bank[2].u_samples.u_macro' --bit 7 build/pnr/final.v build/pnr/final.v"
+command = "make netlist-bench CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/netlist_bench SIM_THREADS=4"
+says = "run bist: BIST_PASS read 0x00001ffb"
+needs = ["build/pnr/final.v"]
+release = true
+
+[[fault]]
+name = "root_clock_gates_open"
+build = "python3 tests/faults/layout_faults.py open-gates --gates u_clock_gate.u_icg build/pnr/final.def build/pnr/final.def"
+command = "make idle-power CHECK_LAYOUT=build/pnr/final.def CHECK_RESULTS=build/faults/idle_power SIM_THREADS=4 PNR_THREADS=4"
+says = "idle-power: failed: idle power is"
+needs = ["build/pnr/final.def", "build/pnr/final.spef"]
+release = true
+
+[[fault]]
+name = "half_rvt_to_slvt"
+build = "python3 tests/faults/layout_faults.py swap-to-slvt --share 0.5 build/pnr/final.def build/pnr/final.def"
+command = "make layout-figures CHECK_LAYOUT=build/pnr/final.def CHECK_RESULTS=build/faults/layout_figures PNR_THREADS=4"
+says = "layout-figures: failed: SLVT share"
+needs = ["build/pnr/final.def"]
+release = true
+
+[[fault]]
+name = "bump_strap_moved"
+build = "python3 tests/faults/layout_faults.py move-strap --net VDD --shift 1.0 build/pnr/floorplan.def build/pnr/floorplan.def"
+command = "make bumps -o build/pnr/floorplan.odb"
+says = "bumps: FAIL"
+needs = ["build/pnr/floorplan.def"]
+release = true
