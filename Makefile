@@ -141,16 +141,18 @@ floorplan place:
 endif
 
 # Whole sign-off from a clean checkout
-# Every stage to the GDS and the hand-off views, the project's own checks on
-# the final netlist and layout, then the sign-off command over all of it.
+# Every stage to the GDS and the hand-off views with their read-back, the
+# project's own checks on the final netlist and layout, the sign-off command
+# over all of it, then its reports into the hand-off.
 SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x capture-x capture-proof
 SIGNOFF_LAYOUT_CHECKS = idle-power layout-figures
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory check-floorplan bumps gds routed-picture handoff
+	@$(MAKE) --no-print-directory check-floorplan bumps gds routed-picture handoff handoff-check
 	@$(MAKE) --no-print-directory CHECK_NETLIST=$(BUILD)/pnr/final.v CHECK_RESULTS=$(BUILD)/checks-final \
 		$(SIGNOFF_NETLIST_CHECKS)
 	@$(MAKE) --no-print-directory CHECK_LAYOUT=$(BUILD)/pnr/final.def CHECK_RESULTS=$(BUILD)/checks-final \
 		$(SIGNOFF_LAYOUT_CHECKS)
 	signoff run signoff/nbu.toml --out $(BUILD)/signoff/nbu $(SIGNOFF_ARGS)
+	@$(MAKE) --no-print-directory handoff-reports

@@ -186,42 +186,37 @@ if {[catch {
                 }
             }
 
-            # Copy the constraints without their driving cells
+            # Copy the mode's hand-off constraints without their driving cells
             # The model would otherwise count the clock port's driver into every
             # arc, about 25 ps on ASAP7, on top of the driver of the level above.
-            set model_sdc_dir $handoff_dir/model_sdc_$corner
-            file delete -force $model_sdc_dir
-            file mkdir $model_sdc_dir
+            set handoff_sdc $handoff_dir/sdc/[file tail $sdc_file]
+            set model_sdc $handoff_dir/model_$corner.sdc
+            set kept {}
+            set command ""
             set dropped 0
-            foreach source_file [glob [file dirname $sdc_file]/*.sdc] {
-                set kept {}
-                set command ""
-                foreach line [split [string trimright [read_text $source_file] \n] \n] {
-                    append command $line \n
-                    if {![info complete $command] || [string index $line end] eq "\\"} {
-                        continue
-                    }
-                    if {[regexp {^\s*set_driving_cell\M} $command]} {
-                        incr dropped
-                    } else {
-                        append kept $command
-                    }
-                    set command ""
+            foreach line [split [string trimright [read_text $handoff_sdc] \n] \n] {
+                append command $line \n
+                if {![info complete $command] || [string index $line end] eq "\\"} {
+                    continue
                 }
-                append kept $command
-                set handle [open $model_sdc_dir/[file tail $source_file] w]
-                puts -nonewline $handle $kept
-                close $handle
+                if {[regexp {^\s*set_driving_cell\M} $command]} {
+                    incr dropped
+                } else {
+                    append kept $command
+                }
+                set command ""
             }
-            puts "Liberty: $dropped set_driving_cell commands left out of the copy in $model_sdc_dir"
+            append kept $command
+            set handle [open $model_sdc w]
+            puts -nonewline $handle $kept
+            close $handle
+            puts "Liberty: $dropped set_driving_cell commands left out of the copy $model_sdc"
             if {$dropped == 0} {
-                fail "no set_driving_cell found in [file dirname $sdc_file]; check that the copy is still needed"
+                fail "no set_driving_cell found in $handoff_sdc; check that the copy is still needed"
             }
 
-            # Time the routed tree
-            set ::clock_tree_built 1
-            read_sdc $model_sdc_dir/[file tail $sdc_file]
-            set_propagated_clock [all_clocks]
+            # Time the routed tree with the stand-alone constraints, whose clocks are propagated
+            read_sdc $model_sdc
             puts [format "Liberty: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" \
                 $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
