@@ -14,7 +14,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed database into
-``build/handoff``.
+``build/handoff``, and ``make handoff-check`` reads them back (see Read-back
+below).
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +34,12 @@ Hand-off views
        bumps land.
    * - Liberty
      - Timing model of the block at the slow (SS, 0.63 V, 100 C) and fast
-       corners, each written in a session of its own from the functional
-       constraints without their driving cell. Its arcs through the SRAMs
-       rest on derated typical views and are estimates. The path exceptions
-       of the internal clock crossings are not in the model.
+       corners, each written in a session of its own from the functional SDC
+       below without its driving cell. Its setup and hold arcs already hold
+       the block's 5% derate. Its clock-to-output arcs hold none, so your
+       timer's cell derate applies to them as to any other cell. Its arcs
+       through the SRAMs rest on derated typical views and are estimates. The
+       path exceptions of the internal clock crossings are not in the model.
    * - Netlist
      - Verilog of the routed block, with the scan chains stitched, without
        taps and fillers, and a second one with every cell and the supplies.
@@ -44,19 +47,188 @@ Hand-off views
      - Parasitics extracted from the routed block. The kit has one set of
        extraction rules, so one file serves both corners.
    * - SDC
-     - One file per mode: ``func``, ``func_swoff`` (VDD_SW off, region
-       isolated) and ``shift`` (scan shift, ``clk`` at 10 ns), with the
-       files that they source. The port budgets count from the mean clock
-       arrival through a procedure file of the sign-off command
-       (``/opt/signoff/sdc.tcl``), which your timing session needs as well.
+     - One stand-alone file per mode in ``sdc/``: ``nbu_func.sdc``,
+       ``nbu_func_swoff.sdc`` (VDD_SW off, region isolated) and
+       ``nbu_shift.sdc`` (scan shift, ``clk`` at 10 ns).
    * - UPF
      - The two power domains, the supplies ``VDD``, ``VDD_SW`` and ``VSS``,
        the power states of the three modes, and the isolation strategy of the
        region with its clamps inside the block.
+   * - Sign-off reports
+     - The timing reports of the sign-off run for every mode at SS, TT and
+       FF, with the worst setup and hold paths
+       (``signoff/timing/MODE/CORNER/*.rpt``), and the IR report and voltage
+       map of ``VDD``, ``VDD_SW`` and ``VSS`` (``signoff/ir/NET.log`` and
+       ``NET.voltage.csv``). ``make signoff`` copies them after the sign-off
+       command through ``make handoff-reports``.
 
-The timing and IR reports of the sign-off run go with the views. The views
-have been built from the routed database once and not yet read back by a
-chip-level flow.
+Constraints
+~~~~~~~~~~~
+
+Each SDC file is written from the final timing session of the routed block
+and is read on its own. It sources nothing and calls no procedure, and every
+period, budget and bound in it is a number. The clocks, uncertainty, derates,
+case analysis and exceptions are those the block was signed off with,
+together with their comments, and the clocks are propagated.
+
+Every port budget counts from the clock arrival at one register of the block,
+which each ``set_input_delay`` and ``set_output_delay`` names with
+``-reference_pin``. This register is the one nearest the mean arrival of the
+block's registers at both corners, and a new layout names another one. At
+each corner your timer takes the register's late arrival for the latest
+input and the earliest output, and its early arrival for the others, and it
+credits an output path with the clock tree that the path shares with the
+register. Use this form. The mean arrival moves by 152 ps between the corners,
+and the register's arrival by 61 ps between early and late at SS, which no
+single number in one file can follow.
+
+If your timer has no ``-reference_pin``, give each port a plain delay against
+the clock at the block's pin, one set for each corner, as the table lists. For
+an input, ``-max`` is the budget plus the late arrival and ``-min`` is the
+early arrival. For an output, ``-max`` is the budget less the early arrival
+and ``-min`` is the late arrival with its sign changed. These delays time the
+inputs exactly as the reference pin does. The outputs lose the credit for
+the shared clock tree, which was 14.5 to 23.4 ps on the worst ``clk`` output
+paths and 15.6 ps on the APB outputs at SS on route-03. The bounds from
+``rst_n`` and ``pwr_sw_iso`` through the clamps to the engine outputs also
+count the outside share differently.
+
+.. list-table:: Port budgets outside the block, modes func and func_swoff, layout route-03
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside share, max and min
+     - Plain delay at SS, max and min
+     - Plain delay at FF, max and min
+   * - Engine inputs
+     - ``clk``
+     - 364 and 0 ps
+     - 773.8 and 348.8 ps
+     - 608.4 and 209.6 ps
+   * - Engine outputs
+     - ``clk``
+     - 364 and 0 ps
+     - 15.2 and -409.8 ps
+     - 154.4 and -244.4 ps
+   * - ``ctu_valid``, ``ctu_cmd``
+     - ``clk``
+     - 409 and 0 ps
+     - 818.8 and 348.8 ps
+     - 653.4 and 209.6 ps
+   * - ``ctu_ready``
+     - ``clk``
+     - 409 and 0 ps
+     - 60.2 and -409.8 ps
+     - 199.4 and -244.4 ps
+   * - Reconstruction inputs (``wb_*``)
+     - ``clk``
+     - 455 and 0 ps
+     - 864.8 and 348.8 ps
+     - 699.4 and 209.6 ps
+   * - ``wb_ready``
+     - ``clk``
+     - 455 and 0 ps
+     - 106.2 and -409.8 ps
+     - 245.4 and -244.4 ps
+   * - APB inputs
+     - ``pclk``
+     - 4000 and 0 ps
+     - 4103.3 and 86.9 ps
+     - 4058.3 and 50.1 ps
+   * - APB outputs
+     - ``pclk``
+     - 4000 and 0 ps
+     - 3913.1 and -103.3 ps
+     - 3949.9 and -58.3 ps
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - ``clk``
+     - 363.6 and 0 ps
+     - 773.4 and 348.8 ps
+     - 608.0 and 209.6 ps
+   * - ``pwr_sw_idle``, ``scan_out``
+     - ``clk``
+     - 363.6 and 0 ps
+     - 14.8 and -409.8 ps
+     - 154.0 and -244.4 ps
+   * - ``rst_n``, ``pwr_sw_iso``
+     - ``clk``
+     - 0 ps from the clock edge at the port, bound to 909 ps, no hold check
+     - 0 ps
+     - 0 ps
+   * - ``presetn``
+     - ``pclk``
+     - as ``rst_n``
+     - 0 ps
+     - 0 ps
+
+On route-03 the ``clk`` budgets count from
+``u_scoreboard.engine_queue[0].cand_q[0][47]$_DFFE_PP_/CLK``, clocked at
+348.8 ps early and 409.8 ps late at SS and at 209.6 and 244.4 ps at FF, and
+the ``pclk`` budgets from ``u_apb_regs.prdata_q[30]$_SDFF_PP0_/CLK``, at 86.9
+and 103.3 ps at SS and 50.1 and 58.3 ps at FF. Each SDC file gives its own
+figures in a comment above the budgets. In mode shift every port except the
+clocks has 4000 ps max and 0 ps min against ``clk``, from the same register,
+which is 4409.8 and 348.8 ps for the inputs and 3651.2 and -409.8 ps for the
+outputs at SS, and 4244.4 and 209.6 ps and 3790.4 and -244.4 ps at FF.
+
+The Liberty arcs of ``rst_n``, ``pwr_sw_iso`` and ``presetn`` are plain setup
+checks against the clock of the synchronizer that they reach. The bound of
+909 ps from the port without clock latency is in the SDC only, so time these
+inputs against the SDC and not against the arc.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads the views back, each step in a session of its
+own, and writes ``check/report.txt`` in the hand-off folder. A step fails on a
+difference over its tolerance, and a step that does not finish fails too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Read back
+     - Tolerance
+     - Layout route-03
+     - Layout route-04
+   * - The netlist, SPEF and SDC of each mode at each corner, against the
+       routed database with the block's own constraints, on the worst setup
+       and hold slack and on the worst slack into and out of each interface
+     - 0.5 ps
+     - 0.00 ps in all 6 sessions (func 14.30 and 35.34 ps at SS, 217.08 and
+       7.94 ps at FF)
+     - 0.00 ps in all 6 sessions (func 17.44 and 12.33 ps at SS, 218.56 and
+       0.59 ps at FF)
+   * - LEF and Liberty under an empty top, at a zero outside budget
+     - links and times
+     - 2,656 pins agree, 2,654 timed ends, worst setup and hold slack 50.2 and
+       39.7 ps at SS, 447.4 and 15.9 ps at FF
+     - 2,656 pins agree, 2,654 timed ends, 47.2 and 14.9 ps at SS, 447.6 and
+       3.2 ps at FF
+   * - Setup and hold arcs of 18 sampled inputs, against the block's own
+       checks
+     - 0.5 ps
+     - 0.17 ps at most
+     - 0.17 ps at most
+   * - Clock-to-output arcs of 12 sampled outputs, against the block's own
+       arrivals without derate
+     - 6 ps
+     - model under the block by 3.7 ps late and 4.4 ps early at most
+       (``eng0_req_ready``, SS)
+     - model under the block by 2.7 ps late and 3.1 ps early at most
+       (``apb_prdata[17]``, SS)
+
+The sample takes the first, middle and last input and output of every
+interface, at clock and data slews of 0 and 40 ps and at the lightest load
+and the load nearest 10 fF. The late clock-to-output arcs are therefore up to
+3.7 ps optimistic at SS, which your setup margin at the outputs must cover.
+The combinational arcs from ``rst_n`` and ``pwr_sw_iso`` through the clamps to
+the outputs of engines 4 to 7 and ``scan_out[15:11]`` are not compared. The
+check was seen to fail on a Liberty copy with one setup value of ``ctu_valid``
+raised by 10 ps, and on an SDC copy with the CTU input budget raised by 10 ps,
+which left the block's worst slack unchanged and moved the CTU input paths by
+10 ps.
 
 Pins
 ----
@@ -93,8 +265,71 @@ Connect the core clock to ``clk`` (1.1 GHz) and the APB clock to ``pclk``
 inside the block. In scan shift ``clk`` runs at 100 MHz and ``pclk`` is not
 used, because the block gives its ``pclk`` registers ``clk`` while
 ``scan_mode`` is 1. The clock root is near the middle of the block, under the
-clock pin on the north edge. Balance your clock to the insertion delay that
-the block's timing report gives for its port registers.
+clock pin on the north edge.
+
+The port budgets in the SDC count from the mean clock arrival at the block's
+port registers. Balance your clock tree so that the registers on your side of
+each port are clocked at that mean, which means giving the block's ``clk`` and
+``pclk`` pins the insertion delays below as their latency in your tree. Each
+port register lies within the spread shown around the mean. That spread is
+already timed inside the block, and the sign-off limit on it is 5% of the
+period (45.5 ps).
+
+.. list-table:: Clock arrival at the port registers, sign-off 03 (layout route-03)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean arrival
+     - ``clk``, largest distance from the mean
+     - ``pclk``, mean arrival
+     - ``pclk``, largest distance from the mean
+   * - SS (0.63 V, 100 C)
+     - 378.7 ps
+     - 30.1 ps
+     - 94.6 ps
+     - 0.8 ps
+   * - FF
+     - 227.4 ps
+     - 19.9 ps
+     - 53.9 ps
+     - 0.9 ps
+
+These figures are the sign-off command's clock check over the 4,340 ``clk``
+and 48 ``pclk`` port registers of mode ``func``. Modes ``func_swoff`` and
+``shift`` give the same ``clk`` means within 0.1 ps.
+
+The budgets count the minimum delay outside every port as 0 from the mean
+arrival, so your driving register's clock-to-output and wire add to the hold
+slack below, and a clock that reaches it later than the mean takes from it.
+Flat timing of a chip has been seen to read hold 4 to 6 ps worse inside a
+block than the block's own sign-off does. Count on that loss at the ports
+too.
+
+.. list-table:: Worst hold slack on port paths at FF, sign-off 03 (layout route-03)
+   :header-rows: 1
+
+   * - Mode
+     - Input port path
+     - Output port path
+     - Left after a 6 ps loss in flat timing
+   * - ``func``, ``func_swoff``
+     - +12.2 ps, ``ctu_cmd[2]`` to ``u_ctu_ctrl.command_q[2]``
+     - +54.5 ps, ``eng3_rsp_data[173]``
+     - +6.2 ps
+   * - ``shift``
+     - +2.1 ps, ``apb_pwdata[0]`` to ``u_apb_regs.held_wdata_q[0]``
+       (``apb_penable`` +3.6 ps)
+     - +53.4 ps, ``eng3_rsp_data[173]``
+     - -3.9 ps
+
+In the functional modes the block leaves about 6 ps of hold for your clock's
+offset at the worst input. In ``shift`` it leaves nothing at ``apb_pwdata``
+and ``apb_penable``, so the chip's paths into those pins must bring at least
+4 ps of minimum delay of their own, counted from the block's mean arrival. Inside the
+block the worst hold slack at FF is +6.9 ps in the functional modes, which
+keeps 0.9 to 2.9 ps in flat timing. In ``shift`` it is +5.0 ps on a scan hop
+between two APB registers, which flat timing can read between -1.0 and
++1.0 ps.
 
 Resets
 ------
@@ -139,6 +374,53 @@ hold ``pwr_sw_iso`` at 1 and ``rst_n`` at 0, and start ``clk`` before you
 release ``rst_n``, so that the clamp register and the synchronizer are reset
 to their isolating state.
 
+Every signal that leaves the region passes an AND clamp on ``VDD``, 1,127
+cells in ten groups (``u_clamp_*`` in ``nbu_top``), each group with an enable
+register of its own. While the region is isolated, every clamp gives 0, which
+keeps every valid and ready of the region low. ``scan_mode`` opens all of
+them.
+
+.. list-table:: Clamped outputs of the region
+   :header-rows: 1
+   :widths: 40 10 12 38
+
+   * - Port or group
+     - Bits
+     - While isolated
+     - Effect
+   * - ``engN_req_ready``, ``engN_rsp_valid``, ``engN_rsp_kind``,
+       ``engN_rsp_id`` and ``engN_rsp_data``, N = 4 to 7
+     - 200 per engine
+     - 0
+     - ports 4 to 7 take no request and give no response
+   * - ``scan_out[15:11]``
+     - 5
+     - 0
+     - the region's chains (see Scan)
+   * - candidate openings of engines 4 to 7, into the scoreboard
+     - 296
+     - 0
+     - no candidate opens
+   * - verdict takes of ports 4 to 7, into the scoreboard
+     - 4
+     - 0
+     - no verdict is taken
+   * - releases of engines 4 to 7, into the CTU control
+     - 8
+     - 0
+     - no release arrives, and the masks leave engines 4 to 7 out instead
+   * - busy, word and error flags of ports 4 to 7
+     - 12
+     - 0
+     - the counters and the idle bit see nothing of the region
+   * - BIST fail flags of group 1's two macros
+     - 2
+     - 0
+     - ``BIST_FAIL`` bits 11:10 read 0
+
+``pwr_sw_idle`` and ``STATUS`` bit 1 come from the always-on side and read 1
+while the region is isolated.
+
 The input buffers of ports 4 to 7 sit on ``VDD`` in the block's east strip.
 If engines 4 to 7 are off while the region is isolated, their outputs into the
 block must still be held at a defined level by the chip's own isolation. The
@@ -147,29 +429,86 @@ block ignores them while the region is isolated.
 Supplies and bumps
 ------------------
 
+Each rail has its bumps at 50 um pitch in both directions, on sites fixed by
+the floorplan. The ``VSS`` sites are offset from the ``VDD`` sites by half a
+pitch in x and in y, and ``VDD_SW`` takes the sites that neither uses inside
+the region's fence (x = 185.4 to 243.5 um). Positions are the bump centres
+from the block's lower-left corner.
+
 .. list-table::
    :header-rows: 1
 
-   * - Supply
-     - Where
+   * - Rail
+     - Bump sites (um)
+     - Bumps
+     - Feed points
    * - ``VDD``
-     - bumps at 50 um pitch over the whole block
-   * - ``VSS``
-     - bumps at 50 um pitch over the whole block, shared by both domains
+     - x = 25, 75, 125, 175, 225 and y = 25, 75, 125, over the whole block
+     - 15
+     - 90
+   * - ``VSS``, shared by both domains
+     - x = 50, 100, 150, 200, 250 and y = 50, 100, 150, over the whole block
+     - 15
+     - 90
    * - ``VDD_SW``
-     - bumps added over the region, at the east side of the block
+     - x = 200 and y = 25, 75, 125, over the region
+     - 3
+     - 9
 
-The block's M8/M9 mesh sits under the bump grid and carries all three nets
-over the region, so that ``VDD`` reaches the east strip. Align the chip's bump
-grid with the block's mesh as the LEF shows it.
+A bump pad is 16 um wide. It feeds the M9 straps of its net under the pad at
+three points each, at the pad's centre and 6 um above and below it. That is
+two straps under each ``VDD`` and ``VSS`` pad and one under each ``VDD_SW``
+pad. The block's M8/M9 mesh carries all three nets over the region, so that
+``VDD`` reaches the east strip. Place the block so that these sites fall on
+your bump grid, because the IR results below hold only with bumps there.
 
-The block's IR limit is a static drop of 3% on ``VDD`` and on ``VDD_SW`` at
-1.25 times the power of its peak workload (2.4% at the workload's own power).
-That limit covers only the block's own drop, from its bumps to its cells. The
-chip's drop up to the bumps comes on top of it, so the chip's budget must
-leave room for both. For your own analysis the SRAMs count 3.0 mW per
-256x128, 2.0 mW per 256x64 and 2.5 mW per 64x256. The block's standard-cell
-power comes from its IR report, which has not been produced yet.
+The specification limits the block's own drop, from its bumps to its cells,
+to 3% on ``VDD`` and on ``VDD_SW`` at 1.25 times the power of its peak
+workload (2.4% at the workload's own power). That is the whole of the chip's
+IR budget. The chip's drop up to the bumps comes on top of the block's, so
+the chip can use only what the block leaves of the 3%.
+
+.. list-table:: Static IR drop, sign-off 03 (layout route-03)
+   :header-rows: 1
+
+   * - Rail
+     - Power at the workload (SS)
+     - Drop at that power
+     - Drop at 1.25 times
+     - Share of the chip's 3%
+     - Left for the chip
+     - Worst point
+   * - ``VDD``
+     - 71.8 mW
+     - 8.88 mV (1.41%)
+     - 11.1 mV (1.76%)
+     - 59%
+     - 1.24% (7.8 mV)
+     - clock trim cell of line-store memory 0 (256x128), (104.9, 168.2)
+   * - ``VDD_SW``
+     - 15.9 mW
+     - 10.6 mV (1.69%)
+     - 13.3 mV (2.11%)
+     - 70%
+     - 0.89% (5.6 mV)
+     - delay cell at group 1's clock gate, (221.0, 108.3)
+   * - ``VSS``
+     - 87.7 mW
+     - 12.3 mV (1.95%)
+     - 15.4 mV (2.44%)
+     - 81%
+     - 0.56% (3.5 mV)
+     - line-store memory 1 (256x64), (115.6, 22.9)
+
+The drop is the sign-off command's static analysis at 0.63 V, with ideal
+supplies at the feed points and the activity of the testbench's workload
+run. Static drop scales with current, so the drop at 1.25 times the power is
+the measured drop times 1.25. The specification counts the SRAMs at 3.0 mW per 256x128,
+2.0 mW per 256x64 and 2.5 mW per 64x256, and the sign-off adds these figures
+to each macro's own Liberty power of about 3.1 mW. It therefore counts
+73.0 mW of SRAMs against the specification's 32.5 mW, and the figures above
+are pessimistic. The standard cells draw 10.2 mW on ``VDD`` and 4.6 mW on
+``VDD_SW`` in the same run.
 
 Engines
 -------
@@ -198,29 +537,246 @@ be a picture start (x = 0, y = 0).
 Scan
 ----
 
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, and
-no chain crosses the region boundary. Hold ``scan_mode`` at 1 for the whole
-test and drive ``scan_en`` to 1 for shift and 0 for capture. ``scan_mode``
-gives the ``pclk`` registers ``clk``, opens the clamps and forces the SRAM
-read data to 0, so keep both rails on and ``pwr_sw_iso`` at 0 during scan
-test. No SRAM output or clamp delivers an unknown into a scan flip-flop at
-capture, so the block's responses need no masking in the chip's compactor.
-The netlist names the chains that lie in the region. In functional use
-``scan_en`` and ``scan_mode`` must be 0.
+The block has full scan with 16 chains, and chain N runs from ``scan_in[N]``
+to ``scan_out[N]``. Chains 11 to 15 lie wholly in the switched region and
+leave it through the clamps, and chains 0 to 10 lie wholly on ``VDD``, so no
+chain crosses the region boundary. All 32 pins are on the north edge.
+
+.. list-table:: Scan chains, traced in the final netlist of run route-03
+   :header-rows: 1
+
+   * - Chain
+     - Pins
+     - Flip-flops
+     - In the region
+     - ``scan_out`` gives the data
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 619
+     - no
+     - inverted
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 619
+     - no
+     - inverted
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 619
+     - no
+     - inverted
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 620
+     - no
+     - as shifted in
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 619
+     - no
+     - inverted
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 619
+     - no
+     - inverted
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 619
+     - no
+     - inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 620
+     - no
+     - as shifted in
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 619
+     - no
+     - inverted
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - 619
+     - no
+     - inverted
+   * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - 620
+     - no
+     - as shifted in
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - 565
+     - yes
+     - inverted
+   * - 12
+     - ``scan_in[12]``, ``scan_out[12]``
+     - 565
+     - yes
+     - inverted
+   * - 13
+     - ``scan_in[13]``, ``scan_out[13]``
+     - 565
+     - yes
+     - inverted
+   * - 14
+     - ``scan_in[14]``, ``scan_out[14]``
+     - 565
+     - yes
+     - inverted
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - 565
+     - yes
+     - inverted
+
+The chains hold all 9,637 flip-flops, 6,812 on ``VDD`` and 2,825 in the
+region. Each flip-flop passes its inverted output on, so a chain of odd
+length inverts. The lengths follow from the flip-flop counts alone, and the
+clock tree stage of route-04 gives the same ones. The chains are stitched by
+location at placement and then stitched again by clock arrival after the
+clock tree, which keeps their members and lengths but changes their order.
+Take the order from the hand-off netlist of the layout that you integrate.
+
+.. list-table:: Test control
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Capture
+     - Functional use
+   * - ``scan_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``clk``
+     - shift clock, 100 MHz at most
+     - capture clock, 100 MHz at most
+     - core clock
+   * - ``pclk``
+     - not used
+     - not used
+     - APB clock
+   * - ``VDD_SW``, ``pwr_sw_iso``
+     - on, 0
+     - on, 0
+     - as the power controller sets them
+
+Hold ``scan_mode`` at 1 for the whole test. It switches the ``pclk``
+registers onto ``clk`` through the scan clock multiplexer (``u_pclk_mux``),
+so every flip-flop shifts and captures on ``clk`` and the chains need no
+lockup latches. It also opens the clamps and forces the SRAM read data to 0.
+``scan_en`` selects the scan input of every flip-flop and opens the root clock
+gates through their test enables, over a buffer tree of its own inside the
+block. Run ``clk`` at 10 ns or slower, which is the rate of the
+specification and of the ``shift`` mode's sign-off. At 10 ns the longest
+chain (620 flip-flops) takes 6.2 us to load. The sign-off holds ``scan_en`` and ``scan_mode`` constant in every
+mode, so their own changes are not timed. Change ``scan_en`` at least one
+shift period before the next ``clk`` edge.
+
+With both rails on, no SRAM output or clamp delivers an unknown into a scan
+flip-flop at capture, so the block's responses need no masking in the chip's
+compactor. While ``VDD_SW`` is off and ``scan_mode`` is 0, the clamps hold
+``scan_out[15:11]`` at 0, and the region's chains give nothing else. Mask
+those five outputs in any test that reads the block in this state. Because
+``scan_mode`` opens the clamps, the same five outputs are unknown in scan
+mode with ``VDD_SW`` off, and so are the captures of the always-on
+flip-flops that take the region's outputs. The block can therefore be scan
+tested only with both rails on.
+
+In functional use ``scan_en`` and ``scan_mode`` must be 0.
 
 Memory BIST
 -----------
 
-The BIST tests all 13 macros in parallel and is run through the APB
-registers (see the interface specification, sections Registers and Memory
-BIST):
+The BIST runs March C- on all 13 macros in parallel at ``clk`` and is run
+through the APB registers (see the interface specification, sections
+Registers and Memory BIST). Both clocks must run.
+
+.. list-table:: BIST registers
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits used
+   * - 0x004
+     - ``CTRL``, write only
+     - bit 1 ``BIST_START`` starts the BIST (bit 0 ``CLEAR`` clears the
+       counters)
+   * - 0x008
+     - ``STATUS``, read only
+     - bit 0 idle, bit 2 BIST running, bit 3 BIST done
+   * - 0x024
+     - ``BIST_PASS``, read only
+     - bits 12:0, set for each macro that was tested and passed
+   * - 0x028
+     - ``BIST_FAIL``, read only
+     - bits 12:0, set for each macro that was tested and failed
 
 #. Wait until ``STATUS`` bit 0 (idle) is 1.
-#. Write ``CTRL`` with bit 1 (``BIST_START``) set. A slave error means that
-   the block was not idle, and nothing was started.
-#. Poll ``STATUS`` until bit 3 (done) is 1, about 2,600 ``clk`` cycles later.
-   Every ready of the block is low meanwhile.
-#. Read ``BIST_PASS`` and ``BIST_FAIL``. The two region macros (bits 11:10)
-   are not tested if the region was isolated at the start.
+#. Write 0x2 to ``CTRL``. A slave error means that the block was not idle,
+   and nothing was started.
+#. Poll ``STATUS`` until bit 3 (done) is 1. The march takes 2,560 ``clk``
+   cycles (ten operations on each of 256 words), and bit 3 rises 2,564
+   cycles after the core takes the write, about 2.3 us at 1.1 GHz. Each APB
+   access adds about 4 ``pclk`` cycles for its crossing. Every ready of the
+   block is low meanwhile, and ``pwr_sw_iso`` must not change.
+#. Read ``BIST_PASS`` and ``BIST_FAIL``.
 #. Start the next picture with a picture start, because the BIST overwrites
    the memories.
+
+A run with every macro good reads ``BIST_PASS`` = 0x1FFF and ``BIST_FAIL``
+= 0. The region's two macros are tested only if the region was out of
+isolation when the BIST started. Otherwise both of their bits stay 0, and a
+good run reads ``BIST_PASS`` = 0x13FF.
+
+.. list-table:: Result bit of each macro, in ``BIST_PASS`` and ``BIST_FAIL``
+   :header-rows: 1
+
+   * - Bit
+     - Macro
+     - Instance
+   * - 0
+     - line store ``fakeram_256x128``, memory 0
+     - ``u_linestore.bank[0].u_samples.u_macro``
+   * - 1
+     - line store ``fakeram_256x128``, memory 1
+     - ``u_linestore.bank[1].u_samples.u_macro``
+   * - 2
+     - line store ``fakeram_256x128``, memory 2
+     - ``u_linestore.bank[2].u_samples.u_macro``
+   * - 3
+     - line store ``fakeram_256x128``, memory 3
+     - ``u_linestore.bank[3].u_samples.u_macro``
+   * - 4
+     - line store ``fakeram_256x64``, memory 0
+     - ``u_linestore.bank[0].u_vectors.u_macro``
+   * - 5
+     - line store ``fakeram_256x64``, memory 1
+     - ``u_linestore.bank[1].u_vectors.u_macro``
+   * - 6
+     - line store ``fakeram_256x64``, memory 2
+     - ``u_linestore.bank[2].u_vectors.u_macro``
+   * - 7
+     - line store ``fakeram_256x64``, memory 3
+     - ``u_linestore.bank[3].u_vectors.u_macro``
+   * - 8
+     - group 0 bank, phase 0 (``fakeram7_64x256``)
+     - ``u_group0.bank_port[0].u_bank.u_macro``
+   * - 9
+     - group 0 bank, phase 1 (``fakeram7_64x256``)
+     - ``u_group0.bank_port[1].u_bank.u_macro``
+   * - 10
+     - group 1 bank, phase 0 (``fakeram7_64x256``), in the region
+     - ``u_region.u_group.bank_port[0].u_bank.u_macro``
+   * - 11
+     - group 1 bank, phase 1 (``fakeram7_64x256``), in the region
+     - ``u_region.u_group.bank_port[1].u_bank.u_macro``
+   * - 12
+     - left store (``fakeram7_64x256``)
+     - ``u_leftstore.u_column.u_macro``
