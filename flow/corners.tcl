@@ -16,3 +16,12 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat $fast_libs $macro_libs] {
     read_liberty -corner fast $lib
 }
+
+# Read extracted parasitics into each corner
+# Read once, the file reached only one corner, which left hold at the fast
+# corner apart from the sign-off timing.
+proc read_extracted {file} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $file
+    }
+}

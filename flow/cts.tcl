@@ -450,7 +450,8 @@ puts [format "Clock tree: worst setup slack %.1f ps, worst hold slack %.1f ps be
 report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
 report_checks -path_delay min -scenes slow -group_path_count 5 -format summary
 
-# Give each data input with few loads a delay cell as its port buffer
+# Give each data input with few loads and setup slack to spare a delay cell
+# as its port buffer
 # Inputs count hold from the mean clock arrival with no minimum delay
 # outside, and the 5% derates put the intake register's clock about 23 ps
 # after the reference register's at the fast corner, whatever its arrival.
@@ -469,6 +470,9 @@ foreach bterm [$block getBTerms] {
         }
         set output [$inst findITerm Y]
         if {[$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] > $port_delay_fanout + 1} {
+            continue
+        }
+        if {[get_property [get_pins "[$inst getName]/A"] slack_max] < $port_delay_setup_slack} {
             continue
         }
         $inst swapMaster $delay_master

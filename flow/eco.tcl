@@ -3,6 +3,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/supply.tcl
+source $flow_dir/electrical.tcl
 source $flow_dir/fence.tcl
 set stage_start [clock seconds]
 set_thread_count $thread_count
@@ -18,11 +19,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/eco_before.spef
-read_spef $results_dir/eco_before.spef
+read_extracted $results_dir/eco_before.spef
 set block [ord::get_db_block]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set limits_before [electrical_violation_count {read_extracted $results_dir/eco_before.spef}]
 puts [format "Routed repair: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and load violations before repair" \
     $setup_before $hold_before $limits_before]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format summary
@@ -31,7 +32,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
 # Keep the routed design unchanged when it meets timing
 # The file is copied, because extraction has dropped the router's patches
 # from the design in this session.
-if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
+if {$setup_before >= $routed_setup_margin && $hold_before >= $routed_hold_margin && $limits_before == 0} {
     file copy -force $results_dir/route.odb $results_dir/eco.odb
     puts "Routed repair: nothing to repair"
     puts "Routed repair stage took [expr {[clock seconds] - $stage_start}] s"
@@ -68,9 +69,9 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
-if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 2
+with_scan_controls_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} {read_extracted $results_dir/eco_before.spef}
+if {$setup_before < $routed_setup_margin} {
+    repair_timing -setup -setup_margin $routed_setup_margin
 }
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
@@ -79,7 +80,7 @@ if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
     source $::env(PNR_OPTIONS)
 }
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 2 {*}$hold_repair_options
+repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells
 puts "Routed repair: [expr {[llength [$block getInsts]] - $before_hold}] cells added for hold"
 
@@ -116,7 +117,7 @@ puts "Routed repair: $marker_count router markers"
 write_db $results_dir/eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/eco_after.spef
-read_spef $results_dir/eco_after.spef
+read_extracted $results_dir/eco_after.spef
 puts [format "Routed repair: worst setup slack %.1f ps, worst hold slack %.1f ps after repair" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format summary

@@ -32,7 +32,7 @@ write_sdc -no_timestamp $results_dir/final.sdc
 # The kit has one set of extraction rules, which serves both corners.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+read_extracted $results_dir/final.spef
 puts [format "Final: worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Write the timing report, setup at the slow corner and hold at the fast one

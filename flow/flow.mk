@@ -27,7 +27,7 @@ pnr_constraints := $(sort $(PNR_SDC) $(wildcard constraints/*.sdc))
 floorplan_inputs := $(PNR_NETLIST) $(pnr_constraints) $(pnr_settings) \
 	flow/floorplan.tcl flow/macros.tcl flow/region.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl
 place_inputs := $(pnr_constraints) $(pnr_settings) flow/place.tcl flow/scan_stitch.tcl
-stage_common := flow/corners.tcl flow/fence.tcl
+stage_common := flow/corners.tcl flow/fence.tcl flow/electrical.tcl
 cts_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/cts.tcl flow/scan_order.tcl $(PNR_OPTIONS)
 groute_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/groute.tcl flow/shift_hold.tcl $(PNR_OPTIONS)
 route_inputs := $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/route.tcl

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/supply.tcl
+source $flow_dir/electrical.tcl
 source $flow_dir/fence.tcl
 set stage_start [clock seconds]
 set_thread_count $thread_count
@@ -55,11 +56,8 @@ foreach inst [$block getInsts] {
 set_dont_touch $clamps
 
 # Repair on the global routes
-# Slew is held 15% under the limit. A weak driver's 281 ps at its output
-# reached 322 ps at a load 50 um away in the sign-off timing, over the
-# 320 ps limit, while the flow's own timer read no violation.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
+with_scan_controls_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin 5
 puts [format "Global route: worst slack %.1f ps on RVT and LVT" [sta::worst_slack -max]]
 if {[sta::worst_slack -max] < 0} {

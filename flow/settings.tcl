@@ -104,8 +104,17 @@ set serpentine_band 10.0
 # Clock tree
 set scan_order_band 3.0
 set synchronized_ports {clk pclk scan_en scan_mode rst_n presetn pwr_sw_iso}
-set port_delay_cell HB1xp67_ASAP7_75t_R
-set port_delay_fanout 4
+set held_ports {scan_en scan_mode}
+set port_delay_cell HB2xp67_ASAP7_75t_R
+set port_delay_fanout 8
+set port_delay_setup_slack 150.0
+
+# Repair margins
+set slew_margin 15
+set cap_margin 10
+set routed_setup_margin 5.0
+set routed_hold_margin 2.0
+set shift_hold_margin 4.0
 
 # Placement
 set place_density 0.60

@@ -52,11 +52,10 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $clamps
 
-# Repair hold with a margin of 1 ps, only where it is missed
-# The global routes read the worst path within 1 ps of the sign-off
-# extraction. A repair that keeps slack in hand at every end also padded
-# about 1,900 intake and scan-in paths that meet hold in shift (2,435 delay
-# cells for 15 failing ends).
+# Repair hold only where it is missed
+# The routed repair stage times func alone, so this margin must cover what
+# shift hold loses from the global routes to the sign-off timing (2.8 ps on
+# route 08).
 global_route -start_incremental
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
@@ -65,7 +64,7 @@ if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
     source $::env(PNR_OPTIONS)
 }
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 1 {*}$hold_repair_options
+repair_timing -hold -hold_margin $shift_hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells
 puts "Shift hold: hold repair added [expr {[llength [$block getInsts]] - $before_hold}] cells"
 
