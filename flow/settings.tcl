@@ -112,7 +112,7 @@ set port_delay_setup_slack 150.0
 # Repair margins
 set slew_margin 15
 set cap_margin 10
-set routed_setup_margin 5.0
+set routed_setup_margin 0.0
 set routed_hold_margin 2.0
 set shift_hold_margin 4.0
 
