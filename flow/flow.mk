@@ -7,7 +7,7 @@ PNR_THREADS ?= 8
 PICTURE_TOOL ?= openroad -exit
 export PNR_RESULTS PNR_NETLIST PNR_SDC PNR_THREADS
 
-.PHONY: floorplan place cts groute route eco final gds picture routed-picture check-floorplan bumps
+.PHONY: floorplan place cts groute route eco final gds picture routed-picture floorplan-picture check-floorplan bumps
 
 floorplan: $(PNR_RESULTS)/floorplan.odb
 place: $(PNR_RESULTS)/place.odb $(PNR_RESULTS)/place_timing.rpt
@@ -19,6 +19,7 @@ final: $(PNR_RESULTS)/final.def
 gds: $(PNR_RESULTS)/final.gds
 picture: $(PNR_RESULTS)/placed.png
 routed-picture: $(PNR_RESULTS)/routed.png
+floorplan-picture: $(PNR_RESULTS)/floorplan.png
 check-floorplan: $(PNR_RESULTS)/check_floorplan.log
 
 # Inputs of each stage, whose content decides whether it runs again
@@ -109,6 +110,12 @@ $(PNR_RESULTS)/place_timing.rpt: $(PNR_RESULTS)/report.sum $(PNR_RESULTS)/place.
 
 $(PNR_RESULTS)/placed.png: $(PNR_RESULTS)/picture.sum $(PNR_RESULTS)/place.odb
 	$(call run_stage,flow/picture.tcl,QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL),picture)
+
+# Draw the macros, the region's fence and grid, and the pins
+FLOORPLAN_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(PNR_RESULTS)/floorplan.png: scripts/floorplan_picture.py $(PNR_RESULTS)/final.def
+	$(FLOORPLAN_PICTURE_PYTHON) scripts/floorplan_picture.py $(PNR_RESULTS)/final.def $@ \
+		$(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_64x256,--lef $(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
 $(PNR_RESULTS)/routed.png: $(PNR_RESULTS)/picture.sum $(PNR_RESULTS)/final.def
 	$(call run_stage,flow/picture.tcl,QT_QPA_PLATFORM=offscreen PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.4 PICTURE_DEF=$(PNR_RESULTS)/final.def PICTURE_FILE=$@ $(PICTURE_TOOL),routed_picture)
