@@ -211,6 +211,15 @@ proc scan_clock_arrival {pin corner} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# Name the clock that reaches a flop
+proc scan_flop_clock {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\((clk|pclk) \^\) r } $text -> clock]} {
+        return ""
+    }
+    return $clock
+}
+
 proc scan_flop_location {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -243,10 +252,14 @@ proc scan_order_chains {band corner} {
         set start [scan_flop_location [lindex $flops 0]]
         set ordered [scan_order_chain $flops $band $corner $start]
 
-        # Keep a synchronizer's first stage off the end
+        # End on a clk register that is no synchronizer's first stage
+        # The APB registers run on pclk in the functional modes and arrive
+        # earliest, so the order puts them last, where they would drive the
+        # scan output across clocks.
         set last [expr {[llength $ordered] - 1}]
         set position $last
-        while {$position > 0 && [regexp $sync_first_stage_pattern [[lindex $ordered $position] getName]]} {
+        while {$position > 0 && ([regexp $sync_first_stage_pattern [[lindex $ordered $position] getName]] ||
+                                 [scan_flop_clock "[[lindex $ordered $position] getName]/CLK" $corner] ne "clk")} {
             incr position -1
         }
         if {$position != $last} {
