@@ -685,6 +685,65 @@ derated read, about 90 ps of bank select and substitution, 60 ps of wire and
 25 ps of setup. That is 415 ps before OCV, and the plan carries about 450 ps
 with OCV against 882 ps.
 
+Hold
+----
+
+Hold is closed at the fast corner with the 8 ps uncertainty and the 5%
+derates. Two kinds of path are short by construction and are given their
+delay by design rather than by repair.
+
+Each data input counts from the mean clock arrival with no minimum delay
+outside. The reference register's clock is derated early and the intake
+register's late, with no reconvergence credit between them, which costs about
+23 ps at the fast corner, so an intake register at the mean needs about 40 ps
+of input path. Each data input with at most eight loads and at least 150 ps
+of setup to spare at SS gets an HB2xp67 delay cell as its port buffer, and
+the hold repair pads only the rest.
+
+The scan chains are stitched by location, then stitched again after the
+clock tree with the same flip-flops in each chain, leaves latest first in
+bands of 3 ps, so that no hop runs to a leaf clocked more than 3 ps later than
+its own.
+Clock-to-QN of an SDFH flip-flop is 34 to 44 ps at the fast corner, and a hop
+between two leaves keeps 4 to 10 ps after the derates.
+
+Hold repair pads only the ends that miss its margin. The margins are 5 ps
+after the tree, 3 ps on the global routes, 4 ps for scan shift on the global
+routes, which the routed repair does not time, and 2 ps on the routed design.
+How they follow from the measured difference between the flow's timing and
+the sign-off timing is recorded with the runs.
+
+Block size
+----------
+
+The plan's 48,000 instances counted the synthesized logic with a share for
+the tree and repairs. Synthesis gives 43,298 cells. The release layout
+(route 10) has 53,868 placed standard cells, taps and fillers aside, and the
+13 macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - from synthesis, and cells that repair added under netlist names
+     - 43,703
+   * - repair buffers for slew, load and setup
+     - 4,749
+   * - output port buffers
+     - 1,653
+   * - hold cells
+     - 1,304
+   * - clock tree, SRAM clock buffers and gate delay buffers
+     - 1,130
+   * - input port buffers (874 of them delay cells)
+     - 902
+   * - scan enable tree and scan output buffers
+     - 427
+
+The block is therefore 12% over the plan's count in placed cells and 10%
+under it in synthesized cells.
+
 Verification
 ------------
 
