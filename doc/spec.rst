@@ -939,13 +939,15 @@ The sources are the 2,048 read data pins of the 13 macros and the enables of
 the 1,127 clamp cells. The endpoints are the D and SI pins of the 9,637 scan
 flip-flops and the enables of the 510 clock gates.
 
+On the final netlist of route 10, the release layout, in ``make signoff``
+from a clean clone, the proof gives the same counts for the final netlist
+(1,845, 11 and 0, with 2,359 arcs disabled) in 18 s.
+
 Results
 ~~~~~~~
 
-In the whole sign-off run on the routed block (run route-03), the sign-off
-command's function checks give the rows below. The bench, coverage and
-mutant rows come from a later run of the design, bench, coverage and mutant
-checks alone, once the idle checks and the stuck-cell bench were added.
+In the whole sign-off run on the release layout (sign-off 04, route 10,
+commit 74f2474), the sign-off command's function checks give the rows below.
 
 .. list-table::
    :header-rows: 1
@@ -993,7 +995,7 @@ proved equivalent by the sign-off command.
 
 The layout's results (timing in every mode and corner, power, IR drop,
 DRC, LVS and the project's own checks on the final netlist) are given in the
-record of run route-03.
+record of routes 04 to 10 and in the README.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -151,3 +151,53 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - 58,183 placed, same DEF and GDS as route-03
      - route-03.rst
+   * - route-04
+     - 2c81767
+     - routed, sign-off slack and electrical only
+     - +23.3 (sign-off)
+     - 0
+     - -0.2 (FF, func); slew 357 ps against 320 at SS
+     - not kept
+     - 0 router
+     - 1,376 hold cells
+     - route-10.rst
+   * - route-08
+     - before 1db6375
+     - routed, sign-off slack and electrical only
+     - +18.2 (sign-off)
+     - 0
+     - -1.2 (FF, shift)
+     - not kept
+     - 0 router
+     - 54,230 placed, 1,103 hold cells
+     - route-10.rst
+   * - route-09
+     - 1db6375; release run from 868dcd8
+     - routed; whole release run stopped before its clocks check
+     - +20.4 (sign-off)
+     - 0
+     - +2.9 (FF)
+     - not kept
+     - 0 router, 0 DRC; crossings failed
+     - 54,355 placed, 1,228 hold cells
+     - route-10.rst
+   * - route-10
+     - 74f2474
+     - routed, sign-off slack, electrical and crossings
+     - +6.5 (sign-off)
+     - 0
+     - +3.7 (FF, func), +3.1 (FF, shift)
+     - not kept
+     - 0 router
+     - 53,868 placed, 1,304 hold cells
+     - route-10.rst, hold-01.rst
+   * - sign-off 04
+     - 74f2474, clean clone
+     - make signoff, then the whole sign-off run with --record, SIGNOFF PASS
+     - +6.5 (sign-off)
+     - 0
+     - +3.7 (FF, func), +3.1 (FF, shift)
+     - not kept
+     - 0 router, 0 DRC
+     - 53,868 placed, same DEF and GDS as route-10
+     - route-10.rst
