@@ -507,8 +507,8 @@ the measured drop times 1.25. The specification counts the SRAMs at 3.0 mW per 2
 2.0 mW per 256x64 and 2.5 mW per 64x256, and the sign-off adds these figures
 to each macro's own Liberty power of about 3.1 mW. It therefore counts
 73.0 mW of SRAMs against the specification's 32.5 mW, and the figures above
-are pessimistic. The standard cells draw 10.2 mW on ``VDD`` and 4.6 mW on
-``VDD_SW`` in the same run.
+are pessimistic. The standard cells draw 14.6 mW in all in the same run
+(10.2 mW on ``VDD`` and 4.6 mW on ``VDD_SW`` in sign-off 03).
 
 Engines
 -------
