@@ -20,8 +20,39 @@ foreach lib [concat $fast_libs $macro_libs] {
 # Read extracted parasitics into each corner
 # Read once, the file reached only one corner, which left hold at the fast
 # corner apart from the sign-off timing.
+# The scenes of the other modes, once they are defined, take the file too.
 proc read_extracted {file} {
-    foreach corner {slow fast} {
+    foreach corner [concat {slow fast} $::mode_scenes] {
         read_spef -corner $corner $file
     }
+}
+
+# Time the other modes in the same session, each at both corners
+# The func constraints stay in the default mode; each other mode gets a scene
+# at each corner. Sign-off's tightest hold was in shift, which a session with
+# func alone never sees. Call this with the parasitics read, and read them
+# again afterwards: the port budgets count from the register nearest the mean
+# clock arrival, which is found right only on the extracted wires.
+set mode_scenes {}
+proc define_other_modes {modes} {
+    global slow_libs fast_libs macro_libs
+    foreach mode $modes {
+        set_mode $mode
+        define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
+        define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
+        lappend ::mode_scenes ${mode}_slow ${mode}_fast
+        read_sdc constraints/nbu_$mode.sdc
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
+# Worst slack of each mode, setup at the slow corner and hold at the fast one
+proc mode_slacks {} {
+    set result {}
+    lappend result func [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]
+    foreach {slow fast} $::mode_scenes {
+        lappend result [string range $slow 0 end-5] [sta::worst_slack -max -scene $slow] [sta::worst_slack -min -scene $fast]
+    }
+    return $result
 }

@@ -11,6 +11,12 @@ set_thread_count $thread_count
 source $flow_dir/corners.tcl
 read_db $results_dir/place.odb
 read_sdc $sdc_file
+
+# The router's own options, for every timing of the stage
+set hold_repair_options {}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
+}
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -514,10 +520,6 @@ if {[sta::worst_slack -max] < 0} {
 set hold_margin 5
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-set hold_repair_options {}
-if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
-    source $::env(PNR_OPTIONS)
-}
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells

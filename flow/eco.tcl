@@ -12,22 +12,34 @@ set_thread_count $thread_count
 source $flow_dir/corners.tcl
 read_db $results_dir/route.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/eco_before.spef
 read_extracted $results_dir/eco_before.spef
+
+# Read every mode's constraints on the extracted wires, then the wires again
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+define_other_modes $other_modes
+set hold_repair_options {}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
+}
+read_extracted $results_dir/eco_before.spef
 set block [ord::get_db_block]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set limits_before [electrical_violation_count {read_extracted $results_dir/eco_before.spef}]
+foreach {mode setup hold} [mode_slacks] {
+    puts [format "Routed repair: %s, worst setup slack %.1f ps at the slow corner, worst hold slack %.1f ps at the fast one before repair" \
+        $mode $setup $hold]
+}
 puts [format "Routed repair: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and load violations before repair" \
     $setup_before $hold_before $limits_before]
-report_checks -path_delay max -scenes slow -group_path_count 5 -format summary
-report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
+report_checks -path_delay max -group_path_count 5 -format summary
+report_checks -path_delay min -group_path_count 5 -format summary
 
 # Keep the routed design unchanged when it meets timing
 # The file is copied, because extraction has dropped the router's patches
@@ -69,16 +81,12 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-with_scan_controls_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} {read_extracted $results_dir/eco_before.spef}
+with_scan_controls_free {repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin} {read_extracted $results_dir/eco_before.spef}
 if {$setup_before < $routed_setup_margin} {
     repair_timing -setup -setup_margin $routed_setup_margin
 }
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-set hold_repair_options {}
-if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
-    source $::env(PNR_OPTIONS)
-}
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells
@@ -118,8 +126,12 @@ write_db $results_dir/eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/eco_after.spef
 read_extracted $results_dir/eco_after.spef
+foreach {mode setup hold} [mode_slacks] {
+    puts [format "Routed repair: %s, worst setup slack %.1f ps at the slow corner, worst hold slack %.1f ps at the fast one after repair" \
+        $mode $setup $hold]
+}
 puts [format "Routed repair: worst setup slack %.1f ps, worst hold slack %.1f ps after repair" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
-report_checks -path_delay max -scenes slow -group_path_count 5 -format summary
-report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
+report_checks -path_delay max -group_path_count 5 -format summary
+report_checks -path_delay min -group_path_count 5 -format summary
 puts "Routed repair stage took [expr {[clock seconds] - $stage_start}] s"

@@ -14,6 +14,12 @@ read_db $results_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# The router's own options, for every timing of the stage
+set hold_repair_options {}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
+}
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -72,10 +78,6 @@ if {[sta::worst_slack -max] < 0} {
 # Repair hold with the delay cells as well, only at the ends that miss
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-set hold_repair_options {}
-if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
-    source $::env(PNR_OPTIONS)
-}
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 3 {*}$hold_repair_options
 set_dont_use $delay_cells

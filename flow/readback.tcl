@@ -265,18 +265,16 @@ if {[catch {
             }
             write_lines $results_folder/reference_$mode.txt $figures
 
-            # Hold the functional mode to the final stage's own line
+            # Hold each mode to the final stage's own line for it
             set final_log [file rootname $database].log
-            if {$mode eq "func"} {
-                if {![file exists $final_log] || ![regexp {Final: worst setup slack ([-0-9.]+) ps, worst hold slack ([-0-9.]+) ps} [read_text $final_log] -> final_setup final_hold]} {
-                    judge 0 "reference func: no final slack line in $final_log"
-                } else {
-                    set setup [expr {min([sta::worst_slack -max -corner slow], [sta::worst_slack -max -corner fast])}]
-                    set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-                    foreach {side ours theirs} [list setup $setup $final_setup hold $hold $final_hold] {
-                        judge [expr {abs($ours - $theirs) <= $slack_tolerance + 0.05}] [format \
-                            "reference func %s: %.2f ps here, %.1f ps in the final stage's log" $side $ours $theirs]
-                    }
+            if {![file exists $final_log] || ![regexp "Final: $mode, worst setup slack (\\S+) ps at the slow corner, worst hold slack (\\S+) ps at the fast one" [read_text $final_log] -> final_setup final_hold]} {
+                judge 0 "reference $mode: no final slack line for the mode in $final_log"
+            } else {
+                set setup [sta::worst_slack -max -corner slow]
+                set hold [sta::worst_slack -min -corner fast]
+                foreach {side ours theirs} [list setup $setup $final_setup hold $hold $final_hold] {
+                    judge [expr {abs($ours - $theirs) <= $slack_tolerance + 0.05}] [format \
+                        "reference %s %s: %.2f ps here, %.1f ps in the final stage's log" $mode $side $ours $theirs]
                 }
             }
         }

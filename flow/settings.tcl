@@ -3,6 +3,7 @@
 # Design inputs
 set design_top nbu_top
 set netlist_file [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "build/synth/nbu_top.v"}]
+set other_modes {func_swoff shift}
 set sdc_file [expr {[info exists ::env(PNR_SDC)] ? $::env(PNR_SDC) : "constraints/nbu_func.sdc"}]
 set results_dir [expr {[info exists ::env(PNR_RESULTS)] ? $::env(PNR_RESULTS) : "build/pnr"}]
 set thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
@@ -112,8 +113,10 @@ set port_delay_setup_slack 150.0
 # Repair margins
 set slew_margin 15
 set cap_margin 10
-set routed_setup_margin 0.0
-set routed_hold_margin 2.0
+set routed_setup_margin 3.0
+set routed_hold_margin 5.9
+set routed_slew_margin 3.2
+set routed_cap_margin 4.6
 set shift_hold_margin 4.0
 
 # Placement

@@ -18,6 +18,12 @@ read_db $results_dir/groute_func.odb
 set ::clock_tree_built 1
 read_sdc $shift_sdc_file
 set_propagated_clock [all_clocks]
+
+# The router's own options, for every timing of the stage
+set hold_repair_options {}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
+}
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -53,16 +59,12 @@ foreach inst [$block getInsts] {
 set_dont_touch $clamps
 
 # Repair hold only where it is missed
-# The routed repair stage times func alone, so this margin must cover what
-# shift hold loses from the global routes to the sign-off timing (2.8 ps on
-# route 08).
+# The margin covers what shift hold lost from the global routes to the
+# sign-off timing on route 08 (2.8 ps); the routed repair stage, which times
+# every mode on the extracted wires, pads what remains under its own margin.
 global_route -start_incremental
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-set hold_repair_options {}
-if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
-    source $::env(PNR_OPTIONS)
-}
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $shift_hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells
