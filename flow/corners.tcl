@@ -27,15 +27,20 @@ proc read_extracted {file} {
     }
 }
 
-# Time the other modes in the same session, each at both corners
-# The func constraints stay in the default mode; each other mode gets a scene
-# at each corner. Sign-off's tightest hold was in shift, which a session with
-# func alone never sees. Call this with the parasitics read, and read them
-# again afterwards: the port budgets count from the register nearest the mean
+# Time every mode in the same session, each at both corners
+# The first mode named takes over the default mode and its two scenes, and
+# drops whatever constraints were read before it, so func is named first
+# and its constraints are read into it. Each other mode gets a scene at each
+# corner. Sign-off's tightest hold was in shift, which a session with func
+# alone never sees. Call this with the parasitics read, and read them again
+# afterwards: the port budgets count from the register nearest the mean
 # clock arrival, which is found right only on the extracted wires.
 set mode_scenes {}
-proc define_other_modes {modes} {
-    global slow_libs fast_libs macro_libs
+proc read_all_modes {modes} {
+    global slow_libs fast_libs macro_libs sdc_file
+    set_mode func
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
     foreach mode $modes {
         set_mode $mode
         define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
@@ -45,6 +50,10 @@ proc define_other_modes {modes} {
         set_propagated_clock [all_clocks]
     }
     set_mode func
+    set modes_found [lsort [lmap mode [get_modes] {get_name $mode}]]
+    if {$modes_found ne [lsort [concat func $modes]]} {
+        error "corners: modes $modes_found, expected func $modes"
+    }
 }
 
 # Worst slack of each mode, setup at the slow corner and hold at the fast one

@@ -114,7 +114,14 @@ set port_delay_setup_slack 150.0
 set slew_margin 15
 set cap_margin 10
 set routed_setup_margin 3.0
-set routed_hold_margin 5.9
+# The routed repair's hold margin is the largest amount by which the flow
+# read an end's hold better than sign-off (5.9 ps, runs/correlation-01.rst),
+# and 6 ps more that the block leaves for flat timing at the chip level,
+# which reads hold inside a block 4 to 6 ps worse than the block alone
+# (doc/integration.rst, Clocks).
+set routed_hold_spread 5.9
+set flat_hold_allowance 6.0
+set routed_hold_margin [expr {$routed_hold_spread + $flat_hold_allowance}]
 set routed_slew_margin 3.2
 set routed_cap_margin 4.6
 set shift_hold_margin 4.0
