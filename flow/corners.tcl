@@ -32,11 +32,13 @@ proc read_extracted {file} {
 # drops whatever constraints were read before it, so func is named first
 # and its constraints are read into it. Each other mode gets a scene at each
 # corner. Sign-off's tightest hold was in shift, which a session with func
-# alone never sees. Call this with the parasitics read, and read them again
-# afterwards: the port budgets count from the register nearest the mean
-# clock arrival, which is found right only on the extracted wires.
+# alone never sees. The port budgets count from the register nearest the
+# mean clock arrival, which is found right only on the extracted wires, so
+# each mode's scenes take the parasitics before its constraints, and the
+# caller reads them again afterwards. Read into the default scenes alone, the
+# shift budgets of route 12 counted from another register, 3.4 ps off.
 set mode_scenes {}
-proc read_all_modes {modes} {
+proc read_all_modes {modes parasitics} {
     global slow_libs fast_libs macro_libs sdc_file
     set_mode func
     read_sdc $sdc_file
@@ -46,6 +48,9 @@ proc read_all_modes {modes} {
         define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
         define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
         lappend ::mode_scenes ${mode}_slow ${mode}_fast
+        foreach scene [list ${mode}_slow ${mode}_fast] {
+            read_spef -corner $scene $parasitics
+        }
         read_sdc constraints/nbu_$mode.sdc
         set_propagated_clock [all_clocks]
     }

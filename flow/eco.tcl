@@ -20,7 +20,7 @@ write_spef $results_dir/eco_before.spef
 read_extracted $results_dir/eco_before.spef
 
 # Read every mode's constraints on the extracted wires, then the wires again
-read_all_modes $other_modes
+read_all_modes $other_modes $results_dir/eco_before.spef
 set hold_repair_options {}
 if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
     source $::env(PNR_OPTIONS)

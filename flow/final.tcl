@@ -32,7 +32,7 @@ write_verilog -include_pwr_gnd $results_dir/final_pg.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
 read_extracted $results_dir/final.spef
-read_all_modes $other_modes
+read_all_modes $other_modes $results_dir/final.spef
 if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
     source $::env(PNR_OPTIONS)
 }

@@ -19,8 +19,8 @@ handoff_libs := $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/nbu_top_$(cor
 handoff_sdcs := $(foreach mode,$(handoff_modes),$(HANDOFF_DIR)/sdc/nbu_$(mode).sdc)
 handoff_views := $(HANDOFF_DIR)/nbu_top.gds $(HANDOFF_DIR)/nbu_top.lef $(HANDOFF_DIR)/nbu_top.v \
 	$(HANDOFF_DIR)/nbu_top.spef $(handoff_libs) $(handoff_sdcs) $(HANDOFF_DIR)/nbu.upf
-views_inputs := flow/views.tcl flow/settings.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-sdc_inputs := flow/handoff_sdc.tcl flow/settings.tcl flow/corners.tcl $(wildcard constraints/*.sdc) \
+views_inputs := flow/views.tcl flow/settings.tcl flow/timer_options.tcl $(PNR_OPTIONS) $(PLATFORM_DIR)/rcx_patterns.rules
+sdc_inputs := flow/handoff_sdc.tcl flow/settings.tcl flow/timer_options.tcl flow/corners.tcl $(PNR_OPTIONS) $(wildcard constraints/*.sdc) \
 	$(SIGNOFF_SDC_PROCS)
 liberty_parasitics := $(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/nbu_top.spef)
 

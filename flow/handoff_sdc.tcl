@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+source $flow_dir/timer_options.tcl
 set stage_start [clock seconds]
 set_thread_count $thread_count
 
@@ -215,6 +216,7 @@ if {[catch {set lines [flatten $mode_file]} message]} {
     fail $message
 }
 set_propagated_clock [all_clocks]
+apply_timer_options
 
 # Read the parasitics again, since loads set after them are timed wrongly until then
 read_spef $parasitics_file

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+source $flow_dir/timer_options.tcl
 set stage_start [clock seconds]
 set_thread_count $thread_count
 
@@ -239,6 +240,7 @@ if {[catch {
             set ::clock_tree_built 1
             read_sdc $constraints_dir/nbu_$mode.sdc
             set_propagated_clock [all_clocks]
+            apply_timer_options
             read_spef $flow_spef
             set figures {}
             foreach corner {slow fast} {
@@ -288,6 +290,7 @@ if {[catch {
             read_verilog $handoff_dir/$design_top.v
             link_design $design_top
             set unmatched [read_constraints $handoff_dir/sdc/nbu_$mode.sdc]
+            apply_timer_options
             judge [expr {$unmatched == 0}] "netlist $mode $corner: $unmatched names in the SDC match nothing"
             read_spef $handoff_dir/$design_top.spef
 
@@ -482,6 +485,7 @@ if {[catch {
             write_lines $check_dir/arcs_$corner.sdc $kept
             read_sdc $check_dir/arcs_$corner.sdc
             set_clock_uncertainty 0 [all_clocks]
+            apply_timer_options
             read_spef $handoff_dir/$design_top.spef
 
             # Sample the first, middle and last port of each interface and direction
@@ -699,8 +703,48 @@ if {[catch {
                     }
                 }
             }
+            # Mark the listed misses, each of which must still fail
+            # A listed miss is a verdict that fails and stays in the report,
+            # with its reason, without stopping the hand-off. A row that no
+            # verdict matches is stale and fails.
+            set misses_file [file join $flow_dir handoff_misses.txt]
+            set misses {}
+            foreach row [split [read_text $misses_file] \n] {
+                if {[string trim $row] eq "" || [string match "#*" $row]} {
+                    continue
+                }
+                if {![regexp {^(.+?)\s+\|\s+(.+)$} $row -> pattern reason]} {
+                    lappend lines "FAIL listed misses: unread row '$row' in $misses_file"
+                    continue
+                }
+                lappend misses [string trim $pattern] $reason
+            }
+            set marked {}
+            foreach {pattern reason} $misses {
+                set found 0
+                foreach line $lines {
+                    if {[string match "FAIL $pattern" $line]} {
+                        incr found
+                    }
+                }
+                if {!$found} {
+                    lappend marked "FAIL listed miss that no verdict shows: $pattern"
+                }
+            }
+            set lines [lmap line $lines {
+                set listed ""
+                foreach {pattern reason} $misses {
+                    if {[string match "FAIL $pattern" $line]} {
+                        set listed $reason
+                        break
+                    }
+                }
+                expr {$listed eq "" ? $line : "MISS [string range $line 5 end] (listed: $listed)"}
+            }]
+            lappend lines {*}$marked
             set passed [llength [lsearch -all $lines PASS*]]
             set failed [llength [lsearch -all $lines FAIL*]]
+            set missed [llength [lsearch -all $lines MISS*]]
             set report [list \
                 "Hand-off read-back" \
                 "" \
@@ -710,14 +754,14 @@ if {[catch {
                 "" \
                 {*}$lines \
                 "" \
-                "$passed passed, $failed failed"]
+                "$passed passed, $failed failed, $missed listed misses"]
             write_lines $check_dir/report.txt $report
             foreach line $lines {
-                if {[string match FAIL* $line]} {
+                if {[string match FAIL* $line] || [string match MISS* $line]} {
                     puts "Check report: $line"
                 }
             }
-            puts "Check report: $passed passed, $failed failed, see $check_dir/report.txt"
+            puts "Check report: $passed passed, $failed failed, $missed listed misses, see $check_dir/report.txt"
             if {$failed || !$passed} {
                 exit 1
             }

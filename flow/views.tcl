@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+source $flow_dir/timer_options.tcl
 set stage_start [clock seconds]
 set_thread_count $thread_count
 
@@ -217,6 +218,7 @@ if {[catch {
 
             # Time the routed tree with the stand-alone constraints, whose clocks are propagated
             read_sdc $model_sdc
+            apply_timer_options
             puts [format "Liberty: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" \
                 $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
