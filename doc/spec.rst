@@ -708,18 +708,23 @@ Clock-to-QN of an SDFH flip-flop is 34 to 44 ps at the fast corner, and a hop
 between two leaves keeps 4 to 10 ps after the derates.
 
 Hold repair pads only the ends that miss its margin. The margins are 5 ps
-after the tree, 3 ps on the global routes, 4 ps for scan shift on the global
-routes, which the routed repair does not time, and 2 ps on the routed design.
-How they follow from the measured difference between the flow's timing and
-the sign-off timing is recorded with the runs.
+after the tree, 3 ps on the global routes and 4 ps for scan shift there. The
+routed repair times func, func_swoff and shift at both corners on the
+extracted wires, and repairs setup below 3.0 ps, slew 3.2% and load 4.6%
+under their limits, and hold below 11.9 ps: the largest amount by which the
+flow read an end's hold better than the sign-off timing (5.9 ps), and 6 ps
+that the block leaves for flat timing at the chip level. How the margins
+follow from the measured difference between the flow's timing and the
+sign-off timing is recorded with the runs.
 
 Block size
 ----------
 
 The plan's 48,000 instances counted the synthesized logic with a share for
 the tree and repairs. Synthesis gives 43,298 cells. The release layout
-(route 10) has 53,868 placed standard cells, taps and fillers aside, and the
-13 macros:
+(route 13) has 54,304 placed standard cells, taps and fillers aside, and the
+13 macros, counted by kind from their names with ``scripts/cell_kinds.py`` on
+its final DEF:
 
 .. list-table::
    :header-rows: 1
@@ -727,22 +732,24 @@ the tree and repairs. Synthesis gives 43,298 cells. The release layout
    * - Cells
      - Count
    * - from synthesis, and cells that repair added under netlist names
-     - 43,703
+     - 43,704
    * - repair buffers for slew, load and setup
-     - 4,749
+     - 5,107
    * - output port buffers
      - 1,653
    * - hold cells
-     - 1,304
+     - 1,362
    * - clock tree, SRAM clock buffers and gate delay buffers
-     - 1,130
-   * - input port buffers (874 of them delay cells)
+     - 1,143
+   * - input port buffers (875 of them delay cells)
      - 902
    * - scan enable tree and scan output buffers
-     - 427
+     - 433
 
-The block is therefore 12% over the plan's count in placed cells and 10%
-under it in synthesized cells.
+The block is therefore 13% over the plan's count in placed cells and 10%
+under it in synthesized cells. The hold cells include 184 that the routed
+repair adds to its margin of 11.9 ps, which leaves 6 ps for flat timing at
+the chip level.
 
 Verification
 ------------

@@ -138,27 +138,35 @@ route 03:
    * - Class
      - Route 03
      - Route 10
+     - Route 13
    * - port inputs
      - 1,705
      - 928
+     - 851
    * - port outputs
+     - 0
      - 0
      - 0
    * - SRAM pins
      - 0
      - 0
+     - 0
    * - internal
      - 50
+     - 4
      - 4
    * - scan chains (SI hops, timed in every mode)
      - 4,009
      - 369
+     - 505
    * - no timed path (shift only)
      - 3
      - 3
+     - 2
    * - total
      - 5,767
      - 1,304
+     - 1,362
 
 By stage, route 10 added 821 hold cells after the tree, 82 on the global
 routes, 259 in the shift repair (margin 4 ps) and none in the routed repair,
@@ -213,3 +221,17 @@ or a clock tree whose leaves follow the chains.
 Not done: the intake subtree of attempt 2 was not rebuilt with its own
 buffers, and the global route stage's margins (setup 5 ps, hold 3 ps) were
 not changed.
+
+Route 13
+--------
+
+Route 13 (commit 59d2c6b, ``runs/route-11.rst``) replaces route 10 as the
+release layout. Its routed repair times every mode on the extracted wires
+and pads hold below 11.9 ps, the measured spread of 5.9 ps between the
+flow's and the sign-off timing and 6 ps that the block leaves for flat timing
+at the chip level. By stage it added 820 hold cells after the tree, 97 on the
+global routes, 68 in the shift repair and 184 in the routed repair, 1,362 in
+all by ``scripts/port_hold.tcl``: 58 more than route 10, for about 6 ps more
+hold at FF at the sign-off command. Route 11, the same layout up to the
+routed repair, had 1,219, 41 of them from a routed repair that worked to
+5.9 ps.
