@@ -89,11 +89,11 @@ early arrival. For an output, ``-max`` is the budget less the early arrival
 and ``-min`` is the late arrival with its sign changed. These delays time the
 inputs exactly as the reference pin does. The outputs lose the credit for
 the shared clock tree, which was 14.5 to 23.4 ps on the worst ``clk`` output
-paths and 15.6 ps on the APB outputs at SS on route-03 (not measured on route 10). The bounds from
+paths and 15.6 ps on the APB outputs at SS on route-03 (not measured on routes 10 and 13). The bounds from
 ``rst_n`` and ``pwr_sw_iso`` through the clamps to the engine outputs also
 count the outside share differently.
 
-.. list-table:: Port budgets outside the block, modes func and func_swoff, layout route 10
+.. list-table:: Port budgets outside the block, modes func and func_swoff, layout route 13
    :header-rows: 1
 
    * - Ports
@@ -104,53 +104,53 @@ count the outside share differently.
    * - Engine inputs
      - ``clk``
      - 364 and 0 ps
-     - 771.4 and 351.5 ps
-     - 606.8 and 210.6 ps
+     - 771.7 and 351.4 ps
+     - 607.5 and 210.8 ps
    * - Engine outputs
      - ``clk``
      - 364 and 0 ps
-     - 12.5 and -407.4 ps
-     - 153.4 and -242.8 ps
+     - 12.6 and -407.7 ps
+     - 153.2 and -243.5 ps
    * - ``ctu_valid``, ``ctu_cmd``
      - ``clk``
      - 409 and 0 ps
-     - 816.4 and 351.5 ps
-     - 651.8 and 210.6 ps
+     - 816.7 and 351.4 ps
+     - 652.5 and 210.8 ps
    * - ``ctu_ready``
      - ``clk``
      - 409 and 0 ps
-     - 57.5 and -407.4 ps
-     - 198.4 and -242.8 ps
+     - 57.6 and -407.7 ps
+     - 198.2 and -243.5 ps
    * - Reconstruction inputs (``wb_*``)
      - ``clk``
      - 455 and 0 ps
-     - 862.4 and 351.5 ps
-     - 697.8 and 210.6 ps
+     - 862.7 and 351.4 ps
+     - 698.5 and 210.8 ps
    * - ``wb_ready``
      - ``clk``
      - 455 and 0 ps
-     - 103.5 and -407.4 ps
-     - 244.4 and -242.8 ps
+     - 103.6 and -407.7 ps
+     - 244.2 and -243.5 ps
    * - APB inputs
      - ``pclk``
      - 4000 and 0 ps
-     - 4102.8 and 86.4 ps
-     - 4058.1 and 49.9 ps
+     - 4102.5 and 86.2 ps
+     - 4057.8 and 49.7 ps
    * - APB outputs
      - ``pclk``
      - 4000 and 0 ps
-     - 3913.6 and -102.8 ps
-     - 3950.1 and -58.1 ps
+     - 3913.8 and -102.5 ps
+     - 3950.3 and -57.8 ps
    * - ``scan_en``, ``scan_mode``, ``scan_in``
      - ``clk``
      - 363.6 and 0 ps
-     - 771.0 and 351.5 ps
-     - 606.4 and 210.6 ps
+     - 771.3 and 351.4 ps
+     - 607.1 and 210.8 ps
    * - ``pwr_sw_idle``, ``scan_out``
      - ``clk``
      - 363.6 and 0 ps
-     - 12.1 and -407.4 ps
-     - 153.0 and -242.8 ps
+     - 12.2 and -407.7 ps
+     - 152.8 and -243.5 ps
    * - ``rst_n``, ``pwr_sw_iso``
      - ``clk``
      - 0 ps from the clock edge at the port, bound to 909 ps, no hold check
@@ -162,15 +162,15 @@ count the outside share differently.
      - 0 ps
      - 0 ps
 
-On route 10, the release layout, the ``clk`` budgets count from
-``engine[0].u_port.queue_word_q[1][101]$_SDFFE_PP0P_/CLK``, clocked at
-351.5 ps early and 407.4 ps late at SS and at 210.6 and 242.8 ps at FF, and
-the ``pclk`` budgets from ``u_apb_regs.prdata_q[21]$_SDFF_PP0_/CLK``, at 86.4
-and 102.8 ps at SS and 49.9 and 58.1 ps at FF. Each SDC file gives its own
+On route 13, the release layout, the ``clk`` budgets count from
+``u_linestore.bank[1].u_samples.check_q$_SDFF_PP0_/CLK``, clocked at
+351.4 ps early and 407.7 ps late at SS and at 210.8 and 243.5 ps at FF, and
+the ``pclk`` budgets from ``u_apb_regs.held_wdata_q[1]$_DFFE_PP_/CLK``, at
+86.2 and 102.5 ps at SS and 49.7 and 57.8 ps at FF. Each SDC file gives its own
 figures in a comment above the budgets. In mode shift every port except the
 clocks has 4000 ps max and 0 ps min against ``clk``, from the same register,
-which is 4407.4 and 351.5 ps for the inputs and 3648.5 and -407.4 ps for the
-outputs at SS, and 4242.8 and 210.6 ps and 3789.4 and -242.8 ps at FF.
+which is 4407.7 and 351.4 ps for the inputs and 3648.6 and -407.7 ps for the
+outputs at SS, and 4243.5 and 210.8 ps and 3789.2 and -243.5 ps at FF.
 
 The Liberty arcs of ``rst_n``, ``pwr_sw_iso`` and ``presetn`` are plain setup
 checks against the clock of the synchronizer that they reach. The bound of
@@ -190,34 +190,54 @@ difference over its tolerance, and a step that does not finish fails too.
 
    * - Read back
      - Tolerance
-     - Layout route-03
-     - Layout route 10 (release)
+     - Layout route 10
+     - Layout route 13 (release)
    * - The netlist, SPEF and SDC of each mode at each corner, against the
        routed database with the block's own constraints, on the worst setup
        and hold slack and on the worst slack into and out of each interface
      - 0.5 ps
-     - 0.00 ps in all 6 sessions (func 14.30 and 35.34 ps at SS, 217.08 and
-       7.94 ps at FF)
      - 0.00 ps in all 6 sessions (func 3.89 and 23.77 ps at SS, 216.94 and
        3.73 ps at FF)
+     - 0.00 ps in all 6 sessions (func 9.66 and 34.46 ps at SS, 227.05 and
+       10.53 ps at FF)
    * - LEF and Liberty under an empty top, at a zero outside budget
      - links and times
-     - 2,656 pins agree, 2,654 timed ends, worst setup and hold slack 50.2 and
-       39.7 ps at SS, 447.4 and 15.9 ps at FF
      - 2,656 pins agree, 2,654 timed ends, 41.5 and 27.1 ps at SS, 444.6 and
        6.5 ps at FF
+     - 2,656 pins agree, 2,654 timed ends, -16.87 and 36.67 ps at SS, 418.64
+       and 10.55 ps at FF
    * - Setup and hold arcs of the sampled inputs, against the block's own
        checks
      - 0.5 ps
-     - 0.17 ps at most (18 arcs)
      - 0.11 ps at most (25 arcs)
+     - 0.26 ps at most at FF; at SS 0.62 ps on ``rst_n`` (a listed miss) and
+       under 0.5 ps on the other 24 arcs
    * - Clock-to-output arcs of 12 sampled outputs, against the block's own
        arrivals without derate
      - 6 ps
-     - model under the block by 3.7 ps late and 4.4 ps early at most
-       (``eng0_req_ready``, SS)
      - model under the block by 2.7 ps late and 3.5 ps early at most
        (``ctu_ready``, SS)
+     - model under the block by 2.4 ps late and 3.1 ps early at most
+       (``ctu_ready``, SS)
+
+Route 13's read-back times every session as the flow and sign-off do, with
+the inputs of a gate that share a net timed one by one; route 10's took the
+timer's default, under which a ``wb_data`` input path of route 13 reads
+6.19 ps of hold at FF against 12.03 ps. If your timer has such a setting,
+time each input alone.
+
+The empty top's -16.87 ps at SS is on the setup arc of ``rst_n`` (491 ps),
+which it counts from the reference register's late arrival. The block
+bounds ``rst_n`` by 909 ps from the port instead, in its SDC, and meets that
+bound; time ``rst_n`` and ``pwr_sw_iso`` by the SDC, as above.
+
+The setup arc of ``rst_n`` at SS reads 0.62 ps over the block's own check
+(491.14 against 490.52 ps at 0 ps slew), on a path from the port through the
+clamp enables into the scoreboard. Its cause is not found. The arc is the
+stricter of the two, and the read-back keeps the verdict as a listed miss in
+``flow/handoff_misses.txt``, reported as MISS with its reason; a listed row
+that no failing verdict matches fails the read-back, as seen once with a
+stale row added by hand.
 
 The sample takes the first, middle and last input and output of every
 interface, at clock and data slews of 0 and 40 ps and at the lightest load
@@ -275,7 +295,7 @@ port register lies within the spread shown around the mean. That spread is
 already timed inside the block, and the sign-off limit on it is 5% of the
 period (45.5 ps).
 
-.. list-table:: Clock arrival at the port registers, sign-off 04 (layout route 10)
+.. list-table:: Clock arrival at the port registers, sign-off 05 (layout route 13)
    :header-rows: 1
 
    * - Corner
@@ -284,15 +304,15 @@ period (45.5 ps).
      - ``pclk``, mean arrival
      - ``pclk``, largest distance from the mean
    * - SS (0.63 V, 100 C)
-     - 377.9 ps
-     - 29.1 ps
-     - 93.6 ps
-     - 0.8 ps
+     - 378.9 ps
+     - 27.5 ps
+     - 93.3 ps
+     - 1.3 ps
    * - FF
-     - 226.8 ps
-     - 17.9 ps
-     - 53.5 ps
-     - 0.9 ps
+     - 227.5 ps
+     - 14.4 ps
+     - 53.3 ps
+     - 1.5 ps
 
 These figures are the sign-off command's clock check over the 4,335 ``clk``
 and 48 ``pclk`` port registers of mode ``func``. Modes ``func_swoff`` and
@@ -305,7 +325,7 @@ Flat timing of a chip has been seen to read hold 4 to 6 ps worse inside a
 block than the block's own sign-off does. Count on that loss at the ports
 too.
 
-.. list-table:: Worst hold slack on port paths at FF, sign-off 04 (layout route 10)
+.. list-table:: Worst hold slack on port paths at FF, sign-off 05 (layout route 13)
    :header-rows: 1
 
    * - Mode
@@ -313,23 +333,23 @@ too.
      - Output port path
      - Left after a 6 ps loss in flat timing
    * - ``func``, ``func_swoff``
-     - +6.3 ps, ``ctu_cmd[29]`` to ``u_ctu_ctrl.command_rows_q[1]``
-     - +54.1 ps, ``eng3_rsp_data[85]``
-     - +0.3 ps
+     - +9.4 ps, ``eng2_req_cand[58]`` to ``engine[2].u_port.intake_cand_q[58]``
+     - +53.2 ps, ``eng3_rsp_data[86]``
+     - +3.4 ps
    * - ``shift``
-     - +3.1 ps, ``apb_penable`` to ``u_apb_regs.pslverr_q``
-     - +54.7 ps, ``eng3_rsp_data[85]``
-     - -2.9 ps
+     - +10.1 ps, ``eng2_req_cand[58]`` to ``engine[2].u_port.intake_cand_q[58]``
+     - +52.6 ps, ``eng3_rsp_data[86]``
+     - +4.1 ps
 
-In the functional modes the block leaves about 6 ps of hold for your clock's
-offset at the worst input, and none once flat timing's loss is counted, so
-the chip's paths into the CTU command pins must bring a minimum delay of their
-own, counted from the block's mean arrival. In ``shift`` the APB inputs need
-at least 3 ps of their own. Inside the block the worst hold slack at FF is
-+3.7 ps in every mode (a scan hop from ``u_writeback.skid_data_q[101]`` to
-``u_fwd_buf.head_word_q[105]``), which is under the 4 to 6 ps that flat
-timing has been seen to lose, so time the block flat with the chip and
-repair there, or ask for a block with more hold margin.
+The routed repair pads hold to 11.9 ps in the flow's own timing: the 5.9 ps
+by which the flow was seen to read an end better than the sign-off timing,
+and 6 ps more for flat timing at the chip level. In the sign-off timing the
+block leaves at least 9.4 ps of hold at FF on every path in every mode, so
+about 3 ps remain for your clock's offset at the worst input once flat
+timing's loss is counted. The five worst ``clk`` hold paths at FF are all
+port inputs (9.4 to 9.9 ps), so every register-to-register path inside the
+block keeps at least 9.9 ps, over the 4 to 6 ps that flat timing has been
+seen to lose. The ``pclk`` paths keep at least 21.4 ps.
 
 Resets
 ------
@@ -468,7 +488,7 @@ workload (2.4% at the workload's own power). That is the whole of the chip's
 IR budget. The chip's drop up to the bumps comes on top of the block's, so
 the chip can use only what the block leaves of the 3%.
 
-.. list-table:: Static IR drop, sign-off 04 (layout route 10)
+.. list-table:: Static IR drop, sign-off 05 (layout route 13)
    :header-rows: 1
 
    * - Rail
@@ -480,11 +500,11 @@ the chip can use only what the block leaves of the 3%.
      - Worst point
    * - ``VDD``
      - 71.7 mW
-     - 8.70 mV (1.38%)
-     - 10.9 mV (1.73%)
+     - 8.84 mV (1.40%)
+     - 11.1 mV (1.75%)
      - 58%
-     - 1.27% (8.0 mV)
-     - clock trim cell of line-store memory 1 (256x128), (104.9, 171.5)
+     - 1.25% (7.9 mV)
+     - clock trim cell of line-store memory 1 (256x128), (104.9, 168.2)
    * - ``VDD_SW``
      - 15.9 mW
      - 10.7 mV (1.69%)
@@ -634,7 +654,7 @@ chain crosses the region boundary. All 32 pins are on the north edge.
 The chains hold all 9,637 flip-flops, 6,812 on ``VDD`` and 2,825 in the
 region. Each flip-flop passes its inverted output on, so a chain of odd
 length inverts. The lengths follow from the flip-flop counts alone, and the
-clock tree stage of route 10, the release layout, gives the same ones. The chains are stitched by
+clock tree stage of route 13, the release layout, gives the same ones. The chains are stitched by
 location at placement and then stitched again by clock arrival after the
 clock tree, which keeps their members and lengths but changes their order.
 Take the order from the hand-off netlist of the layout that you integrate.

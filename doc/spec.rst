@@ -946,15 +946,15 @@ The sources are the 2,048 read data pins of the 13 macros and the enables of
 the 1,127 clamp cells. The endpoints are the D and SI pins of the 9,637 scan
 flip-flops and the enables of the 510 clock gates.
 
-On the final netlist of route 10, the release layout, in ``make signoff``
-from a clean clone, the proof gives the same counts for the final netlist
-(1,845, 11 and 0, with 2,359 arcs disabled) in 18 s.
+On the final netlist of route 13, the release layout, in the ``make
+signoff`` of sign-off 05, the proof gives the same counts for the final
+netlist (1,845, 11 and 0, with 2,359 arcs cut) in 14 s.
 
 Results
 ~~~~~~~
 
-In the whole sign-off run on the release layout (sign-off 04, route 10,
-commit 74f2474), the sign-off command's function checks give the rows below.
+In the whole sign-off run on the release layout (sign-off 05, route 13,
+commit 59d2c6b), the sign-off command's function checks give the rows below.
 
 .. list-table::
    :header-rows: 1

@@ -201,3 +201,33 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - 53,868 placed, same DEF and GDS as route-10
      - route-10.rst
+   * - route-11
+     - 1001371
+     - routed, sign-off slack, electrical and crossings
+     - +21.8 (sign-off)
+     - 0
+     - +3.7 (FF)
+     - not kept
+     - 0 router
+     - 1,219 hold cells; func not timed in the routed repair
+     - route-11.rst
+   * - route-12
+     - 08bfc72
+     - routed, sign-off slack and electrical; hand-off read-back failed
+     - +21.8 (sign-off)
+     - 0
+     - +10.3 (FF)
+     - not kept
+     - 0 router
+     - 1,440 hold cells
+     - route-11.rst
+   * - route-13, sign-off 05
+     - 59d2c6b, working tree
+     - make signoff with the whole sign-off run and --record, SIGNOFF PASS
+     - +16.4 (sign-off)
+     - 0
+     - +9.4 (FF, func), +10.1 (FF, shift)
+     - not kept
+     - 0 router, 0 DRC
+     - 54,304 placed, 1,362 hold cells
+     - route-11.rst

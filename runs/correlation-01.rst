@@ -408,31 +408,71 @@ wire in the estimate against 26.2 fF extracted. The routed repair, whose
 extraction follows sign-off within the spread above, is where the margins
 hold.
 
-What the release layout takes
------------------------------
+What the layouts took
+---------------------
 
-The release layout (route 10, commit 74f2474) was routed before this
-comparison ended, so it takes only part of it. It repairs and counts slew
-and load with ``scan_en`` and ``scan_mode`` free (the cause of sign-off 02's
-and route 04's slew misses), reads the extraction into each corner (no effect
-here, as measured), and its routed repair works to the margins of the table's
-first column. Those follow from the worst path alone, on three layouts:
-the flow read setup 5.9 to 10.3 ps under sign-off (routes 03, 04, 08), so the
-setup margin is zero, and func hold at FF from 1.0 ps over to 0.3 ps under
-sign-off, so the hold margin is 2 ps. The shift margin of 4 ps on the global
+Route 10 (commit 74f2474, sign-off 04) was routed before this comparison
+ended, so it took only part of it. It repairs and counts slew and load with
+``scan_en`` and ``scan_mode`` free (the cause of sign-off 02's and route 04's
+slew misses), reads the extraction into each corner (no effect here, as
+measured), and its routed repair worked to the margins of the table's first
+column. Those followed from the worst path alone, on three layouts: the flow
+read setup 5.9 to 10.3 ps under sign-off (routes 03, 04, 08), so the setup
+margin was zero, and func hold at FF from 1.0 ps over to 0.3 ps under
+sign-off, so the hold margin was 2 ps. The shift margin of 4 ps on the global
 routes covers the 2.8 ps that route 08's shift hold lost from the global
-routes to sign-off, since the routed repair times func alone.
+routes to sign-off.
 
-The end-by-end spread above is wider than the worst path's (5.9 ps of hold at
-one intake register), and the proposed changes below (joint inputs off, every
-mode timed in the final and routed stages, and the four margins of the last
-column) are not yet in the flow. They need a new layout and a sign-off run,
-and stay open.
+Since commits fb8f0a9, 1001371, 08bfc72 and 59d2c6b the flow takes the rest
+of the changes below: joint inputs off in every stage and in the hand-off
+sessions, every mode timed in the routed repair and the final stage, slew and
+load reported with the scan controls free, and the routed repair margins of
+the last column, with 6 ps added to the hold margin for flat timing at the
+chip level (11.9 ps). Routes 11 to 13 (``runs/route-11.rst``) found two more
+causes of difference, both in how one session times several modes:
+
+* The first ``set_mode`` of a session takes over the default mode, with its
+  two scenes, and drops the constraints already read into it. Named first,
+  ``func_swoff`` took the default scenes, and ``func`` became a mode with no
+  scene, so route 11's routed repair and final stage timed ``func_swoff`` in
+  place of ``func``, and the scan controls were freed in a mode that timed
+  nothing. ``func`` is now named first, and the stage stops unless the modes
+  are ``func`` and the others.
+* A mode's constraints pick the register that its port budgets count from
+  when they are read. The scenes of ``func_swoff`` and ``shift`` took their
+  parasitics only after their constraints, so route 12's shift budgets
+  counted from another register, 3.4 ps off the read-back's session of the
+  mode alone. Each mode's scenes now take the parasitics first.
+
+On route 13, the release layout, the flow's final stage and the sign-off
+command (sign-off 05) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Final stage
+     - Sign-off 05
+   * - func, SS, setup
+     - +9.7 ps
+     - +16.4 ps
+   * - func, FF, hold
+     - +10.5 ps
+     - +9.4 ps
+   * - shift, FF, hold
+     - +10.5 ps
+     - +10.1 ps
+
+Hold at FF now reads within 1.1 ps of sign-off at the worst path, and setup
+at SS 6.7 ps under it, the side that errs safe. Sign-off's worst hold is an
+engine input (``eng2_req_cand[58]``); its worst register-to-register hold at
+FF is at least 9.9 ps, so the 6 ps left for flat timing stands.
 
 Proposed changes
 ----------------
 
-Against commit 1db6375. In tools/pnr_options.tcl, at the end, in a commit of
+As proposed, against commit 1db6375; taken into the flow in the commits
+named above, in the form that routes 11 to 13 left. In tools/pnr_options.tcl, at the end, in a commit of
 its own::
 
     # Time the inputs of a gate that share a net one by one, as sign-off does

@@ -107,12 +107,21 @@ commands give make ``-o`` for those databases. A target that reads
 ``CHECK_DB`` and ``CHECK_FLOORPLAN_DEF`` without depending on the layout
 stages would make that unnecessary.
 
+Route 13
+--------
+
+Before the release run, all nine entries were tried again by hand on route
+13's build: a throw-away script copied the project and its build for each
+entry, ran the entry's ``build`` and then its ``command``, and looked for
+``says`` in the output. Each command exited with an error and printed its
+text: 9 of 9 caught. The release run plants them itself (``runs/route-11.rst``,
+Release run).
+
 Not covered or not run:
 
-* The sign-off run of the faults. ``--only faults`` can't be combined with
-  ``--release``, and without ``--release`` these entries are not planted. A
-  whole release run takes over an hour, so the faults will first be seen in
-  the next one.
+* The sign-off run of the faults before the release run. ``--only faults``
+  can't be combined with ``--release``, and without ``--release`` these
+  entries are not planted.
 * The scan part of ``check-floorplan``. It reads the placed database, which
   only the router can edit, so its fault damages the utilization alone.
 * The damaged DEF of ``idle-power`` is read with the clean SPEF, and the
