@@ -3,6 +3,13 @@
 include = "signoff/nbu.limits.toml"
 design = "design.json"
 
+# Every tool's time-out, multiplied by five
+# The command took a factor of three for this size, 60 minutes for a timing
+# audit. The audit at SS ran about 44 minutes with the cores to itself in
+# sign-off 05 (route 13), and did not finish in 60 in a release run that
+# shared the cores with a second sign-off run.
+patience = 5
+
 [files]
 synth = "build/synth/nbu_top.v"
 def = "build/pnr/final.def"
