@@ -233,7 +233,9 @@ bound; time ``rst_n`` and ``pwr_sw_iso`` by the SDC, as above.
 
 The setup arc of ``rst_n`` at SS reads 0.62 ps over the block's own check
 (491.14 against 490.52 ps at 0 ps slew), on a path from the port through the
-clamp enables into the scoreboard. Its cause is not found. The arc is the
+clamp enables into the scoreboard. The output load was ruled out by timing
+the block with it, and the port's 909 ps bound by writing the model without
+it; its cause is not found. The arc is the
 stricter of the two, and the read-back keeps the verdict as a listed miss in
 ``flow/handoff_misses.txt``, reported as MISS with its reason; a listed row
 that no failing verdict matches fails the read-back, as seen once with a

@@ -78,9 +78,10 @@ The hand-off read-back then failed three ways:
   over the 0.5 ps tolerance. The path runs from the port through the clamp
   enables into the scoreboard. The output load was ruled out by timing the
   block with and without it (no change). The model is written with the
-  port's 909 ps bound in its constraints, which the check leaves out, and
-  that was not tried. The cause is not found, and the verdict stays as a
-  listed miss (``flow/handoff_misses.txt``).
+  port's 909 ps bound in its constraints, which the check leaves out; a
+  model of route 13 written without the bound gives the same 491.14 ps, so
+  the bound is not the cause either. The cause is not found, and the verdict
+  stays as a listed miss (``flow/handoff_misses.txt``).
 
 Route 13, the release layout
 ----------------------------
