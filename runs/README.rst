@@ -231,3 +231,14 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - 54,304 placed, 1,362 hold cells
      - route-11.rst
+   * - release 1.0
+     - cfb33a7, clean clone
+     - make signoff (SIGNOFF PASS, record compared), then the release run
+       with --release: SIGNOFF PASS
+     - +16.4 (sign-off)
+     - 0
+     - +9.4 (FF, func), +10.1 (FF, shift)
+     - not kept
+     - 0 router, 0 DRC
+     - same DEF and GDS as route-13; 9 of 9 planted faults caught
+     - route-11.rst

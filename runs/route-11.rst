@@ -196,6 +196,55 @@ utilization 56.5%, floorplan and bump checks.
 Release run
 -----------
 
-Release 1.0 is the commit that adds this record. Its release run, ``make
-signoff`` and then ``signoff run signoff/nbu.toml --release`` from a clean
-clone of it, is recorded by the commit that follows.
+Release 1.0 is commit cfb33a7, which adds sign-off 05's record to the
+layout of commit 59d2c6b. Everything below ran in one clone of it, made
+fresh and left unchanged (``git status`` clean), with ``build/`` a link to
+an empty folder.
+
+``make signoff`` rebuilt every result from the committed files: the same
+DEF and GDS as the working build of sign-off 05 (checksums 0a12bec9... and
+98f0c4dd...), the hand-off views and their read-back (52 passed, 2 listed
+misses), every own check, and the sign-off command, which compared the
+record::
+
+    PASS  exceptions   3 of 3 items passed, 4382 s
+    PASS  clocks       21 of 21 items passed, 4383 s
+    PASS  constrained  26 of 26 items passed, 4384 s
+    PASS  sdc          30 of 30 items passed, 4394 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS nbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first release run (``signoff run signoff/nbu.toml --release``) was
+started beside that sign-off run, to save time, and shared the cores with it
+and, for its last quarter hour, with a CI run. It failed, and not on the
+design: its timing audits of func and shift at SS had not finished after the
+command's 60-minute time-out (patience 3), so clocks, sdc, constrained and
+exceptions ended in an error, and record failed on the four figures that
+those checks give. Every other check passed, and the nine planted faults
+were all caught, the first time that the command itself planted them::
+
+    PASS  faults       9 of 9 items passed, 405 s
+    ERROR clocks       0 of 1 items passed, 4575 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/shift/SS/audit.log
+    FAIL  record       18 of 19 items passed, 0 s
+            fail measured: 4 recorded figures were not measured: excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL nbu (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions, record; not applicable: frozen, antenna, rebuilt, levels
+
+With the cores to itself, the clocks check ended 58 and 55 minutes into
+sign-offs 04 and 05, close to that time-out. The second release run ran alone in the same clone, after ``make
+signoff`` had ended::
+
+    PASS  slack        54 of 54 items passed, 877 s
+    PASS  drc          3 of 3 items passed, 1652 s
+    PASS  ir           3 of 3 items passed, 1875 s
+    PASS  clocks       21 of 21 items passed, 4275 s
+    PASS  faults       9 of 9 items passed, 456 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS nbu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release run passed with nothing open, so release 1.0 is signed off.
+
+After the release commit, ``signoff/nbu.toml`` gives every tool five times
+its time-out (commit 9c149a9), so that a run beside another does not stop on
+the audit.
+

@@ -28,10 +28,12 @@ The layout of commit 59d2c6b (route 13) is signed off: `make signoff
 SIGNOFF_ARGS=--record` built it, read the hand-off views back, passed the
 project's own checks, and ran the sign-off command in full with `--record`
 (sign-off 05): SIGNOFF PASS, 28 checks passed and 6 not applicable.
-Release 1.0 is the commit that adds sign-off 05's record. Its release run
-(`make signoff`, then `signoff run signoff/nbu.toml --release`, from a clean
-clone) had not been made when it was committed; the commit after it records
-the result here and in `runs/route-11.rst`.
+Release 1.0 is commit cfb33a7, which adds that record. From a clean clone of
+it, `make signoff` rebuilt the same DEF and GDS and gave SIGNOFF PASS with the
+record compared (29 checks passed), and the release run `signoff run
+signoff/nbu.toml --release` gave SIGNOFF PASS with nothing open, the nine
+planted faults all caught (`runs/route-11.rst`, Release run). Release 1.0 is
+signed off.
 
 The RTL is frozen, and the outline is fixed at 254.34 x 169.56 um of core
 (die 260.82 x 173.88 um, 45,351 um2), which the locked limits hold as a goal
@@ -42,7 +44,7 @@ and the release run).
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off 05, 59d2c6b | closed |
-| Release sign-off | SIGNOFF PASS with `--release`, from a clean clone | not yet run | | open |
+| Release sign-off | SIGNOFF PASS with `--release`, from a clean clone | SIGNOFF PASS, nothing open; 9 of 9 planted faults caught; `make signoff` SIGNOFF PASS with the record compared | release run, clean clone of cfb33a7 | closed |
 | Testbench on the RTL | every run passes | 12 of 12 runs, and 2 runs of the stuck-cell bench | sign-off 05 `bench`, 59d2c6b | closed |
 | Testbench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | sign-off 05 `gatesim`, 59d2c6b | closed |
 | Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 99.0% and 98.6% by the testbench alone (100% and 99.7% with the stuck-cell bench), 29 of 30 and 20 of 20 (27 of 30 by the testbench alone) | sign-off 05 `coverage`, `mutants`, 59d2c6b | closed, one survivor listed in `doc/spec.rst` |
@@ -77,19 +79,17 @@ drop, which take the SRAM power from the specification's table.
 
 ## Release 1.0
 
-Version 1.0 is the layout of route 13 (commit 59d2c6b), released with the
-commit that adds sign-off 05's record. Sign-off 05 passed with every check
-that applies, and the hand-off in `build/handoff/` holds the GDS, the
-netlists, the UPF, LEF and a Liberty view per corner, a stand-alone SDC per
-mode, the SPEF, and the sign-off run's timing and IR reports. The release
-run, which also plants a fault in each of the project's own checks (nine
-`[[fault]]` entries in `signoff/nbu.toml`, each caught by hand on route 13,
-`runs/faults-01.rst`), is made from a clean clone of the release commit.
-Nothing is listed in `signoff/pending`, because no check fails.
+Version 1.0 is the layout of route 13 (commit 59d2c6b), released as commit
+cfb33a7, which adds sign-off 05's record. The release run from a clean clone
+of cfb33a7 gave SIGNOFF PASS with nothing open, and planted a fault in each of
+the project's own checks (nine `[[fault]]` entries in `signoff/nbu.toml`), all
+caught. The hand-off in `build/handoff/` holds the GDS, the netlists, the UPF,
+LEF and a Liberty view per corner, a stand-alone SDC per mode, the SPEF, and
+the sign-off run's timing and IR reports. Nothing is listed in
+`signoff/pending`, because no check fails.
 
 Open:
 
-- the release run with `--release`, until the next commit records it;
 - one listed miss of the hand-off read-back: the Liberty setup arc of
   `rst_n` at SS reads 0.62 ps over the block's own check (0.5 ps allowed),
   cause not found; the arc is the stricter, and `rst_n` is timed by its SDC
