@@ -13,11 +13,12 @@ module nbu_clamp_control #(
   wire [WIDTH-1:0] clamp_open_q;
   wire iso_n;
   wire scan_mode_n;
-  wire functional_run;
+  wire functional_open;
+  wire scan_open;
 
   assign clamp_open_q = ~clamp_closed_q;
 
-  // Shared terms: the inverted isolation port, and ~scan_mode & rst_n
+  // Shared terms
   INVx2_ASAP7_75t_R iso_inv (
     .A(pwr_sw_iso),
     .Y(iso_n)
@@ -28,29 +29,34 @@ module nbu_clamp_control #(
     .Y(scan_mode_n)
   );
 
-  AND2x2_ASAP7_75t_R run_and (
-    .A(scan_mode_n),
-    .B(rst_n),
-    .Y(functional_run)
+  AO21x2_ASAP7_75t_R open_gate (
+    .A1(scan_mode_n),
+    .A2(rst_n),
+    .B(iso_n),
+    .Y(functional_open)
   );
 
-  // Drive each group's enable with one complex gate
-  // The clamps close on scan_mode ? pwr_sw_iso : (clamp_closed_q |
-  // (pwr_sw_iso & ~rst_n)). The cover keeps the consensus term ~q & ~iso
-  // (pwr_sw_iso & clamp_closed_q in the closed sense), so while both sources
-  // close the clamps every product term is held at 0 by an input other than
-  // scan_mode, and a change of scan_mode never opens a clamp for a moment.
-  // The cells are instantiated so that synthesis keeps that cover.
+  AND2x2_ASAP7_75t_R scan_and (
+    .A(scan_mode),
+    .B(iso_n),
+    .Y(scan_open)
+  );
+
+  // Drive each group's enable from its register
+  // The enable is ~q & (~iso | ~scan_mode & rst_n) | scan_mode & ~iso. While
+  // both sources close the clamps, pwr_sw_iso at 1 holds scan_open at 0, and
+  // the register at 1 or rst_n low holds the first product at 0 (rst_n low
+  // holds functional_open at 0), whatever scan_mode does, so a change of
+  // scan_mode never opens a closed clamp for a moment. Expanded, the cover also holds the consensus term ~q & ~iso, so
+  // the clamps don't close for a moment either while both sources keep them
+  // open. The cells are instantiated so that synthesis keeps this structure.
   genvar index;
   generate
     for (index = 0; index < WIDTH; index = index + 1) begin : slice
-      AO222x2_ASAP7_75t_R clamp_gate (
+      AO21x2_ASAP7_75t_R clamp_gate (
         .A1(clamp_open_q[index]),
-        .A2(iso_n),
-        .B1(clamp_open_q[index]),
-        .B2(functional_run),
-        .C1(scan_mode),
-        .C2(iso_n),
+        .A2(functional_open),
+        .B(scan_open),
         .Y(clamp_n[index])
       );
     end
