@@ -154,6 +154,19 @@ $(PNR_RESULTS)/patch.odb: $(PNR_RESULTS)/patch.sum $(PNR_BASE)/final.def
 $(PNR_RESULTS)/final.def: $(PNR_RESULTS)/final.sum $(PNR_RESULTS)/patch.odb
 	$(call run_stage,flow/final.tcl,PNR_ROUTED=$(PNR_RESULTS)/patch.odb $(PNR),final)
 	@grep -E '^(Final)' $(PNR_RESULTS)/final.log
+
+# Compare every endpoint's slack with release 1.0, in every mode
+.PHONY: patch-slacks
+patch-slacks: $(PNR_RESULTS)/patch_slacks.txt
+$(PNR_RESULTS)/patch_slacks.txt: $(PNR_RESULTS)/final.def scripts/endpoint_slacks.tcl scripts/slack_compare.py
+	@echo "patch-slacks: timing release 1.0 and the patched layout"
+	@SLACKS_DB=$(PNR_BASE_RESULTS)/final.odb SLACKS_SPEF=$(PNR_BASE_RESULTS)/final.spef SLACKS_OUT=$(PNR_RESULTS)/slacks_1.0.tsv \
+		$(PNR) scripts/endpoint_slacks.tcl > $(PNR_RESULTS)/slacks_1.0.log 2>&1 || { tail -n 5 $(PNR_RESULTS)/slacks_1.0.log; exit 1; }
+	@SLACKS_DB=$(PNR_RESULTS)/final.odb SLACKS_SPEF=$(PNR_RESULTS)/final.spef SLACKS_OUT=$(PNR_RESULTS)/slacks_final.tsv \
+		$(PNR) scripts/endpoint_slacks.tcl > $(PNR_RESULTS)/slacks_final.log 2>&1 || { tail -n 5 $(PNR_RESULTS)/slacks_final.log; exit 1; }
+	@python3 scripts/slack_compare.py $(PNR_RESULTS)/slacks_1.0.tsv $(PNR_RESULTS)/slacks_final.tsv --worst 20 > $@.new
+	@mv $@.new $@
+	@cat $@
 endif
 
 # Stream the final database with the kit's cell layouts

@@ -84,7 +84,7 @@ def main():
         for pin, net in sorted(connections.items()):
             if pin in OUTPUT_PINS:
                 outside = [load for load in loads.get(net, []) if load[0] not in inside]
-                pins.append(f"{{{pin} {'enable' if outside else 'net'} {name}}}")
+                pins.append(f"{{{pin} enable {name}}}" if outside else f"{{{pin} net {name}_output}}")
                 continue
             source = trace_back(net, cells, drivers, ports, inside)
             if source[0] == "port":
@@ -94,7 +94,7 @@ def main():
             elif source[0] == "net":
                 if source[2]:
                     sys.exit(f"clamp patch: {name}/{pin} takes an inverted copy of {source[1]}")
-                pins.append(f"{{{pin} net {source[1]}}}")
+                pins.append(f"{{{pin} net {source[1]}_output}}")
             else:
                 _, register, output, parity = source
                 polarity = output if not parity else ("Q" if output == "QN" else "QN")

@@ -196,10 +196,9 @@ sources.VDD_SW = [
 ]
 
 # Release 1.1 is the clamp control patched into the routed layout of release 1.0
-# The list is the patch stage's own record (build/pnr/patch.log): the ten old
-# clamp-control gates, the six gates of their shared terms left without a
-# load, and the fill cells that the new cells stand on. Fill beside them was
-# put back under its own name.
+# The removed cells are the patch stage's own record (build/pnr/patch.log):
+# the ten old clamp-control gates and the six gates of their shared terms
+# left without a load.
 [frozen]
 start = "build/release-1.0/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -207,15 +206,8 @@ except = [
     "_08150_", "_08152_", "_08149_", "_08151_", "_08218_", "_08506_",
     "_11427_", "_08551_", "_11453_", "_08186_", "rebuffer46504", "_08217_",
     "rebuffer46503", "_08145_", "remap46020", "rebuffer43957",
-    "FILLER_445_4518", "FILLER_445_4520", "FILLER_445_4522", "FILLER_457_3294", "FILLER_457_3296", "FILLER_457_3298",
-    "FILLER_457_3300", "FILLER_457_3314", "FILLER_457_3316", "FILLER_457_3318", "FILLER_457_3328", "FILLER_457_3330",
-    "FILLER_457_3332", "FILLER_458_4526", "FILLER_458_4528", "FILLER_458_4530", "FILLER_460_4530", "FILLER_464_3330",
-    "FILLER_464_3332", "FILLER_472_3307", "FILLER_472_3314", "FILLER_472_3316", "FILLER_472_3318", "FILLER_472_3320",
-    "FILLER_472_3322", "FILLER_472_3324", "FILLER_472_3326", "FILLER_472_3328", "FILLER_472_3330", "FILLER_472_3332",
-    "FILLER_621_3169", "FILLER_621_3171", "FILLER_621_3173", "FILLER_621_3175", "FILLER_621_3205", "FILLER_621_3207",
-    "FILLER_621_3209", "FILLER_621_3211",
 ]
-reason = "the patch removes the ten AO21 gates that drove clamp_n and the gates of their shared terms, and its new cells stand on fill cells; no other cell moves or goes"
+reason = "the patch removes the ten AO21 gates that drove clamp_n and the six gates of their shared terms that no other cell reads; no other cell moves or goes"
 
 # Own checks, each planted with a damage that it must catch
 # Each build damages a built file in place in the sign-off command's copy,
