@@ -17,27 +17,32 @@ mkdir -p "$folder"
 
 # Run one step of the Tcl script and show its own lines as they come
 # A step passes only on exit status 0 and its closing line, so that a script
-# error that still ends with 0 is a failure.
+# error that still ends with 0 is a failure. A step's verdict is reworded, so
+# that the check's own verdict is the only PASS or FAIL line.
 run_step() {
   step_netlist=$1
   step_damage=$2
-  log=$3
-  closing=$4
-  shift 4
-  rm -f "$folder/status"
+  step_isolation=$3
+  step_folder=$4
+  log=$5
+  closing=$6
+  shift 6
+  mkdir -p "$step_folder"
+  rm -f "$step_folder/status"
   {
-    CHECK_NETLIST=$step_netlist CAPTURE_PROOF_RESULTS=$folder CAPTURE_PROOF_DAMAGE=$step_damage \
-      timeout "$timeout_seconds" "$@" "$script" < /dev/null 2>&1
-    echo $? > "$folder/status"
-  } | tee "$log" | grep --line-buffered '^capture-proof:'
-  status=$(cat "$folder/status" 2> /dev/null || echo missing)
+    CHECK_NETLIST=$step_netlist CAPTURE_PROOF_RESULTS=$step_folder CAPTURE_PROOF_DAMAGE=$step_damage \
+      CAPTURE_PROOF_ISOLATION=$step_isolation timeout "$timeout_seconds" "$@" "$script" < /dev/null 2>&1
+    echo $? > "$step_folder/status"
+  } | tee "$log" | grep --line-buffered '^capture-proof:' | \
+    sed -u -e "s/^capture-proof: PASS\$/capture-proof: proof with pwr_sw_iso held at $step_isolation passed/" \
+      -e "s/^capture-proof: FAIL\$/capture-proof: proof with pwr_sw_iso held at $step_isolation failed/"
+  status=$(cat "$step_folder/status" 2> /dev/null || echo missing)
   if [ "$status" = 0 ] && grep -q "^capture-proof: $closing" "$log"; then
     return 0
   fi
   if ! grep -q '^capture-proof: FAIL' "$log"; then
     tail -n 5 "$log"
     echo "capture-proof: the run ended with status $status and without its closing line, see $log"
-    echo "capture-proof: FAIL"
   fi
   return 1
 }
@@ -46,13 +51,25 @@ run_step() {
 start=$(date +%s)
 if [ -n "$damage" ]; then
   echo "capture-proof: removing the scan-mode gating of $damage in a copy of $netlist"
-  run_step "$netlist" "$damage" "$folder/damage.log" "damage: copy written" "$@" || exit 1
+  if ! run_step "$netlist" "$damage" 0 "$folder" "$folder/damage.log" "damage: copy written" "$@"; then
+    echo "capture-proof: FAIL (no damaged copy)"
+    exit 1
+  fi
   netlist=$folder/damaged.v
 fi
 
-# Prove the netlist
-echo "capture-proof: proving $netlist"
-run_step "$netlist" "" "$folder/proof.log" "PASS" "$@"
-status=$?
+# Prove the netlist with pwr_sw_iso held at 0, then at 1
+failed=""
+for isolation in 0 1; do
+  echo "capture-proof: proving $netlist with pwr_sw_iso held at $isolation"
+  step_folder=$folder/pwr_sw_iso_$isolation
+  if ! run_step "$netlist" "" "$isolation" "$step_folder" "$step_folder/proof.log" "PASS" "$@"; then
+    failed="$failed $isolation"
+  fi
+done
 echo "capture-proof: $(( $(date +%s) - start )) s"
-exit $status
+if [ -n "$failed" ]; then
+  echo "capture-proof: FAIL (pwr_sw_iso held at$(echo "$failed" | sed 's/ \([01]\) \([01]\)/ \1 and \2/'))"
+  exit 1
+fi
+echo "capture-proof: PASS"

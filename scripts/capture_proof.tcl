@@ -5,6 +5,7 @@ set_thread_count $thread_count
 set netlist $::env(CHECK_NETLIST)
 set results $::env(CAPTURE_PROOF_RESULTS)
 set damage [expr {[info exists ::env(CAPTURE_PROOF_DAMAGE)] ? $::env(CAPTURE_PROOF_DAMAGE) : ""}]
+set isolation [expr {[info exists ::env(CAPTURE_PROOF_ISOLATION)] ? $::env(CAPTURE_PROOF_ISOLATION) : ""}]
 set failures {}
 
 # Print a line of the check
@@ -159,6 +160,17 @@ proc output_ignores {expression pin_signals values signal} {
 # Read the views and the netlist
 if {![file exists $netlist]} {
     say "$netlist is missing, so nothing was proved"
+    puts "capture-proof: FAIL"
+    exit 1
+}
+
+# Hold pwr_sw_iso at 0 for the damage step too, unless told otherwise, since
+# the wrapper gating it removes does not depend on pwr_sw_iso
+if {$damage ne "" && $isolation eq ""} {
+    set isolation 0
+}
+if {$isolation ni {0 1}} {
+    say "no value of pwr_sw_iso to hold (CAPTURE_PROOF_ISOLATION is '$isolation'), so nothing was proved"
     puts "capture-proof: FAIL"
     exit 1
 }
@@ -317,16 +329,64 @@ if {[llength $registers] == 0 || [llength $flop_pins] != 2 * [llength $registers
     fail "the endpoint pins do not match the flops and clock gates found"
 }
 
+# Gather the VDD_SW cells' outputs and the inputs outside the region
+# The always-on SRAMs' inputs and the output ports count among those inputs,
+# so that a region value written into a macro or an unclamped region scan
+# output shows too.
+if {$isolation eq "1"} {
+    set region_cells {}
+    foreach cell $cells {
+        if {![get_property $cell is_hierarchical] && [regexp $region_pattern [get_full_name $cell]]} {
+            lappend region_cells $cell
+        }
+    }
+    set region_sources {}
+    foreach pin [get_pins -quiet -of_objects $region_cells -filter "direction == output"] {
+        if {[get_nets -quiet -of_objects $pin] ne ""} {
+            lappend region_sources $pin
+        }
+    }
+    set outside_list [all_outputs]
+    foreach pin $endpoint_list {
+        if {![regexp $region_pattern [get_full_name $pin]]} {
+            lappend outside_list $pin
+        }
+    }
+    set sram_inputs {}
+    foreach cell $cells {
+        if {[get_property $cell ref_name] in $macro_masters && ![regexp $region_pattern [get_full_name $cell]]} {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                lappend outside_list $pin
+                dict set sram_inputs [get_full_name $pin] 1
+            }
+        }
+    }
+    set outside_endpoints {}
+    foreach name [names $outside_list] {
+        dict set outside_endpoints $name 1
+    }
+    set outside_clock_pins {}
+    foreach name [dict keys $clock_pins] {
+        if {![regexp $region_pattern $name]} {
+            dict set outside_clock_pins $name 1
+        }
+    }
+    say "region: [llength $region_sources] output pins of [llength $region_cells] VDD_SW cells,\
+        [dict size $outside_endpoints] endpoints, SRAM inputs and output ports and [dict size $outside_clock_pins] clock pins outside it"
+    if {[llength $region_sources] == 0 || [dict size $outside_endpoints] == 0} {
+        fail "no VDD_SW cell or no endpoint outside the region found"
+    }
+}
+
 # Stop when a source or endpoint is missing, which leaves nothing to prove
 if {[llength $failures] > 0} {
     finish
 }
 
 # List the endpoints that the timer reports paths to
-proc path_endpoints {sources report} {
-    global endpoint_list
-    report_checks -through $sources -to $endpoint_list -unconstrained -path_delay max \
-        -group_path_count [expr {[llength $endpoint_list] + 1}] -endpoint_path_count 1 -format end > $report
+proc path_endpoints {sources targets report} {
+    report_checks -through $sources -to $targets -unconstrained -path_delay max \
+        -group_path_count [expr {[llength $targets] + 1}] -endpoint_path_count 1 -format end > $report
     set handle [open $report]
     set text [read $handle]
     close $handle
@@ -351,13 +411,13 @@ if {$damage eq ""} {
             fail "the read data of $macro reaches no register even with scan_mode free"
         }
     }
-    set free_paths [path_endpoints $sram_sources $results/paths_free.rpt]
+    set free_paths [path_endpoints $sram_sources $endpoint_list $results/paths_free.rpt]
     set free_fanout [members [names [get_fanout -from $sram_sources -endpoints_only]] $endpoints]
     say "with scan_mode free: read data reaches [llength $free_paths] endpoints by timing paths, [llength $free_fanout] by fanout"
     if {[llength $free_paths] == 0 || [llength $free_paths] != [llength $free_fanout]} {
         fail "the timing paths and the fanout of the read data disagree with scan_mode free"
     }
-    set free_clamp_paths [path_endpoints $clamp_enables $results/clamp_paths_free.rpt]
+    set free_clamp_paths [path_endpoints $clamp_enables $endpoint_list $results/clamp_paths_free.rpt]
     set enable_registers {}
     set enable_ports {}
     foreach name [names [get_fanin -to $clamp_enables -startpoints_only]] {
@@ -372,31 +432,43 @@ if {$damage eq ""} {
     if {[llength $free_clamp_paths] == 0} {
         fail "no timing path through the clamp enables with scan_mode free"
     }
+    if {$isolation eq "1"} {
+        set free_region [members [names [get_fanout -from $region_sources -endpoints_only]] $outside_endpoints]
+        say "with scan_mode and pwr_sw_iso free: VDD_SW cells reach [llength $free_region] endpoints, SRAM inputs and output ports\
+            outside the region"
+        if {[llength $free_region] == 0} {
+            fail "the VDD_SW cells reach nothing outside the region even with scan_mode and pwr_sw_iso free"
+        }
+    }
 }
 
 # Hold the test inputs
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis $isolation [get_ports pwr_sw_iso]
 set scan_mode_value [pin_value [get_ports scan_mode]]
 set scan_en_value [pin_value [get_ports scan_en]]
-say "held: scan_mode $scan_mode_value, scan_en $scan_en_value"
-if {$scan_mode_value ne "1" || $scan_en_value ne "0"} {
+set isolation_value [pin_value [get_ports pwr_sw_iso]]
+say "held: scan_mode $scan_mode_value, scan_en $scan_en_value, pwr_sw_iso $isolation_value"
+if {$scan_mode_value ne "1" || $scan_en_value ne "0" || $isolation_value ne $isolation} {
     fail "the held inputs did not take"
 }
 
-# Prove every clamp open
+# Prove every clamp enable constant, and open while pwr_sw_iso is 0
 set clamp_values {0 0 1 0 X 0}
 foreach pin $clamp_enables {
     dict incr clamp_values [pin_value $pin]
 }
 say "clamp enables under the held inputs: [dict get $clamp_values 1] at 1,\
     [dict get $clamp_values 0] at 0, [dict get $clamp_values X] unknown"
-if {[dict get $clamp_values 1] != [llength $clamp_enables] || [dict size $clamp_values] != 3} {
+if {[dict get $clamp_values X] != 0 || [dict size $clamp_values] != 3} {
+    fail "not every clamp enable is constant"
+} elseif {$isolation eq "0" && [dict get $clamp_values 1] != [llength $clamp_enables]} {
     fail "not every clamp enable is the constant 1"
 }
 
 # Count what the constants alone stop
-set constant_paths [path_endpoints $sram_sources $results/paths_constants.rpt]
+set constant_paths [path_endpoints $sram_sources $endpoint_list $results/paths_constants.rpt]
 say "constant propagation alone: read data reaches [llength $constant_paths] endpoints"
 
 # Gather the cells that the read data reaches
@@ -594,7 +666,7 @@ dict for {reason count} $reasons {
 }
 
 # Prove that the read data reaches no endpoint
-set sram_paths [path_endpoints $sram_sources $results/paths_held.rpt]
+set sram_paths [path_endpoints $sram_sources $endpoint_list $results/paths_held.rpt]
 set sram_reach [names [get_fanout -from $sram_sources -endpoints_only]]
 set sram_fanout [members $sram_reach $endpoints]
 set sram_clocks [members $sram_reach $clock_pins]
@@ -618,7 +690,7 @@ if {[llength $sram_paths] + [llength $sram_fanout] > 0} {
 }
 
 # Prove that no path runs through a clamp enable
-set clamp_paths [path_endpoints $clamp_enables $results/clamp_paths_held.rpt]
+set clamp_paths [path_endpoints $clamp_enables $endpoint_list $results/clamp_paths_held.rpt]
 set clamp_reach [names [get_fanout -from $clamp_enables -endpoints_only]]
 set clamp_fanout [concat [members $clamp_reach $endpoints] [members $clamp_reach $clock_pins]]
 say "held: clamp enables reach [llength $clamp_paths] endpoints by timing paths,\
@@ -628,11 +700,51 @@ if {[llength $clamp_paths] + [llength $clamp_fanout] > 0} {
         or clock pins, see $results/clamp_paths_held.rpt"
 }
 
+# Prove that no VDD_SW cell reaches an input outside the region
+if {$isolation eq "1"} {
+    set region_paths [path_endpoints $region_sources $outside_list $results/region_paths_held.rpt]
+    set region_reach [names [get_fanout -from $region_sources -endpoints_only]]
+    set region_fanout [members $region_reach $outside_endpoints]
+    set region_clocks [members $region_reach $outside_clock_pins]
+    say "held: VDD_SW cells reach [llength $region_paths] endpoints, SRAM inputs and output ports outside the region by timing paths,\
+        [llength $region_fanout] by fanout, and [llength $region_clocks] clock pins"
+    if {[llength $region_paths] != [llength $region_fanout]} {
+        fail "the timing paths and the fanout disagree on the endpoints reached from VDD_SW cells"
+    }
+    set reached [lsort -unique [concat $region_paths $region_fanout $region_clocks]]
+    if {[llength $reached] > 0} {
+        set kinds {D 0 SI 0 ENA 0 CLK 0 SRAM 0 port 0}
+        set examples {}
+        foreach name $reached {
+            if {[dict exists $sram_inputs $name]} {
+                set kind SRAM
+            } elseif {![regexp {/([A-Z]+)$} $name -> kind]} {
+                set kind port
+            }
+            dict incr kinds $kind
+            if {[dict get $kinds $kind] == 1} {
+                lappend examples $name
+            }
+        }
+        foreach name $examples {
+            say "  reached from VDD_SW cells: $name"
+        }
+        fail "[llength $reached] inputs outside the region reached from VDD_SW cells ([dict get $kinds D] D,\
+            [dict get $kinds SI] SI, [dict get $kinds ENA] clock gate enable, [dict get $kinds CLK] clock and\
+            [dict get $kinds SRAM] SRAM input pins, [dict get $kinds port] output ports), see $results/region_paths_held.rpt"
+    }
+}
+
 # State what was proved
 if {[llength $failures] == 0} {
     say "proved: no read pin of the [dict size $macro_pins] SRAM macros reaches a D or SI pin of\
         [llength $registers] scan flops or a clock gate enable"
-    say "proved: all [llength $clamp_enables] clamp enables are 1, so no clamp output depends on the isolation state"
+    if {$isolation eq "0"} {
+        say "proved: all [llength $clamp_enables] clamp enables are 1, so no clamp output depends on the isolation state"
+    } else {
+        say "proved: all [llength $clamp_enables] clamp enables are constant, and no output of the [llength $region_cells]\
+            VDD_SW cells reaches a D, SI, clock, clock gate enable or SRAM input pin or an output port outside the region"
+    }
 }
 
 finish

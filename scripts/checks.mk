@@ -1,6 +1,6 @@
 # Netlist and layout checks
 
-.PHONY: scan-shift xcheck netlist-bench region-x gate-models capture-x capture-proof idle-power layout-figures
+.PHONY: scan-shift xcheck netlist-bench region-x region-scan gate-models capture-x capture-proof idle-power layout-figures
 
 CHECK_NETLIST ?= $(BUILD)/pnr/place.v
 CHECK_RESULTS ?= $(BUILD)/checks
@@ -40,12 +40,19 @@ region-x: gate-models
 		--only "+test=region" --extra $(abspath $(CHECK_RESULTS))/region_x/region_x_tb.sv \
 		-- $(call sim_gate,run.f,region_x_tb,1)
 
+# Scan the always-on chains with VDD_SW off and isolation held, then leave scan mode
+region-scan: gate-models
+	@python3 scripts/region_scan.py $(CHECK_NETLIST) $(CHECK_RESULTS)/region_scan --cells $(CHECK_CELLS) --patterns 4 \
+		-- $(call sim_gate,$(CHECK_RESULTS)/region_scan/run.f,region_scan_tb,1)
+
 # Capture with every SRAM output unknown, and look for unknowns in the scan flops
 capture-x: gate-models
 	@python3 scripts/capture_x.py $(CHECK_NETLIST) $(CHECK_RESULTS)/capture_x --cells $(CHECK_CELLS) --patterns 32 \
 		-- $(call sim_gate,$(CHECK_RESULTS)/capture_x/run.f,capture_x_tb,1)
 
-# Prove in the timer that no SRAM output or clamp enable reaches a scan flop at capture
+# Prove in the timer that no SRAM output or clamp enable reaches a scan flop at capture,
+# once with pwr_sw_iso held at 0 and once at 1, where no VDD_SW cell may reach
+# an input outside the region either
 # With CAPTURE_PROOF_DAMAGE set to a wrapper instance (u_leftstore.u_column),
 # a copy without that wrapper's scan-mode gating is proved instead, which
 # must fail.

@@ -12,9 +12,13 @@ def read_slacks(path):
         reader = csv.DictReader(handle, delimiter="\t")
         for row in reader:
             try:
-                slacks[(row["mode"], row["check"], row["endpoint"])] = float(row["slack_ps"])
+                key = (row["mode"], row["check"], row["endpoint"])
+                value = float(row["slack_ps"])
             except (KeyError, ValueError):
                 sys.exit(f"slack-compare: unreadable line in {path}: {row}")
+
+            # Keep an endpoint's worst slack over its path groups
+            slacks[key] = min(value, slacks.get(key, value))
     if not slacks:
         sys.exit(f"slack-compare: no slack in {path}")
     return slacks
@@ -46,6 +50,13 @@ def main():
             largest = min(deltas)
             print(f"| {mode} | {check} | {worst_before:.1f} | {worst_after:.1f} | {len(shared)} | {changed} | {-min(largest[0], 0.0):.1f} |")
             losses.extend((delta, key, before[key], after[key]) for delta, key in deltas if delta < -0.5)
+
+    # Compare the clamp paths to the engine 4 to 7 pins
+    key = ("func", "clamp_setup", "clamp paths")
+    if key not in before or key not in after:
+        sys.exit("slack-compare: the clamp paths are missing")
+    print()
+    print(f"Clamp paths to the engine 4 to 7 pins, func setup: {before[key]:.1f} ps before, {after[key]:.1f} ps after")
 
     # List the largest losses
     print()

@@ -286,3 +286,19 @@ command = "make bumps -o build/pnr/floorplan.odb"
 says = "bumps: FAIL"
 needs = ["build/pnr/floorplan.def"]
 release = true
+
+[[fault]]
+name = "scan_clamps_open"
+build = "python3 tests/faults/netlist_faults.py open-scan-clamps build/pnr/final.v build/pnr/final.v"
+command = "make region-scan CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/region_scan SIM_THREADS=4"
+says = "clamp outputs not at 0 at start"
+needs = ["build/pnr/final.v"]
+release = true
+
+[[fault]]
+name = "scan_clamps_open_proof"
+build = "python3 tests/faults/netlist_faults.py open-scan-clamps build/pnr/final.v build/pnr/final.v"
+command = "make capture-proof CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/capture_proof_isolation PNR_THREADS=4"
+says = "inputs outside the region reached from VDD_SW cells"
+needs = ["build/pnr/final.v"]
+release = true

@@ -164,6 +164,32 @@ def stick_read_bit(netlist, arguments):
         netlist.tie(name, pin, arguments.value)
 
 
+# Open every clamp in scan mode, as release 1.0 did
+# Each clamp_n net is moved behind an added OR with scan_mode, so that the
+# copy keeps the functional behaviour and loses only the scan-mode closing.
+def open_scan_clamps(netlist, arguments):
+    enables = sorted((net for net in netlist.drivers if re.fullmatch(r"clamp_n\[\d+\]", net)),
+                     key=lambda net: int(net[8:-1]))
+    if not enables:
+        sys.exit("netlist-faults: no clamp_n net has a driver")
+    if not re.search(r"^\s*input\s+scan_mode\s*;", netlist.text, re.M):
+        sys.exit("netlist-faults: no scan_mode input")
+    declarations = []
+    cells = []
+    for net in enables:
+        bit = net[8:-1]
+        name, pin = netlist.drivers[net]
+        inner = f"fault_clamp_n_{bit}"
+        _, start, end = netlist.instances[name][1][pin]
+        netlist.edits.append((start, end, inner))
+        declarations.append(f" wire {inner};\n")
+        cells.append(f" OR2x2_ASAP7_75t_R fault_scan_open_{bit} (.A({inner}),\n    .B(scan_mode),\n"
+                     f"    .Y(\\{net} ));\n")
+        log(f"{net}: {name} ({netlist.cell(name)}) now drives {inner}, ORed with scan_mode")
+    first = INSTANCE.search(netlist.text).start()
+    netlist.edits.append((first, first, "".join(declarations) + "".join(cells)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a damaged copy of a netlist")
     faults = parser.add_subparsers(dest="fault", required=True)
@@ -178,7 +204,8 @@ def main():
     read_bit.add_argument("--macro", required=True)
     read_bit.add_argument("--bit", type=int, required=True)
     read_bit.add_argument("--value", type=int, choices=(0, 1), default=0)
-    for fault in (chain, reset, clamp, read_bit):
+    scan_clamps = faults.add_parser("open-scan-clamps")
+    for fault in (chain, reset, clamp, read_bit, scan_clamps):
         fault.add_argument("netlist")
         fault.add_argument("output")
     arguments = parser.parse_args()
@@ -192,7 +219,7 @@ def main():
 
     netlist = Netlist(arguments.netlist)
     {"cut-chain": cut_chain, "cut-reset": cut_reset, "open-clamp": open_clamp,
-     "stick-read-bit": stick_read_bit}[arguments.fault](netlist, arguments)
+     "stick-read-bit": stick_read_bit, "open-scan-clamps": open_scan_clamps}[arguments.fault](netlist, arguments)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     netlist.write(arguments.output)
 
