@@ -90,7 +90,7 @@ BENCH_FILES = $(DESIGN_FILES) $(filter-out $(DESIGN_FILES),$(MACRO_MODELS)) $(BE
 KIT_MODELS = $(BUILD)/sim/kit_cells.v
 BENCH_INCLUDES = $(call design_field," ".join("+incdir+" + i for i in d["inc"] + d["bench"]["inc"]))
 BENCH_PERIOD = $(call design_field,d["clocks"][0]["period_ns"])
-sim_inputs = $(DESIGN_JSON) $(BENCH_FILES) tools/kit_models.sh
+sim_inputs = $(DESIGN_JSON) $(BENCH_FILES) $(wildcard tb/*.svh) tools/kit_models.sh
 sim: $(BUILD)/sim/runs.log
 
 $(BUILD)/sim/inputs.sum: stamp-force
