@@ -15,6 +15,13 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def database_name(name):
+    """Escape the brackets of a dotted name, as the layout database holds them."""
+    if "." not in name:
+        return name
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def read_netlist(path):
     text = open(path).read()
     body = text[text.index(");") + 2:]
@@ -110,7 +117,7 @@ def main():
                 sys.exit(f"clamp patch: {name} drives the clamps but takes registers {sorted(registers)}")
             pins[index] = entry.replace(f"enable {name}", f"enable {found[0].group(1)}")
             enables += 1
-        lines.append(f"    {{{{{name}}} {master} {{{' '.join(pins)}}}}}")
+        lines.append(f"    {{{{{database_name(name)}}} {master} {{{' '.join(pins)}}}}}")
     lines.append("}")
     open(arguments.output, "w").write("\n".join(lines) + "\n")
     print(f"clamp patch: {enables} clamp enables driven, written to {arguments.output}")

@@ -44,5 +44,14 @@ foreach {mode slow fast} {func slow fast func_swoff func_swoff_slow func_swoff_f
         puts "endpoint-slacks: $mode $check, [llength $ends] endpoints"
     }
 }
+
+# Add the worst clamp path to the engine 4 to 7 pins in func
+set ends [find_timing_paths -from [get_cells {clamp_closed_q*}] -to [get_ports {eng4_* eng5_* eng6_* eng7_*}] \
+    -path_delay max -scene slow -group_path_count 1]
+if {[llength $ends] == 0} {
+    puts "endpoint-slacks: no clamp path to the engine 4 to 7 pins"
+    exit 1
+}
+puts $handle [format "func\tclamp_setup\tclamp paths\t%.2f" [get_property [lindex $ends 0] slack]]
 close $handle
 puts "endpoint-slacks: $count endpoint slacks written to $out_file"
