@@ -22,6 +22,14 @@ routed one. The whole sign-off run on the routed block (run route-03) passed
 hold at the fast corner on the macro pins (DR-15) and the IR run on VDD,
 VDD_SW and VSS (DR-16).
 
+The release 1.1 change, in which the clamps follow ``pwr_sw_iso`` in scan
+mode, was reviewed once from the requirements and the released project, for
+faults in operation, at mode changes and against the budgets. Each finding
+was checked against the RTL, constraints and checks of release 1.0, and the
+plan of the change was fixed (DR-17 to DR-21). The results are those of
+sign-off 06 on commit 9ea6dee and of its ``make signoff``
+(``runs/eco-01.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22
@@ -114,7 +122,9 @@ VDD_SW and VSS (DR-16).
        inputs.
      - medium
      - The raw ``pwr_sw_iso`` also closes the clamps (narrowed by R2-5), the
-       synchronizer resets to 1, and ``scan_mode`` opens them.
+       synchronizer resets to 1, and ``scan_mode`` opens them. In release
+       1.1 the clamps follow ``pwr_sw_iso`` in scan mode instead (DR-17 to
+       DR-21).
      - gate-level isolation run (``clk`` stopped, region unknown), resets run
        (core reset with the region isolated)
    * - DR-11
@@ -211,6 +221,72 @@ VDD_SW and VSS (DR-16).
      - Per-entry valid bits in flip-flops, cleared by reset and, for one
        slot, when the build of the CTU that writes that slot starts.
      - resets run, edges run
+   * - DR-17
+     - After a pattern set with VDD_SW off, the clamp registers and the
+       synchronizers hold pattern data. If ``scan_mode`` falls with ``rst_n``
+       high, some clamps open for up to three ``clk`` edges and pass the
+       region's floating valid and ready bits into the scoreboard and the CTU
+       control. A multiplexer on ``scan_mode`` for the clamp enable can also
+       glitch open while ``scan_mode`` changes.
+     - high
+     - With VDD_SW off, scan mode is left only with ``rst_n`` low and
+       ``pwr_sw_iso`` at 1, and ``rst_n`` stays low with ``clk`` running until
+       the synchronized reset has set the clamp registers. The clamp gate is
+       an AND-OR on the active-low enable in which, while both rules close
+       the clamps, every term is held at 0 by an input other than
+       ``scan_mode``. It also carries the consensus term on ``scan_mode``.
+     - region run of the testbench, whose scan-mode part leaves scan mode by
+       this protocol with every clamp output at 0 throughout, and the clamp
+       bench around it, which checks each clamp instance at every edge and
+       change: both pass. ``make region-scan`` passes on the final netlist,
+       and fails on the release 1.0 netlist (1,127 clamp outputs open, 993
+       always-on flip-flops unknown at capture). The glitch itself is not
+       simulated
+   * - DR-18
+     - The release 1.0 capture proof holds ``scan_mode`` at 1, leaves
+       ``pwr_sw_iso`` free and requires every clamp enable to be constant.
+       With the enables following ``pwr_sw_iso``, it fails on a correct
+       netlist.
+     - high
+     - The proof runs with ``pwr_sw_iso`` held at 0 and again at 1. At 1 it
+       also shows that no path runs from any VDD_SW cell to a data, scan or
+       clock-gate enable input outside the region.
+     - ``make capture-proof`` passes on the final netlist in both states,
+       and fails on the release 1.0 netlist with ``pwr_sw_iso`` held at 1
+       (2,108 inputs outside the region reached from VDD_SW cells)
+   * - DR-19
+     - A spare flip-flop on no chain fails the scan shift and capture checks,
+       and a plain flip-flop spare fails the capture proof.
+     - medium
+     - No spare cells in this ECO. A later spare pass must state how each
+       check treats its spares.
+     - none in release 1.1, since no spare is added. The ECO added 18
+       cells, the 14 of the clamp control and 4 buffers of its repair
+   * - DR-20
+     - The ``shift`` constraints did not read the crossing constraints, so
+       the new arc from ``pwr_sw_iso`` through the clamps was a plain 4 ns
+       input path there. Capture, where the arc acts, is timed in no mode. In
+       ``func`` the new gate sits on the clamp paths that were once the
+       worst.
+     - medium
+     - ``shift`` bounds ``pwr_sw_iso`` to one ``clk`` period from the port as
+       the functional modes do, with its reason. Capture relies on
+       ``pwr_sw_iso`` being static through a pattern set. The clamp paths in
+       ``func`` are timed at the first placement of the patch.
+     - sign-off ``slack`` and ``crossings`` pass in every mode. The clamp
+       paths read -1.1 ps at the first placement and +12.6 ps after sizing,
+       on placement estimates, and +57.3 ps extracted against +60.3 ps in
+       release 1.0
+   * - DR-21
+     - Spare clusters with tied inputs add short nets all over the core, so
+       detailed routing touches the whole block and can take the 6 ps of hold
+       left for flat timing.
+     - medium
+     - No spares in this ECO. Only the nets whose pins changed are rerouted,
+       and the hold lost on untouched nets is measured.
+     - 40 nets rerouted (36 of the patch, 4 neighbours). Worst hold at FF
+       is +10.5 ps before and after in every mode in the flow's timing, and
+       no endpoint left under 20 ps of hold lost more than 0.9 ps
 
 The review recomputed these budgets and found them sound: the SRAM read to
 the port register (about 450 ps against 882 ps), the port budgets, 1,116

@@ -229,7 +229,8 @@ Clocks, resets, power and scan
    * - ``pwr_sw_iso``
      - in
      - 1
-     - 1 isolates the switched region, asynchronous
+     - 1 isolates the switched region, asynchronous. In scan mode it drives
+       the clamps and is static through a pattern set
    * - ``pwr_sw_idle``
      - out
      - 1
@@ -241,7 +242,8 @@ Clocks, resets, power and scan
    * - ``scan_mode``
      - in
      - 1
-     - scan test mode, held for the whole test
+     - scan test mode, held through every pattern set. The clamps then
+       follow ``pwr_sw_iso``
    * - ``scan_in``
      - in
      - 16
@@ -558,15 +560,87 @@ copy falls, the region stays in reset with the clamps closed for 4 more
 cycles, and then engines 4 to 7 are ready again. Their fetches are served from
 the next CTU that is built with them in its mask.
 
-The clamps are closed by a ``clk`` register that follows the isolated state,
-and, while ``rst_n`` is low, by ``pwr_sw_iso`` directly, so that they are
-closed before the clock runs. ``scan_mode`` opens them. The power controller
-must raise ``pwr_sw_iso`` at least 4 ``clk`` cycles before VDD_SW falls and
-lower it at least 4 cycles after VDD_SW is good.
+In functional use the clamps are closed by a ``clk`` register that follows
+the isolated state, and, while ``rst_n`` is low, by ``pwr_sw_iso`` directly,
+so that they are closed before the clock runs. The power controller must raise
+``pwr_sw_iso`` at least 4 ``clk`` cycles before VDD_SW falls and lower it at
+least 4 cycles after VDD_SW is good.
 
 ``pwr_sw_idle`` is 1 when the region is isolated, or when ports 4 to 7 hold no
 request, parked fetch, response or open candidate and no build is writing
 group 1.
+
+Scan mode and isolation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``scan_mode`` is 1 the clamps follow ``pwr_sw_iso`` alone. At 1 every
+clamped output is 0: the outputs of ports 4 to 7, ``scan_out[15:11]``, and
+the region's traffic into the always-on logic. At 0 the clamps pass the
+region. The clamp registers and the synchronizer play no part, because every
+pattern loads them. A change of ``scan_mode`` while ``pwr_sw_iso`` is 1 and
+the clamps are already closed (by the clamp register or by ``rst_n`` low)
+never opens a clamp, not even for a moment.
+
+``pwr_sw_iso`` must not change during a pattern set, from the first shift
+to the last unload, because capture is not timed against it. Between pattern
+sets it can change with both rails on. It must be 1 whenever VDD_SW is off,
+and VDD_SW is switched in the same order as in functional use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD_SW
+     - ``pwr_sw_iso`` in a pattern set
+     - Clamped outputs
+     - ``scan_out[15:11]``
+   * - on
+     - 0
+     - the region's outputs
+     - the region's chains
+   * - on
+     - 1
+     - 0
+     - 0
+   * - off
+     - 1
+     - 0
+     - 0
+
+After a pattern set every register holds pattern data, the clamp registers,
+the synchronizers and the APB registers included, so the block must be reset
+with ``rst_n`` and ``presetn`` before functional use. With VDD_SW off, scan
+mode is left in this order:
+
+.. list-table:: Leaving scan mode with VDD_SW off
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Step
+     - Action
+     - Condition
+   * - 1
+     - end the last pattern set with ``scan_en`` at 0
+     - ``pwr_sw_iso`` stays 1
+   * - 2
+     - drive ``rst_n`` low
+     - ``scan_mode`` still 1
+   * - 3
+     - lower ``scan_mode``
+     - ``rst_n`` low, ``pwr_sw_iso`` 1
+   * - 4
+     - keep ``rst_n`` low with ``clk`` running
+     - at least 8 ``clk`` cycles after step 3. The clamp registers are set
+       at the third edge
+   * - 5
+     - release ``rst_n``
+     - ``pwr_sw_iso`` stays 1 until VDD_SW is on and good, as in functional
+       use
+
+Up to step 3 the clamps are closed by the scan-mode rule, and from step 3 by
+``pwr_sw_iso`` while ``rst_n`` is low, so no clamped output leaves 0. Leaving
+scan mode with ``rst_n`` high can open clamps for up to three ``clk`` edges
+while the clamp registers still hold pattern data, and pass the region's
+floating outputs into the always-on logic.
 
 Registers
 ---------

@@ -24,6 +24,16 @@ typical-only SRAM views are estimates as well.
 The RTL is frozen. No change to ``rtl/`` is made from here on except as an
 ECO, and the outline is fixed (see Floorplan).
 
+Release 1.1 changes only the clamp control in scan mode (see Switched
+region). It is made as an ECO on the routed layout of release 1.0, not as a
+new layout. The ten clamp-control gates are replaced by cells of the new
+function, placed in free sites beside the old ones, and only the nets whose
+pins changed are rerouted. Every other cell, the pins, the outline and the
+clock tree stay as they are. The new gate sits on the clamp paths from the
+clamp registers to the pins of engines 4 to 7, which were once the worst
+paths in ``func``. With the placement frozen only sizing can recover them, so
+they are timed at the first placement of the patch.
+
 Units
 -----
 
@@ -354,7 +364,7 @@ Clocks, resets and crossings
    * - ``shift``
      - 10 ns
      - replaced by ``clk``
-     - on
+     - on, or off with ``pwr_sw_iso`` at 1
 
 APB requests cross into the core through a handshake with two-stage
 synchronizers (``nbu_sync``), and the answer crosses back the same way. The
@@ -410,15 +420,15 @@ candidate and release traffic to the scoreboard and the CTU control, the BIST
 flags of the region's two macros, and the scan outputs of the region's chains.
 Outputs clamp to 0, which keeps every valid and ready low.
 
-The clamp enable is a ``clk`` register that follows the synchronized
+In functional use each of the ten clamp groups is closed by a ``clk``
+register of its own (``clamp_closed_q``), which follows the synchronized
 isolation and stays set through the 4 reset cycles after it. While ``rst_n``
 is low the raw ``pwr_sw_iso`` is ORed in, so that the clamps are closed
-before the clock runs. ``scan_mode`` opens the clamps, so shift and capture
-always see the region. The raw input is not used outside reset, because an
-asynchronous change of a clamp would reach always-on registers (the
-scoreboard, the CTU control, the counters) inside their setup window. A
-release or candidate could then be half taken. From the register the clamp
-changes just after a clock edge, on an ordinary timed path.
+before the clock runs. Outside reset and scan mode the raw input is not
+used, because an asynchronous change of a clamp would reach always-on
+registers (the scoreboard, the CTU control, the counters) inside their setup
+window. A release or candidate could then be half taken. From the register
+the clamp changes just after a clock edge, on an ordinary timed path.
 
 .. list-table:: Isolation sequence
    :header-rows: 1
@@ -458,6 +468,86 @@ at most 4 cycles after it. This is why the power controller must raise
 at least 4 cycles after VDD_SW is good, so that the region has been clocked
 in reset before its release starts.
 
+Clamps in scan mode
+~~~~~~~~~~~~~~~~~~~
+
+In scan mode the clamps follow the ``pwr_sw_iso`` port alone. They are closed
+while it is 1 and open while it is 0::
+
+   closed = scan_mode ? pwr_sw_iso : (clamp_closed_q | (pwr_sw_iso & ~rst_n))
+
+The clamp registers and the isolation synchronizer are scan flip-flops that
+every pattern loads, so they can't hold the clamps during a test. The port
+can. With ``pwr_sw_iso`` at 0 the region is observed directly, and with it
+at 1 the region's outputs are held at 0, so the always-on logic and the
+clamps themselves can be tested with VDD_SW off. Functional use is not
+changed.
+
+Each ``clamp_closed_q`` bit drives one AND-OR gate in ``nbu_clamp_control``
+(instance ``u_iso_control``), whose output is the active-low enable of its
+clamp group (q stands for the register bit)::
+
+   clamp_n = ~q & ~pwr_sw_iso  |  ~q & ~scan_mode & rst_n  |  scan_mode & ~pwr_sw_iso
+
+While both rules close the clamps, every term is held at 0 by an input other
+than ``scan_mode``. The first and third terms are held by ``pwr_sw_iso``, and
+the second by q or ``rst_n``. A change of ``scan_mode`` in that state
+therefore never opens a clamp for a moment, as a plain multiplexer on
+``scan_mode`` could. The first term is the consensus of the other two on
+``scan_mode``. It holds the enable high while both rules open the clamps, so
+that a change of ``scan_mode`` with the region running does not close them
+for a moment either. The cells are instantiated in the RTL and kept through
+synthesis, which would otherwise remove the redundant term.
+
+Scan test depends on two rules, which the interface specification gives step
+by step (section Scan mode and isolation):
+
+* ``pwr_sw_iso`` is static through a pattern set. It is 1 whenever VDD_SW is
+  off, raised before VDD_SW falls and lowered after it is good, as in
+  functional use. With both rails on it can be 0 or 1, and 1 tests the
+  clamps. Capture relies on this, and ``pwr_sw_iso`` is not timed against the
+  capture clock.
+* After a pattern set the clamp registers and the synchronizers hold pattern
+  data. With VDD_SW off, scan mode is left only while ``rst_n`` is low and
+  ``pwr_sw_iso`` is 1, and ``rst_n`` stays low with ``clk`` running until the
+  synchronized reset has set the clamp registers. The raw term holds every
+  clamp closed meanwhile.
+
+Power states
+~~~~~~~~~~~~
+
+The UPF names four power states. The timing mode ``shift`` covers both scan
+states, and VDD is on in every state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - VDD_SW
+     - ``scan_mode``
+     - ``pwr_sw_iso``
+     - Clamps
+   * - ``func``
+     - on
+     - 0
+     - as the power controller sets it
+     - follow the clamp registers
+   * - ``func_swoff``
+     - off
+     - 0
+     - 1
+     - closed
+   * - ``shift``
+     - on
+     - 1
+     - 0 or 1, static through a pattern set
+     - open at 0, closed at 1
+   * - ``shift_swoff``
+     - off
+     - 1
+     - 1
+     - closed
+
 Test
 ----
 
@@ -480,8 +570,10 @@ masks errors from other chains (Arai, Fukumoto and Iwasaki on convolutional
 compactors over GF(2^q), section Introduction, where embedded RAMs are named
 as a main source of unknowns). No SRAM output or clamp may put an unknown into
 a scan flip-flop at capture. In scan mode each SRAM wrapper forces its read
-data to 0 ahead of any register. ``scan_mode`` opens the clamps, so the region
-is observed directly and no clamp value depends on the isolation synchronizer.
+data to 0 ahead of any register. The clamps follow ``pwr_sw_iso`` (see Clamps
+in scan mode), so no clamp value depends on the clamp registers or the
+isolation synchronizer. With VDD_SW off, ``pwr_sw_iso`` is 1 and the clamps
+keep the region's floating outputs away from the always-on flip-flops.
 
 The memory BIST runs March C- on all 13 macros in parallel at ``clk``. Ten
 operations over the 256 words of the line-store macros take 2,560 cycles, so
@@ -673,12 +765,19 @@ less the outside budget and the setup uncertainty.
    * - APB, against ``pclk``
      - 4 ns outside, 5.97 ns inside
      - 40% of 10 ns
-   * - other ports, and every port in ``shift``
+   * - other ports, and every port in ``shift`` except ``pwr_sw_iso``
      - 40% of the clock period outside
      - same share as the engine ports
+   * - ``rst_n``, ``pwr_sw_iso``, ``presetn``
+     - one ``clk`` period from the port, no hold check
+     - asynchronous, ``pwr_sw_iso`` in ``shift`` too
    * - SRAM read to port register
      - about 450 ps of 882 ps
      - see below
+
+``pwr_sw_iso`` reaches the clamps combinationally in scan mode, so ``shift``
+bounds it as the functional modes do. Capture is not timed against it,
+because it is static through a pattern set.
 
 The read path of a fetch is budgeted as 240 ps of
 derated read, about 90 ps of bank select and substitution, 60 ps of wire and
@@ -721,10 +820,11 @@ Block size
 ----------
 
 The plan's 48,000 instances counted the synthesized logic with a share for
-the tree and repairs. Synthesis gives 43,298 cells. The release layout
-(route 13) has 54,304 placed standard cells, taps and fillers aside, and the
-13 macros, counted by kind from their names with ``scripts/cell_kinds.py`` on
-its final DEF:
+the tree and repairs. Synthesis of release 1.0 gave 43,298 cells, and of
+release 1.1 gives 43,227 by its own count. The release 1.1 layout (route 13
+with the clamp control patched in) has 54,306 placed standard cells, taps and
+fillers aside, and the 13 macros, counted by kind from their names with
+``scripts/cell_kinds.py`` on its final DEF:
 
 .. list-table::
    :header-rows: 1
@@ -732,9 +832,9 @@ its final DEF:
    * - Cells
      - Count
    * - from synthesis, and cells that repair added under netlist names
-     - 43,704
+     - 43,705
    * - repair buffers for slew, load and setup
-     - 5,107
+     - 5,108
    * - output port buffers
      - 1,653
    * - hold cells
@@ -780,7 +880,9 @@ model. It has twelve runs, under 40 s in total.
        and squash order per engine
    * - region
      - isolation raised and lowered in mid-traffic and mid-CTU, group 0
-       throughput while isolated
+       throughput while isolated, then scan mode with ``pwr_sw_iso`` at 0
+       and at 1, left with VDD_SW off by the test protocol, with every
+       clamped output checked throughout
    * - edges
      - picture widths of 64, 128, 192, 256 and 3840 samples, top rows and
        rows below the picture
@@ -881,7 +983,17 @@ every stage of the flow and before the sign-off command.
      - with ``scan_mode`` held at 1 and ``scan_en`` at 0, the timer finds no
        path, unconstrained ones included, from any SRAM output pin or clamp
        enable to the D or SI input of a scan flip-flop or the enable of a
-       clock gate, and every clamp enable is the constant 1
+       clock gate. It runs with ``pwr_sw_iso`` held at 0, where every clamp
+       enable is the constant 1, and held at 1, where every clamp enable is
+       the constant 0 and no path runs from any VDD_SW cell to such an input
+       outside the region
+   * - ``region-scan``
+     - with every net that a region cell drives forced unknown, ``scan_mode``
+       1 and ``pwr_sw_iso`` 1, every always-on chain is shifted and captured,
+       no always-on scan flip-flop is unknown and ``scan_out[15:11]`` are 0.
+       The block then leaves scan mode by the test protocol, with every
+       clamped output at 0 throughout. The check must fail on the release
+       1.0 netlist
    * - ``idle-power``
      - standard-cell power of the idle run against the workload run at SS,
        from each run's activity on the netlist with extracted parasitics, at
@@ -903,10 +1015,14 @@ left store, whose read data reaches only 97 flip-flops through rarely
 enabled loads, was not caught with four patterns per pass, and was caught in
 3 of 64 captures with 32, which the check now loads in each pass. The rule
 is therefore proved by ``capture-proof``, and ``capture-x`` stays as a
-second check in simulation. For the clamps, the unknown is the enable, which
-carries the isolation state from the clamp registers and, while ``rst_n`` is
-low, from ``pwr_sw_iso``. The proof shows every clamp enable to be 1 under
-the held inputs, so no clamp output depends on the isolation synchronizer.
+second check in simulation. For the clamps, the unknown would come through
+the enable. Outside scan mode it carries the isolation state from the clamp
+registers and, while ``rst_n`` is low, from ``pwr_sw_iso``. In scan mode it
+follows ``pwr_sw_iso`` alone, so the proof holds that input at each value in
+turn and shows every clamp enable to be constant, and no clamp output
+depends on the clamp registers or the isolation synchronizer. With
+``pwr_sw_iso`` at 1 the proof stands for VDD_SW off as well, because it also
+shows that nothing driven in the region reaches an always-on capture input.
 
 Synthesis merges the wrappers' scan-mode gating into read-mux cells outside
 the wrappers, so neither check looks for the gating by the wrappers' instance

@@ -161,8 +161,8 @@ module capture_x_tb;
   endtask
 
   // Load, capture and unload each pattern
-  // The raw pass holds pwr_sw_iso high with rst_n low, which is the only
-  // state in which the raw pin reaches the clamp enable.
+  // The raw pass holds pwr_sw_iso high with rst_n low, so the pin closes
+  // every clamp in scan mode and, through the raw term, outside it.
   task automatic run_pass(string pass_name, bit raw);
     pwr_sw_iso = raw;
     rst_n = !raw;
