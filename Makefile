@@ -129,6 +129,21 @@ $(BUILD)/sim/runs.log: $(BUILD)/sim/bench
 	test $$number -gt 0 || { echo "sim: design.json lists no run"; exit 1; }; \
 	test $$failed -eq 0 && mv $@.new $@
 
+# Check every clamp instance around the region run, four-state
+# The bench reaches inside the design, so it runs on the RTL only.
+.PHONY: scan-isolation
+scan-isolation: $(BUILD)/sim/inputs.sum
+	@mkdir -p $(BUILD)/scan_isolation
+	@$(KIT_MODELS_RUN) $(BUILD)/scan_isolation/kit_cells.v $(DESIGN_FILES) > /dev/null
+	@{ echo "$(BENCH_INCLUDES)" | tr ' ' '\n'; echo $(BUILD)/scan_isolation/kit_cells.v; \
+		for file in $(BENCH_FILES) tests/cases/scan_isolation_tb.sv; do echo $$file; done; } > $(BUILD)/scan_isolation/run.f
+	@echo "scan-isolation: region run with every clamp instance checked"
+	@$(call sim_gate,$(BUILD)/scan_isolation/run.f,scan_isolation_tb,1) +test=region +period_ns=$(BENCH_PERIOD) \
+		> $(BUILD)/scan_isolation/run.log 2>&1 < /dev/null; \
+		grep -E '^\[[0-9]+\] scan-isolation' $(BUILD)/scan_isolation/run.log | tail -n 4; \
+		if grep -q '^BENCH PASS' $(BUILD)/scan_isolation/run.log && ! grep -q 'BENCH FAIL' $(BUILD)/scan_isolation/run.log; then \
+			echo "scan-isolation: PASS"; else tail -n 5 $(BUILD)/scan_isolation/run.log; echo "scan-isolation: FAIL"; exit 1; fi
+
 # Stages that other includes provide
 ifeq ($(wildcard model/murphi/model.mk),)
 model:
@@ -149,7 +164,7 @@ SIGNOFF_LAYOUT_CHECKS = idle-power layout-figures
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory check-floorplan bumps gds routed-picture handoff handoff-check
+	@$(MAKE) --no-print-directory scan-isolation check-floorplan bumps gds routed-picture handoff handoff-check
 	@$(MAKE) --no-print-directory CHECK_NETLIST=$(BUILD)/pnr/final.v CHECK_RESULTS=$(BUILD)/checks-final \
 		$(SIGNOFF_NETLIST_CHECKS)
 	@$(MAKE) --no-print-directory CHECK_LAYOUT=$(BUILD)/pnr/final.def CHECK_RESULTS=$(BUILD)/checks-final \

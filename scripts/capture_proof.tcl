@@ -270,7 +270,9 @@ foreach cell $cells {
         lappend clamps $cell
     }
 }
-set enable_nets [get_nets -quiet clamp_n*]
+# Synthesis names them after the clamp control's outputs where its buffer
+# has been taken out, and the patched layout keeps release 1.0's names.
+set enable_nets [get_nets -quiet {clamp_n* u_iso_control.clamp_n*}]
 set enable_reach {}
 if {[llength $enable_nets] > 0} {
     foreach name [names [get_fanout -from $enable_nets]] {

@@ -50,16 +50,6 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bist_fault", "+test=bist"]
 
-# Clamp outputs inside the block, with the region's outputs forced unknown
-# while VDD_SW is off and pattern data forced into the clamp registers and
-# synchronizers in scan mode, around the region run
-[[extra_bench]]
-top = "scan_isolation_tb"
-files = ["model/nbu_ref.sv", "tb/nbu_tb.sv", "tests/cases/scan_isolation_tb.sv"]
-inc = ["tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=region"]
-
 # Resets, each through two flops of its own domain
 [[crossing]]
 scheme = "reset"
