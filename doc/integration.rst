@@ -10,6 +10,65 @@ freeze. Ports, formats and register behaviour are given in
 the interface specification, and sizes and budgets in the specification. This
 page tells you how to connect the block in the chip.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the clamps of the switched region in scan mode. In
+functional use the block behaves as release 1.0 does. The change is an ECO on
+the routed layout of release 1.0, in which the ten clamp-control gates are
+replaced in free sites beside the old ones. The outline, pins, pin order,
+placement and clock tree stay those of release 1.0. For you this means:
+
+* In scan mode the clamps follow ``pwr_sw_iso``, where release 1.0 opened
+  them. At 0 they pass the region, and at 1 every clamped output is 0 (see
+  Power controller and switched region).
+* Scan test with ``VDD_SW`` off is now allowed, with ``pwr_sw_iso`` at 1. It
+  tests the always-on logic and the clamps, and ``scan_out[15:11]`` read 0.
+  The UPF has a power state for it, ``shift_swoff``.
+* Your tester must hold ``pwr_sw_iso`` static through every pattern set, and
+  must leave scan mode with ``VDD_SW`` off only as described in Scan.
+* The paths from ``pwr_sw_iso`` through the clamps to the outputs of
+  engines 4 to 7 and ``scan_out[15:11]`` now act in scan mode as well. The
+  Liberty views are written in ``func``, so they carry no scan-mode arc. The
+  ``shift`` SDC bounds ``pwr_sw_iso`` to one shift period from the port, with
+  no hold check, as the functional SDCs bound it to one ``clk`` period, and
+  does not time it against the capture clock.
+* In the SS view the setup arc of ``pwr_sw_iso`` against ``clk`` starts at
+  434.7 ps (390.5 ps in release 1.0) and that of ``rst_n`` at 518.8 ps
+  (491.1 ps), at the first point of each table, because the raw term of the
+  clamp enable now passes the new shared gate. The combinational arcs from
+  both ports to the clamped outputs are as many as in release 1.0 (1,610 from
+  ``pwr_sw_iso``).
+* Every hand-off view is built again from the ECO's database. The LEF keeps
+  the outline and pins of release 1.0.
+
+The clock tree, the placement of every other cell and the routing of every
+net that the patch did not touch are those of release 1.0, so the figures in
+these notes that come from release 1.0 (route 13, sign-off 05) still hold
+unless this section gives a new one.
+
+.. list-table:: Release 1.1 ECO
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Cells added, removed and moved
+     - 18 added (the clamp control's 14 and 4 buffers), 16 removed, 0 moved
+   * - Nets rerouted
+     - 40
+   * - Worst setup slack on the clamp paths to engines 4 to 7 in ``func``
+       at SS, release 1.0 and 1.1
+     - +60.3 ps and +57.3 ps (the flow's extracted timing)
+   * - Worst hold slack at FF in every mode, release 1.0 and 1.1
+     - +10.5 ps and +10.5 ps in the flow's timing; +10.3 ps in func and func_swoff and +9.5 ps in shift (+9.4 and +10.1 ps in release 1.0) in sign-off
+   * - ``capture-proof`` with ``pwr_sw_iso`` held at 0 and at 1
+     - both pass
+   * - ``region-scan`` on the final netlist, and on the release 1.0 netlist
+       (must fail)
+     - passes, and fails on release 1.0
+   * - Sign-off
+     - SIGNOFF PASS with 29 checks passed (sign-off 06)
+
 Hand-off views
 --------------
 
@@ -52,8 +111,9 @@ below).
        ``nbu_shift.sdc`` (scan shift, ``clk`` at 10 ns).
    * - UPF
      - The two power domains, the supplies ``VDD``, ``VDD_SW`` and ``VSS``,
-       the power states of the three modes, and the isolation strategy of the
-       region with its clamps inside the block.
+       the power states of the three modes and of scan with ``VDD_SW`` off
+       (``shift_swoff``), and the isolation strategy of the region with its
+       clamps inside the block.
    * - Sign-off reports
      - The timing reports of the sign-off run for every mode at SS, TT and
        FF, with the worst setup and hold paths
@@ -168,9 +228,12 @@ On route 13, the release layout, the ``clk`` budgets count from
 the ``pclk`` budgets from ``u_apb_regs.held_wdata_q[1]$_DFFE_PP_/CLK``, at
 86.2 and 102.5 ps at SS and 49.7 and 57.8 ps at FF. Each SDC file gives its own
 figures in a comment above the budgets. In mode shift every port except the
-clocks has 4000 ps max and 0 ps min against ``clk``, from the same register,
-which is 4407.7 and 351.4 ps for the inputs and 3648.6 and -407.7 ps for the
-outputs at SS, and 4243.5 and 210.8 ps and 3789.2 and -243.5 ps at FF.
+clocks and ``pwr_sw_iso`` has 4000 ps max and 0 ps min against ``clk``, from
+the same register, which is 4407.7 and 351.4 ps for the inputs and 3648.6
+and -407.7 ps for the outputs at SS, and 4243.5 and 210.8 ps and 3789.2 and
+-243.5 ps at FF. There ``pwr_sw_iso`` is bounded to one shift period (10 ns)
+from the port with no hold check, because in scan mode it reaches the clamps
+directly.
 
 The Liberty arcs of ``rst_n``, ``pwr_sw_iso`` and ``presetn`` are plain setup
 checks against the clock of the synchronizer that they reach. The bound of
@@ -231,15 +294,21 @@ which it counts from the reference register's late arrival. The block
 bounds ``rst_n`` by 909 ps from the port instead, in its SDC, and meets that
 bound; time ``rst_n`` and ``pwr_sw_iso`` by the SDC, as above.
 
-The setup arc of ``rst_n`` at SS reads 0.62 ps over the block's own check
-(491.14 against 490.52 ps at 0 ps slew), on a path from the port through the
-clamp enables into the scoreboard. The output load was ruled out by timing
-the block with it, and the port's 909 ps bound by writing the model without
-it; its cause is not found. The arc is the
-stricter of the two, and the read-back keeps the verdict as a listed miss in
-``flow/handoff_misses.txt``, reported as MISS with its reason; a listed row
-that no failing verdict matches fails the read-back, as seen once with a
-stale row added by hand.
+In release 1.0 the setup arc of ``rst_n`` at SS read 0.62 ps over the
+block's own check (491.14 against 490.52 ps at 0 ps slew), on a path from
+the port through the clamp enables into the scoreboard. The output load was
+ruled out by timing the block with it, and the port's 909 ps bound by
+writing the model without it; its cause was not found, and the read-back
+kept the verdict as a listed miss in ``flow/handoff_misses.txt``. The patch
+of release 1.1 changed that cone: the port's delay cell now drives a buffer
+and the shared clamp gate. On release 1.1 the read-back passes 53 checks
+with no listed miss. The sampled setup and hold arcs lie within 0.16 ps at
+SS and 0.18 ps at FF, ``rst_n`` within 0.03 ps, and the clock-to-output arcs
+within 2.4 ps late and 3.1 ps early. The empty top reads -44.48 ps of setup
+at SS, against -16.87 ps in release 1.0, which is the growth of the
+``rst_n`` arc at its first point (518.8 against 491.1 ps); the SDC bound
+replaces that arc. A listed row that no failing verdict matches
+fails the read-back, as seen once with a stale row added by hand.
 
 The sample takes the first, middle and last input and output of every
 interface, at clock and data slews of 0 and 40 ps and at the lightest load
@@ -398,9 +467,10 @@ to their isolating state.
 
 Every signal that leaves the region passes an AND clamp on ``VDD``, 1,127
 cells in ten groups (``u_clamp_*`` in ``nbu_top``), each group with an enable
-register of its own. While the region is isolated, every clamp gives 0, which
-keeps every valid and ready of the region low. ``scan_mode`` opens all of
-them.
+register and a clamp-control gate of its own (in ``u_iso_control``). While the
+region is isolated, and in scan mode while ``pwr_sw_iso`` is 1, every clamp
+gives 0, which keeps every valid and ready of the region low. In scan mode
+with ``pwr_sw_iso`` at 0 the clamps pass the region.
 
 .. list-table:: Clamped outputs of the region
    :header-rows: 1
@@ -408,7 +478,7 @@ them.
 
    * - Port or group
      - Bits
-     - While isolated
+     - Isolated, or scan mode with ``pwr_sw_iso`` at 1
      - Effect
    * - ``engN_req_ready``, ``engN_rsp_valid``, ``engN_rsp_kind``,
        ``engN_rsp_id`` and ``engN_rsp_data``, N = 4 to 7
@@ -685,14 +755,15 @@ Take the order from the hand-off netlist of the layout that you integrate.
      - not used
      - APB clock
    * - ``VDD_SW``, ``pwr_sw_iso``
-     - on, 0
-     - on, 0
+     - on with 0 or 1, or off with 1, static through the pattern set
+     - as in shift
      - as the power controller sets them
 
-Hold ``scan_mode`` at 1 for the whole test. It switches the ``pclk``
+Hold ``scan_mode`` at 1 through every pattern set. It switches the ``pclk``
 registers onto ``clk`` through the scan clock multiplexer (``u_pclk_mux``),
 so every flip-flop shifts and captures on ``clk`` and the chains need no
-lockup latches. It also opens the clamps and forces the SRAM read data to 0.
+lockup latches. It also hands the clamps to ``pwr_sw_iso`` and forces the
+SRAM read data to 0.
 ``scan_en`` selects the scan input of every flip-flop and opens the root clock
 gates through their test enables, over a buffer tree of its own inside the
 block. Run ``clk`` at 10 ns or slower, which is the rate of the
@@ -703,13 +774,40 @@ shift period before the next ``clk`` edge.
 
 With both rails on, no SRAM output or clamp delivers an unknown into a scan
 flip-flop at capture, so the block's responses need no masking in the chip's
-compactor. While ``VDD_SW`` is off and ``scan_mode`` is 0, the clamps hold
-``scan_out[15:11]`` at 0, and the region's chains give nothing else. Mask
-those five outputs in any test that reads the block in this state. Because
-``scan_mode`` opens the clamps, the same five outputs are unknown in scan
-mode with ``VDD_SW`` off, and so are the captures of the always-on
-flip-flops that take the region's outputs. The block can therefore be scan
-tested only with both rails on.
+compactor. With ``pwr_sw_iso`` at 1 the clamps hold ``scan_out[15:11]`` and
+every other output of the region at 0, so the always-on chains and the clamps
+are tested and the region's chains give 0. With ``VDD_SW`` off this keeps the
+region's floating outputs away from the always-on flip-flops, and their
+captures need no masking either. The ``region-scan`` check shows this on the
+final netlist. While ``VDD_SW`` is off and ``scan_mode`` is
+0, the clamps also hold ``scan_out[15:11]`` at 0, and the region's chains
+give nothing else. Mask those five outputs in any test that reads the block
+in this state.
+
+``pwr_sw_iso`` is not timed against the capture clock, so keep it static
+from the first shift of a pattern set to its last unload. With both rails on
+you can run a pattern set with it at 0 or at 1 and change it between sets.
+After any pattern set every register holds pattern data, the APB registers
+included, so reset the block with ``rst_n`` and ``presetn`` before functional
+use.
+
+To test with ``VDD_SW`` off (the interface specification gives the same
+sequence, section Scan mode and isolation):
+
+#. Switch ``VDD_SW`` off as in functional use, with ``pwr_sw_iso`` raised at
+   least 4 ``clk`` cycles before ``VDD_SW`` begins to fall.
+#. Raise ``scan_mode``. The clamps stay closed, because ``pwr_sw_iso`` is 1.
+#. Shift and capture with ``pwr_sw_iso`` held at 1.
+#. After the last unload, set ``scan_en`` to 0 and drive ``rst_n`` low.
+#. Lower ``scan_mode``, and keep ``rst_n`` low with ``clk`` running for at
+   least 8 cycles. The synchronized reset sets the clamp registers meanwhile,
+   and ``pwr_sw_iso`` holds every clamp closed until it has.
+#. Release ``rst_n``. The region stays isolated until you lower
+   ``pwr_sw_iso``, at least 4 ``clk`` cycles after ``VDD_SW`` is good.
+
+If ``scan_mode`` falls while ``rst_n`` is high, the clamp registers still
+hold pattern data, and clamps can open for up to three ``clk`` edges on the
+region's floating outputs.
 
 In functional use ``scan_en`` and ``scan_mode`` must be 0.
 

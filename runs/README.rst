@@ -242,3 +242,14 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - same DEF and GDS as route-13; 9 of 9 planted faults caught
      - route-11.rst
+   * - eco-01, sign-off 06
+     - ea26eae, clone of the commit
+     - release 1.0 rebuilt and patched; make signoff with the whole
+       sign-off run and --record: SIGNOFF PASS
+     - +7.3 (sign-off)
+     - 0
+     - +10.3 (FF, func), +9.5 (FF, shift)
+     - not kept
+     - 0 router, 0 DRC
+     - 54,306 placed, 18 cells added and 16 removed by the patch
+     - eco-01.rst

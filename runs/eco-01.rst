@@ -1,0 +1,219 @@
+ECO 01: clamp control in scan mode, release 1.1
+===============================================
+
+Release 1.1 changes one rule: in scan mode the isolation clamps follow the
+``pwr_sw_iso`` port, where release 1.0 opened them. The change is an ECO on
+the routed database of release 1.0, not a new layout. ``make`` rebuilds
+release 1.0 from its commit (cfb33a7) into ``build/release-1.0`` and stops
+unless its DEF checksum is the released one (0a12bec9...). The patch stage
+(``flow/patch.tcl``) then works on that database, and the final stage, the
+GDS merge and the hand-off views follow as before. Every figure below comes
+from ``make final patch-slacks`` on 8 threads of the layout of commit
+ea26eae, unless a sign-off run is named.
+
+Patch
+-----
+
+``scripts/clamp_patch.py`` reads the clamp control from the synthesized
+netlist of the new RTL: ten AO21 gates, one for each ``clamp_closed_q`` bit,
+and four gates of shared terms (``u_iso_control``). The cells are
+instantiated in the RTL and kept through synthesis, so the patch takes them
+as they are, each pin described by the signal it carries (a register output,
+a port or another patch cell). In the database the stage removes the gate
+that drives each ``clamp_n`` net and the six gates of the old shared terms
+that no other cell reads, places each new clamp gate where the gate it
+replaces stood, and lets the detailed placer move only the new cells into
+free sites, with every other cell locked. Fill cells beside a new cell are
+taken out first and put back under their own names where no new cell stands.
+
+The clamp paths were timed on placement estimates at three points::
+
+    Patch: clamp paths to the engine 4 to 7 pins, worst setup slack 14.2 ps at the slow corner on the 1.0 placement
+    Patch: clamp paths to the engine 4 to 7 pins, worst setup slack -1.1 ps at the patch's first placement
+    Patch: clamp paths to the engine 4 to 7 pins, worst setup slack 12.6 ps at the slow corner after sizing
+
+At the first placement the synthesized cells are RVT, and an AO21x2 of RVT
+costs 14 ps more than the AO21x1 of LVT that it replaced on the worst path.
+With placement frozen the repair may only size and buffer the patch: every
+release 1.0 cell and every net that the patch does not connect is held
+(``set_dont_touch``), and repair_design and repair_timing run on what is left.
+They chose LVT for eight of the ten clamp gates and sized the shared gates,
+and added four buffers. Two of those buffer the shared terms, which reach
+both groups of clamp gates 65 um apart. One buffers the ``rst_n`` port's delay
+cell (HB3xp67), which in release 1.0 drove one inverter and now also drives
+the shared gate. Before that buffer the final stage read -58 ps on the
+asynchronous bound of ``rst_n`` to ``eng7_rsp_data[39]``, through the raw term of
+the clamp enable. A first build of the shared terms from separate AND and OR
+gates cost one more stage on that path (-1.9 ps); commit 274df98 merged them
+into one AO21.
+
+The router rerouted only the nets whose pins changed, with their old wires
+taken away first, and left no marker. The whole stage takes about two
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - cells added, removed, resized, moved
+     - 18, 16, 0, 0
+     - sign-off ``frozen`` figures
+   * - nets rerouted
+     - 40 (36 by the patch, 4 neighbours moved by the router)
+     - sign-off ``frozen`` figure, ``build/pnr/patch.log``
+   * - fill cells under the new cells
+     - 38 (not counted by ``frozen``)
+     - ``build/pnr/patch.log``
+   * - router markers
+     - 0
+     - ``build/pnr/patch.log``
+
+``signoff/nbu.toml`` names the 16 removed cells under ``[frozen]``, which keeps
+pins, pin order, outline, placement and clock tree against the release 1.0
+DEF. The check passed (6 of 6 items).
+
+Before and after
+----------------
+
+Endpoint slacks of both layouts, each timed in every mode at both corners on
+its own extracted wires by ``scripts/endpoint_slacks.tcl`` and compared by
+``scripts/slack_compare.py`` (``make patch-slacks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - Release 1.0
+     - Release 1.1
+     - Endpoints changed by over 0.5 ps
+     - Largest loss
+   * - func, setup at SS
+     - +9.7 ps
+     - +6.0 ps
+     - 1,273 of 23,605
+     - 44.2 ps
+   * - func, hold at FF
+     - +10.5 ps
+     - +10.5 ps
+     - 54 of 23,598
+     - 8.3 ps
+   * - func_swoff, setup at SS
+     - +9.7 ps
+     - +9.5 ps
+     - 1,272 of 23,923
+     - 68.6 ps
+   * - func_swoff, hold at FF
+     - +10.5 ps
+     - +10.5 ps
+     - 45 of 22,789
+     - 1.3 ps
+   * - shift, setup at SS
+     - +5,465 ps
+     - +5,465 ps
+     - 1,449 of 23,405
+     - 226 ps
+   * - shift, hold at FF
+     - +10.5 ps
+     - +10.5 ps
+     - 66 of 23,405
+     - 48.8 ps
+   * - clamp paths to the engine 4 to 7 pins, func setup at SS
+     - +60.3 ps
+     - +57.3 ps
+     -
+     -
+
+The worst func setup is now the asynchronous bound of ``rst_n`` through the
+raw term of the clamp enable to ``eng7_rsp_data[39]`` (+6.0 ps, +20.2 ps in
+release 1.0); the worst register path is unchanged (+9.5 ps at an SRAM
+write-data pin). The large setup losses are all on paths through the patch,
+with hundreds of picoseconds left in ``shift``.
+
+Hold at FF is unchanged at its worst in every mode. The endpoints that lost
+most are the clamped outputs, whose paths run through the patch and which
+keep at least 76 ps (``scan_out[13]`` lost 48.8 ps in ``shift``, 127.1 to
+78.3 ps). The largest loss elsewhere is 6.3 ps at
+``u_scoreboard.engine_queue[6].count_q[0]``, which keeps 85.9 ps. No endpoint
+left with under 35 ps of hold lost more than 1.3 ps, and none under 20 ps
+more than 0.9 ps (``clamp_closed_q[8]``'s scan input, 18.1 to 17.2 ps). The
+comparison is by endpoint, so a loss on an untouched net shows only where
+such a net lies on an endpoint's worst path. The 6 ps of hold that the
+routed repair leaves for flat timing at the chip level is intact.
+
+What was not checked
+--------------------
+
+- The hazard freedom of the clamp gate as ``scan_mode`` changes rests on its
+  cover and is not simulated, because every run is without cell delays.
+- The patch's repair saw placement estimates, which read the rst_n path 60 ps
+  worse than the extracted wires do; the final stage's extracted timing is
+  what counts.
+- The sign-off figures of the patched layout are in Sign-off 06 below.
+
+Sign-off 06
+-----------
+
+In a clone of commit ea26eae, with ``build/`` seeded from the working build
+(the stamps of the release 1.0 build and of synthesis were unchanged), ``make
+signoff SIGNOFF_ARGS=--record`` rebuilt the patch, the final stage, the GDS
+and the hand-off views, read them back (53 passed, no listed miss), passed
+every own check (``region-scan`` and ``capture-proof`` in both states
+included), and ran the whole sign-off command with ``--record`` (65
+minutes)::
+
+    PASS  frozen       6 of 6 items passed, 754 s
+    PASS  slack        54 of 54 items passed, 866 s
+    PASS  ir           3 of 3 items passed, 1832 s
+    PASS  clocks       21 of 21 items passed, 3923 s
+    N/A   faults       11 faults are planted only at a release; no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nbu: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off 05, release 1.0
+     - Sign-off 06, release 1.1
+   * - setup, SS, func
+     - +16.4 ps (SRAM address path)
+     - +7.3 ps (``rst_n`` to ``eng7_rsp_data[39]``, its asynchronous bound);
+       +16.4 ps register to register
+   * - setup, SS, func_swoff and shift
+     - +16.4 ps, +5.47 ns
+     - +16.4 ps, +5.47 ns
+   * - hold, FF, func and func_swoff
+     - +9.4 ps (``eng2_req_cand[58]``)
+     - +10.3 ps (a scan hop in ``engine[3].u_port``)
+   * - hold, FF, shift
+     - +10.1 ps
+     - +9.5 ps (``eng2_req_cand[58]``)
+   * - clock latency at SS, skew, port register skew
+     - 379 ps, 48.2 ps, 27.5 ps
+     - 379 ps, 48.2 ps, 27.5 ps (limit 45.5)
+   * - static IR drop, VDD, VDD_SW, VSS
+     - 1.40%, 1.69%, 1.95%
+     - 1.40%, 1.69%, 1.95% (limit 2.4%)
+   * - power at SS, idle standard-cell power
+     - 87.7 mW, 12.9% of full load
+     - 87.7 mW, 12.9% of full load (1.88 against 14.56 mW)
+   * - synthesized cells, placed cells, hold cells
+     - 43,298, 54,304, 1,362
+     - 43,202, 54,306, 1,362
+   * - router, DRC, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - exceptions, excepted endpoints
+     - 16, 5,362
+     - 18, 9,582 (the bound and the hold exception of ``pwr_sw_iso`` in
+       ``shift``)
+
+Sign-off's worst hold is now +10.3 ps in the functional modes and +9.5 ps in
+shift, where release 1.0 read +9.4 ps and +10.1 ps. The path from
+``eng2_req_cand[58]`` does not pass the patch; why sign-off now reads it
+worse in shift and better in func was not examined. The record moved by more
+than 2% only in the constraint figures (exceptions, excepted endpoints and
+the sum of the maximum delays), which the new bound in ``shift`` explains.
+
