@@ -135,7 +135,7 @@ $(PNR_RESULTS)/floorplan.odb: $(PNR_BASE)/final.def
 	@mkdir -p $(@D)
 	@cp $(PNR_BASE_RESULTS)/floorplan.odb $(PNR_BASE_RESULTS)/floorplan.def $(@D)/
 
-$(PNR_RESULTS)/place.odb: $(PNR_BASE)/final.def
+$(PNR_RESULTS)/place.odb: $(PNR_BASE)/final.def $(PNR_RESULTS)/floorplan.odb
 	@mkdir -p $(@D)
 	@cp $(PNR_BASE_RESULTS)/place.odb $(PNR_BASE_RESULTS)/place.def $(PNR_BASE_RESULTS)/place.v $(@D)/
 
