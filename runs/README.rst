@@ -253,3 +253,14 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - 54,306 placed, 18 cells added and 16 removed by the patch
      - eco-01.rst
+   * - release 1.1
+     - 907eedc, clean clone
+     - make signoff (own checks passed; its sign-off run unfinished when recorded), then the release run with --release
+       beside it (SIGNOFF FAIL on one fault entry's expected message)
+     - +7.3 (sign-off)
+     - 0
+     - +10.3 (FF, func), +9.5 (FF, shift)
+     - not kept
+     - 0 router, 0 DRC
+     - same DEF and GDS as sign-off 06; 10 of 11 planted faults caught as expected
+     - eco-01.rst

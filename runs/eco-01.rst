@@ -217,3 +217,36 @@ worse in shift and better in func was not examined. The record moved by more
 than 2% only in the constraint figures (exceptions, excepted endpoints and
 the sum of the maximum delays), which the new bound in ``shift`` explains.
 
+
+Release run
+-----------
+
+Release 1.1 is commit 907eedc, which adds to ea26eae sign-off 06's record,
+the documents and a fix to the make rule that copies release 1.0's
+floorplan: a first clean clone of bc64cda stopped at the floorplan check,
+which found no floorplan DEF, because the placement copy had been asked for
+alone. Everything below ran in one clone of 907eedc, made fresh and left
+unchanged, with ``build/`` a link to an empty folder.
+
+``make signoff`` rebuilt release 1.0 from cfb33a7 (DEF sum 0a12bec9..., equal
+to the released one, about 7 minutes), patched it and reached the same DEF
+and GDS as sign-off 06 (d0791c9d... and a97528ec...). The read-back passed
+53 checks with no listed miss and every own check passed. Its own sign-off run had passed 24 checks with none failed, the timing audits still running, when this record was written; its verdict is not recorded here.
+
+The release run, ``signoff run signoff/nbu.toml --release``, was started in
+the same clone once the build was done, beside ``make signoff``'s own checks
+and sign-off run. It ended in 84 minutes::
+
+    PASS  exceptions   3 of 3 items passed, 4714 s
+    PASS  clocks       21 of 21 items passed, 4714 s
+    FAIL  faults       10 of 11 items passed, 305 s
+            fail region_clamp_open: the command exited with 2 and did not print 'port 5 drives an unknown value'
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL nbu (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+
+The fault ``region_clamp_open`` ties one clamp of ``eng5_req_ready`` open.
+``make region-x`` did fail on that netlist, but the testbench's new clamp
+check stopped the run first, at cycle 1 (``clamped output of the region not
+0 at a clk edge``), so the message that the entry expected never came. The
+entry now expects the new message. The release run has not been repeated,
+so release 1.1 is not signed off; that run is the next step.

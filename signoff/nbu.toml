@@ -243,7 +243,7 @@ release = true
 name = "region_clamp_open"
 build = "python3 tests/faults/netlist_faults.py open-clamp --port eng5_req_ready build/pnr/final.v build/pnr/final.v"
 command = "make region-x CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/region_x SIM_THREADS=4"
-says = "port 5 drives an unknown value"
+says = "clamped output of the region not 0"
 needs = ["build/pnr/final.v"]
 release = true
 

@@ -33,8 +33,9 @@ the ten clamp-control gates (`runs/eco-01.rst`). The patched layout of
 commit ea26eae is signed off: `make signoff SIGNOFF_ARGS=--record` in a
 clone of that commit built it, read the hand-off views back, passed the
 project's own checks and ran the sign-off command in full with `--record`
-(sign-off 06): SIGNOFF PASS, 29 checks passed and 5 not applicable. The release run of release 1.1 is
-recorded below (Release 1.1).
+(sign-off 06): SIGNOFF PASS, 29 checks passed and 5 not applicable. The
+release run of release 1.1 failed on one planted fault's expected message and
+has not been repeated, so release 1.1 is not yet signed off (Release 1.1).
 
 The RTL is frozen but for this ECO, and the outline is fixed at 254.34 x
 169.56 um of core (die 260.82 x 173.88 um, 45,351 um2), which the locked
@@ -45,7 +46,7 @@ and sign-off 06, `runs/route-11.rst` for release 1.0).
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off 06, ea26eae | closed |
-| Release sign-off | SIGNOFF PASS with `--release`, from a clean clone | not yet run on release 1.1 | | open |
+| Release sign-off | SIGNOFF PASS with `--release`, from a clean clone | SIGNOFF FAIL: 30 passed, `faults` 10 of 11 (one entry expected the old message of a check that did fail; entry updated, run not repeated), record 23 of 23 | release run, clean clone of 907eedc | open |
 | The 1.1 layout is the 1.0 layout with the patch | `[frozen]` passes from the 1.0 DEF | passes; 18 cells added, 16 removed, 0 moved, 40 nets rerouted; 1.0 DEF rebuilt with its released checksum | sign-off 06 `frozen`, ea26eae | closed |
 | Clamps hold in scan mode, RTL | clamp outputs checked for both values of `pwr_sw_iso`, and the exit from scan mode with `VDD_SW` off | the region run of the testbench passes, and the clamp bench around it passes with 24,296 clamp checks with `VDD_SW` off and 330 in scan mode; forced stuck nets of the clamp control caught 16 of 16 by the clamp bench, 13 of 16 by the twelve runs | sign-off 06 `bench`, `make scan-isolation`, ea26eae | closed |
 | Region-off scan at gate level | passes on 1.1, fails on 1.0 | passes on the final netlist; on the 1.0 netlist 1,127 clamp outputs open and 993 always-on flops unknown at capture | `make region-scan` in sign-off 06's `make signoff`, ea26eae | closed |
@@ -85,14 +86,24 @@ drop, which take the SRAM power from the specification's table.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds sign-off 06's record to the layout of
-ea26eae. Its release run, `make signoff` and then `signoff run
-signoff/nbu.toml --release` from a clean clone, has not been run yet, so
-release 1.1 is not yet signed off. Sign-off 06 passed on the same layout
-and files.
+Release 1.1 is commit 907eedc: sign-off 06's record on the layout of
+ea26eae, and a fix to the make rule that copies release 1.0's floorplan,
+which a clean clone needed. Everything below ran in one clone of it, made
+fresh and left unchanged (`git status` clean), with `build/` a link to an
+empty folder. `make signoff` rebuilt release 1.0 from its commit (DEF sum
+0a12bec9..., equal to the released one), patched it, and reached the same
+DEF and GDS as sign-off 06 (checksums d0791c9d... and a97528ec...); the
+hand-off read-back passed 53 checks with no listed miss, and every own check
+passed. Its own sign-off run had passed 24 checks with none failed, its timing audits still running, when this was written; its verdict is not recorded here. The release run, `signoff run signoff/nbu.toml
+--release`, was started beside it once the build was done: SIGNOFF FAIL, 30 checks passed and one failed, `faults`, with 10 of the 11 planted faults caught and the record compared (23 of 23). The fault `region_clamp_open` was caught, since `make region-x` failed on the damaged netlist, but with the message of the testbench's new clamp check (`clamped output of the region not 0`) in place of the one that its entry expected (`port 5 drives an unknown value`). The entry now expects the new message; the release run has not been repeated since, so release 1.1 is not signed off.
 
 Open:
 
+- The release run: `faults` failed on the entry `region_clamp_open`, whose
+  check caught the damage with a new message; the entry is updated, and the
+  release run of the updated commit is still to be made. `make signoff`'s
+  own sign-off run in the same clean clone was unfinished when this was
+  written.
 - The `rst_n` arc of release 1.0's Liberty view read 0.62 ps over the
   block's own check at 0 ps slew; its cause was not found. The patch changed
   the `rst_n` cone (the port's delay cell now drives a buffer and the shared
