@@ -255,7 +255,7 @@ Runs that decided something have a record in this folder.
      - eco-01.rst
    * - release 1.1
      - 907eedc, clean clone
-     - make signoff (own checks passed; its sign-off run unfinished when recorded), then the release run with --release
+     - make signoff (SIGNOFF PASS, record compared), then the release run with --release
        beside it (SIGNOFF FAIL on one fault entry's expected message)
      - +7.3 (sign-off)
      - 0

@@ -231,7 +231,7 @@ unchanged, with ``build/`` a link to an empty folder.
 ``make signoff`` rebuilt release 1.0 from cfb33a7 (DEF sum 0a12bec9..., equal
 to the released one, about 7 minutes), patched it and reached the same DEF
 and GDS as sign-off 06 (d0791c9d... and a97528ec...). The read-back passed
-53 checks with no listed miss and every own check passed. Its own sign-off run had passed 24 checks with none failed, the timing audits still running, when this record was written; its verdict is not recorded here.
+53 checks with no listed miss and every own check passed. Its own sign-off run gave SIGNOFF PASS, 30 checks passed with the record compared (23 of 23), in 69 minutes.
 
 The release run, ``signoff run signoff/nbu.toml --release``, was started in
 the same clone once the build was done, beside ``make signoff``'s own checks

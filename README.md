@@ -94,16 +94,15 @@ empty folder. `make signoff` rebuilt release 1.0 from its commit (DEF sum
 0a12bec9..., equal to the released one), patched it, and reached the same
 DEF and GDS as sign-off 06 (checksums d0791c9d... and a97528ec...); the
 hand-off read-back passed 53 checks with no listed miss, and every own check
-passed. Its own sign-off run had passed 24 checks with none failed, its timing audits still running, when this was written; its verdict is not recorded here. The release run, `signoff run signoff/nbu.toml
+passed. Its own sign-off run then gave SIGNOFF PASS, 30 checks passed with the record compared (23 of 23). The release run, `signoff run signoff/nbu.toml
 --release`, was started beside it once the build was done: SIGNOFF FAIL, 30 checks passed and one failed, `faults`, with 10 of the 11 planted faults caught and the record compared (23 of 23). The fault `region_clamp_open` was caught, since `make region-x` failed on the damaged netlist, but with the message of the testbench's new clamp check (`clamped output of the region not 0`) in place of the one that its entry expected (`port 5 drives an unknown value`). The entry now expects the new message; the release run has not been repeated since, so release 1.1 is not signed off.
 
 Open:
 
 - The release run: `faults` failed on the entry `region_clamp_open`, whose
   check caught the damage with a new message; the entry is updated, and the
-  release run of the updated commit is still to be made. `make signoff`'s
-  own sign-off run in the same clean clone was unfinished when this was
-  written.
+  release run of the updated commit is still to be made. `make signoff` in
+  the same clean clone gave SIGNOFF PASS with the record compared.
 - The `rst_n` arc of release 1.0's Liberty view read 0.62 ps over the
   block's own check at 0 ps slew; its cause was not found. The patch changed
   the `rst_n` cone (the port's delay cell now drives a buffer and the shared
