@@ -159,7 +159,7 @@ endif
 # Every stage to the GDS and the hand-off views with their read-back, the
 # project's own checks on the final netlist and layout, the sign-off command
 # over all of it, then its reports into the hand-off.
-SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x region-scan capture-x capture-proof
+SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x region-scan capture-x capture-proof clamp-hazard
 SIGNOFF_LAYOUT_CHECKS = idle-power layout-figures
 SIGNOFF_ARGS ?=
 .PHONY: signoff

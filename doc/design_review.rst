@@ -240,8 +240,13 @@ sign-off 06 on commit 9ea6dee and of its ``make signoff``
        bench around it, which checks each clamp instance at every edge and
        change: both pass. ``make region-scan`` passes on the final netlist,
        and fails on the release 1.0 netlist (1,127 clamp outputs open, 993
-       always-on flip-flops unknown at capture). The glitch itself is not
-       simulated
+       always-on flip-flops unknown at capture). ``make clamp-hazard``
+       proves by ternary simulation on the final netlist that all 1,127
+       clamp enables stay constant with ``scan_mode`` unknown while both
+       sources close the clamps, and while both open them; it fails on the
+       release 1.0 netlist (both close: 1,127 enables unknown) and on a copy
+       without the consensus term (both open: 1,127 unknown). No simulation
+       with cell delays was run
    * - DR-18
      - The release 1.0 capture proof holds ``scan_mode`` at 1, leaves
        ``pwr_sw_iso`` free and requires every clamp enable to be constant.

@@ -66,6 +66,9 @@ unless this section gives a new one.
    * - ``region-scan`` on the final netlist, and on the release 1.0 netlist
        (must fail)
      - passes, and fails on release 1.0
+   * - ``clamp-hazard``: every clamp enable constant with ``scan_mode``
+       unknown while both sources close the clamps and while both open them
+     - passes; fails on release 1.0 while both close
    * - Sign-off
      - SIGNOFF PASS with 29 checks passed (sign-off 06)
 

@@ -499,6 +499,17 @@ that a change of ``scan_mode`` with the region running does not close them
 for a moment either. The cells are instantiated in the RTL and kept through
 synthesis, which would otherwise remove the redundant term.
 
+``make clamp-hazard`` proves both properties on the netlist as laid out, by
+ternary simulation: with ``scan_mode`` unknown and only the clamp registers
+and ``pwr_sw_iso`` held, each cell is evaluated by its Liberty function in
+three-valued logic, and every clamp enable must stay constant. An enable
+that stays constant with ``scan_mode`` unknown holds its value while
+``scan_mode`` moves, whatever the cell and wire delays, provided that each
+library cell holds its output while one input moves and another input
+controls it; that cell-level assumption is not checked. Without the
+consensus term the proof fails on the state in which both rules open the
+clamps.
+
 Scan test depends on two rules, which the interface specification gives step
 by step (section Scan mode and isolation):
 
@@ -994,6 +1005,13 @@ every stage of the flow and before the sign-off command.
        The block then leaves scan mode by the test protocol, with every
        clamped output at 0 throughout. The check must fail on the release
        1.0 netlist
+   * - ``clamp-hazard``
+     - ternary simulation in the timer: with the clamp registers held
+       closed and ``pwr_sw_iso`` at 1, or held open and ``pwr_sw_iso`` at 0,
+       and ``scan_mode`` and every other input unknown, every clamp enable is
+       constant at its closing or opening value. The closing and opening
+       values are read from the netlist first, and ``scan_mode`` must reach
+       every enable while the two sources disagree
    * - ``idle-power``
      - standard-cell power of the idle run against the workload run at SS,
        from each run's activity on the netlist with extracted parasitics, at
@@ -1004,8 +1022,9 @@ every stage of the flow and before the sign-off command.
 
 Each was seen to fail on a bad copy of its input: a bypassed clamp
 (``region-x``, ``xcheck``), a bank's scan-mode gating tied open
-(``capture-x``), the root clock gates tied open (``idle-power``, 49%) and
-half of the RVT cells swapped to SLVT (``layout-figures``, 39.8%). Skew and
+(``capture-x``), the root clock gates tied open (``idle-power``, 49%),
+half of the RVT cells swapped to SLVT (``layout-figures``, 39.8%) and the
+clamp control's consensus term tied off (``clamp-hazard``). Skew and
 insertion delay at the port registers are measured by the sign-off command's
 ``clocks`` check, so the project has no script of its own for them. The block
 is flat, so flat timing across a hierarchy does not apply.

@@ -145,8 +145,9 @@ routed repair leaves for flat timing at the chip level is intact.
 What was not checked
 --------------------
 
-- The hazard freedom of the clamp gate as ``scan_mode`` changes rests on its
-  cover and is not simulated, because every run is without cell delays.
+- The hazard freedom of the clamp gate as ``scan_mode`` changes was not
+  simulated with cell delays. It is proved by ternary simulation since
+  (section Clamp hazard proof below).
 - The patch's repair saw placement estimates, which read the rst_n path 60 ps
   worse than the extracted wires do; the final stage's extracted timing is
   what counts.
@@ -216,6 +217,54 @@ shift, where release 1.0 read +9.4 ps and +10.1 ps. The path from
 worse in shift and better in func was not examined. The record moved by more
 than 2% only in the constraint figures (exceptions, excepted endpoints and
 the sum of the maximum delays), which the new bound in ``shift`` explains.
+
+
+Clamp hazard proof
+------------------
+
+``make clamp-hazard`` (``scripts/clamp_hazard.tcl``) was added after the
+first release run. It reads a netlist into the timer with the slow views,
+holds the ten ``clamp_closed_q`` registers' outputs and ``pwr_sw_iso``,
+leaves ``scan_mode`` and every other input unknown, and reads the value of
+each of the 1,127 clamp enables from the timer's constant propagation, which
+evaluates each cell's Liberty function in three-valued logic and resolves no
+reconvergent unknown. It first reads the polarity from the netlist (registers
+closed, ``pwr_sw_iso`` 0: ``scan_mode`` 0 closes, 1 opens) and requires
+``scan_mode`` to reach every enable while the sources disagree. Runs by hand
+on the netlists named, each in about 5 seconds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Netlist
+     - Sources disagree
+     - Both close
+     - Both open
+   * - release 1.1 ``final.v`` (layout d0791c9d...)
+     - 1,127 unknown
+     - 1,127 at 0: held
+     - 1,127 at 1: held
+   * - release 1.0 ``final.v`` (layout 0a12bec9...)
+     - 1,127 unknown
+     - 1,127 unknown: FAIL
+     - 1,127 at 1: held
+   * - 1.1 copy, consensus term tied off (``cut-consensus``)
+     - 1,127 unknown
+     - 1,127 at 0: held
+     - 1,127 unknown: FAIL
+   * - 1.1 copy, scan term without ``pwr_sw_iso`` (shared AND's input tied to 1)
+     - 1,127 unknown
+     - 1,127 unknown: FAIL
+     - 1,127 at 1: held
+
+The proof's model is the gate-and-wire delay model of ternary simulation:
+it holds for any cell and wire delays, if each library cell holds its
+output while one input moves and another input controls it. That
+assumption about the AO21 and AND2 cells is not checked, and no simulation
+with cell delays was run. The check runs in ``make signoff`` and in CI, and
+the consensus copy is planted as the fault ``clamp_consensus_removed``
+(release only).
 
 
 Release run

@@ -1,6 +1,6 @@
 # Netlist and layout checks
 
-.PHONY: scan-shift xcheck netlist-bench region-x region-scan gate-models capture-x capture-proof idle-power layout-figures
+.PHONY: scan-shift xcheck netlist-bench region-x region-scan gate-models capture-x capture-proof clamp-hazard idle-power layout-figures
 
 CHECK_NETLIST ?= $(BUILD)/pnr/place.v
 CHECK_RESULTS ?= $(BUILD)/checks
@@ -61,6 +61,26 @@ capture-proof:
 	$(check_netlist_present)
 	@sh scripts/capture_proof.sh $(CHECK_NETLIST) \
 		$(CHECK_RESULTS)/capture_proof$(if $(CAPTURE_PROOF_DAMAGE),_damaged) "$(CAPTURE_PROOF_DAMAGE)" -- $(PNR)
+
+# Prove by ternary simulation in the timer that no clamp enable can glitch as
+# scan_mode changes while the clamp registers and pwr_sw_iso agree
+# The check passes only on exit status 0 with its closing line.
+CLAMP_HAZARD_TIMEOUT ?= 900
+clamp-hazard:
+	$(check_netlist_present)
+	@mkdir -p $(CHECK_RESULTS)/clamp_hazard
+	@echo "clamp-hazard: proving $(CHECK_NETLIST)"
+	@CHECK_NETLIST=$(CHECK_NETLIST) CLAMP_HAZARD_RESULTS=$(CHECK_RESULTS)/clamp_hazard \
+		timeout $(CLAMP_HAZARD_TIMEOUT) $(PNR) scripts/clamp_hazard.tcl > $(CHECK_RESULTS)/clamp_hazard/proof.log 2>&1 < /dev/null; \
+	status=$$?; \
+	grep '^clamp-hazard:' $(CHECK_RESULTS)/clamp_hazard/proof.log | grep -v -e '^clamp-hazard: PASS$$' -e '^clamp-hazard: FAIL$$'; \
+	if [ $$status -eq 0 ] && grep -q '^clamp-hazard: PASS$$' $(CHECK_RESULTS)/clamp_hazard/proof.log; then \
+		echo "clamp-hazard: PASS"; \
+	else \
+		grep -q '^clamp-hazard: FAIL$$' $(CHECK_RESULTS)/clamp_hazard/proof.log || tail -n 5 $(CHECK_RESULTS)/clamp_hazard/proof.log; \
+		echo "clamp-hazard: the run ended with status $$status, see $(CHECK_RESULTS)/clamp_hazard/proof.log"; \
+		echo "clamp-hazard: FAIL"; exit 1; \
+	fi
 
 # Compare the standard cells' idle power with full load at SS
 idle-power:

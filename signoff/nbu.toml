@@ -302,3 +302,11 @@ command = "make capture-proof CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=buil
 says = "inputs outside the region reached from VDD_SW cells"
 needs = ["build/pnr/final.v"]
 release = true
+
+[[fault]]
+name = "clamp_consensus_removed"
+build = "python3 tests/faults/netlist_faults.py cut-consensus build/pnr/final.v build/pnr/final.v"
+command = "make clamp-hazard CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/clamp_hazard PNR_THREADS=2"
+says = "clamp-hazard: failed: both open"
+needs = ["build/pnr/final.v"]
+release = true

@@ -190,6 +190,21 @@ def open_scan_clamps(netlist, arguments):
     netlist.edits.append((first, first, "".join(declarations) + "".join(cells)))
 
 
+# Tie the consensus term of the shared functional gate off
+# The gate's B input (pwr_sw_iso low) is the term that holds open clamps open
+# while scan_mode moves. Without it the copy's static function differs only
+# while rst_n is low with the clamp registers open and pwr_sw_iso low; the
+# hazard proof must tell it apart in any case.
+def cut_consensus(netlist, arguments):
+    name = "u_iso_control.open_gate"
+    if name not in netlist.instances:
+        sys.exit(f"netlist-faults: no instance {name}")
+    cell = netlist.cell(name)
+    if not cell.startswith("AO21"):
+        sys.exit(f"netlist-faults: {name} is a {cell}, not an AO21")
+    netlist.tie(name, "B", 0)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a damaged copy of a netlist")
     faults = parser.add_subparsers(dest="fault", required=True)
@@ -205,7 +220,8 @@ def main():
     read_bit.add_argument("--bit", type=int, required=True)
     read_bit.add_argument("--value", type=int, choices=(0, 1), default=0)
     scan_clamps = faults.add_parser("open-scan-clamps")
-    for fault in (chain, reset, clamp, read_bit, scan_clamps):
+    consensus = faults.add_parser("cut-consensus")
+    for fault in (chain, reset, clamp, read_bit, scan_clamps, consensus):
         fault.add_argument("netlist")
         fault.add_argument("output")
     arguments = parser.parse_args()
@@ -219,7 +235,8 @@ def main():
 
     netlist = Netlist(arguments.netlist)
     {"cut-chain": cut_chain, "cut-reset": cut_reset, "open-clamp": open_clamp,
-     "stick-read-bit": stick_read_bit, "open-scan-clamps": open_scan_clamps}[arguments.fault](netlist, arguments)
+     "stick-read-bit": stick_read_bit, "open-scan-clamps": open_scan_clamps,
+     "cut-consensus": cut_consensus}[arguments.fault](netlist, arguments)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     netlist.write(arguments.output)
 

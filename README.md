@@ -51,6 +51,7 @@ and sign-off 06, `runs/route-11.rst` for release 1.0).
 | Clamps hold in scan mode, RTL | clamp outputs checked for both values of `pwr_sw_iso`, and the exit from scan mode with `VDD_SW` off | the region run of the testbench passes, and the clamp bench around it passes with 24,296 clamp checks with `VDD_SW` off and 330 in scan mode; forced stuck nets of the clamp control caught 16 of 16 by the clamp bench, 13 of 16 by the twelve runs | sign-off 06 `bench`, `make scan-isolation`, ea26eae | closed |
 | Region-off scan at gate level | passes on 1.1, fails on 1.0 | passes on the final netlist; on the 1.0 netlist 1,127 clamp outputs open and 993 always-on flops unknown at capture | `make region-scan` in sign-off 06's `make signoff`, ea26eae | closed |
 | Capture proof, `pwr_sw_iso` held at 0 and at 1 | both pass on 1.1, held at 1 fails on 1.0 | both pass; on 1.0, 2,108 inputs outside the region reached from `VDD_SW` cells | `make capture-proof`, ea26eae | closed |
+| Clamp enables hold while `scan_mode` changes (DR-17) | constant with `scan_mode` unknown while both sources close the clamps and while both open them | all 1,127 enables constant in both states; on the 1.0 netlist unknown while both close, on a copy without the consensus term unknown while both open | `make clamp-hazard` by hand on the patched layout's netlist (`runs/eco-01.rst`, section Clamp hazard proof) | closed (ternary simulation; no run with cell delays) |
 | Testbench on the RTL | every run passes | 12 of 12 runs and the stuck-cell bench | sign-off 06 `bench`, ea26eae | closed |
 | Testbench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | sign-off 06 `gatesim`, ea26eae | closed |
 | Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines and branches with the stuck-cell bench (99.0% and 99.0% by the testbench alone), 29 of 30 and 20 of 20 mutants (27 of 30 by the testbench alone) | sign-off 06 `coverage`, `mutants`, ea26eae | closed, one survivor listed in `doc/spec.rst` |
@@ -111,8 +112,10 @@ Open:
 
 Known weaknesses:
 
-- The clamp gate's freedom from hazards as `scan_mode` changes rests on its
-  cover; every simulation is without cell delays, so none can show a glitch.
+- The clamp gate's freedom from hazards as `scan_mode` changes is proved by
+  ternary simulation (`make clamp-hazard`), which assumes that each library
+  cell holds its output while one input moves and another controls it; no
+  simulation with cell delays was run.
 - `region-scan` and the capture proof take the region's cells by name
   (`u_region`); 1,927 buffers, hold cells and tree leaves inside the fence
   are on `VDD_SW` without that name. A one-off read of `final_pg.v` found
@@ -162,7 +165,7 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make gds routed-picture floorplan-picture` | `build/pnr/final.gds`, the routed picture and the floorplan picture |
 | `make handoff handoff-check handoff-reports` | GDS, LEF, Liberty per corner, netlists, SPEF, a stand-alone SDC per mode and UPF in `build/handoff/`; the views read back in fresh sessions, with the listed misses of `flow/handoff_misses.txt` shown as MISS; the sign-off run's timing and IR reports copied in |
 | `make equiv-place` | proof of the placed netlist against the RTL |
-| `make scan-shift xcheck netlist-bench region-x region-scan capture-x capture-proof` | scan shift through every chain, the reset X check, the twelve testbench runs, the region run with the region forced unknown, scan of the always-on chains with `VDD_SW` off and the exit from scan mode, the capture check in simulation and the capture proof in the timer with `pwr_sw_iso` held at 0 and at 1, on the netlist that `CHECK_NETLIST` names |
+| `make scan-shift xcheck netlist-bench region-x region-scan capture-x capture-proof clamp-hazard` | scan shift through every chain, the reset X check, the twelve testbench runs, the region run with the region forced unknown, scan of the always-on chains with `VDD_SW` off and the exit from scan mode, the capture check in simulation, the capture proof in the timer with `pwr_sw_iso` held at 0 and at 1, and the clamp enables' hazard proof by ternary simulation, on the netlist that `CHECK_NETLIST` names |
 | `make idle-power layout-figures` | idle against full-load standard-cell power at SS, and the SLVT share and utilization, on the layout that `CHECK_LAYOUT` names |
 | `make bumps` | the bump feed points of `signoff/nbu.toml` compared with those that `scripts/bumps.py` writes from the floorplan |
 | `scripts/port_hold.tcl`, `scripts/compare_timing.py` | hold cells by path class and port register clocks; the flow's timing against a sign-off run, path by path |
