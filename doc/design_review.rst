@@ -258,7 +258,10 @@ sign-off 06 on commit 9ea6dee and of its ``make signoff``
        clock-gate enable input outside the region.
      - ``make capture-proof`` passes on the final netlist in both states,
        and fails on the release 1.0 netlist with ``pwr_sw_iso`` held at 1
-       (2,108 inputs outside the region reached from VDD_SW cells)
+       (2,108 inputs outside the region reached from VDD_SW cells). It takes
+       the 11,996 VDD_SW cells from the layout's power netlist, 1,927 of them
+       not named after the region, and fails on a copy of that netlist with
+       one always-on hold cell moved to VDD_SW
    * - DR-19
      - A spare flip-flop on no chain fails the scan shift and capture checks,
        and a plain flip-flop spare fails the capture proof.

@@ -982,7 +982,7 @@ every stage of the flow and before the sign-off command.
        on all 13 macros included (``BIST_PASS`` of 0x1FFF, and 0x13FF with
        the region isolated)
    * - ``region-x``
-     - the region run with every net that a region cell drives forced
+     - the region run with every net that a VDD_SW cell drives forced
        unknown from 6 cycles after ``pwr_sw_iso`` rises until it falls:
        every clamped output stays 0 and group 0 keeps its throughput
    * - ``capture-x``
@@ -999,7 +999,7 @@ every stage of the flow and before the sign-off command.
        the constant 0 and no path runs from any VDD_SW cell to such an input
        outside the region
    * - ``region-scan``
-     - with every net that a region cell drives forced unknown, ``scan_mode``
+     - with every net that a VDD_SW cell drives forced unknown, ``scan_mode``
        1 and ``pwr_sw_iso`` 1, every always-on chain is shifted and captured,
        no always-on scan flip-flop is unknown and ``scan_out[15:11]`` are 0.
        The block then leaves scan mode by the test protocol, with every
@@ -1022,12 +1022,23 @@ every stage of the flow and before the sign-off command.
 
 Each was seen to fail on a bad copy of its input: a bypassed clamp
 (``region-x``, ``xcheck``), a bank's scan-mode gating tied open
-(``capture-x``), the root clock gates tied open (``idle-power``, 49%),
-half of the RVT cells swapped to SLVT (``layout-figures``, 39.8%) and the
-clamp control's consensus term tied off (``clamp-hazard``). Skew and
+(``capture-x``), one always-on hold cell moved to VDD_SW in a copy of the
+power netlist (``capture-proof``), the root clock gates tied open
+(``idle-power``, 49%), half of the RVT cells swapped to SLVT
+(``layout-figures``, 39.8%) and the clamp control's consensus term tied off
+(``clamp-hazard``). Skew and
 insertion delay at the port registers are measured by the sign-off command's
 ``clocks`` check, so the project has no script of its own for them. The block
 is flat, so flat timing across a hierarchy does not apply.
+
+``region-x``, ``region-scan`` and ``capture-proof`` take the VDD_SW cells
+from the power netlist of the same layout (``final_pg.v``, or
+``place_pg.v`` after placement), not from instance names: the repair and
+clock tree steps put buffers, hold cells, scan-enable and clock tree leaves
+inside the fence whose names do not say so. Each check fails when an
+instance of the netlist is missing from the power netlist, when a supply pin
+is on neither VDD nor VDD_SW, or when an instance named after the region is
+on VDD.
 
 ``capture-x`` uses random patterns and is no proof. The same bypass at the
 left store, whose read data reaches only 97 flip-flops through rarely

@@ -267,6 +267,55 @@ the consensus copy is planted as the fault ``clamp_consensus_removed``
 (release only).
 
 
+Region cells from the power netlist
+-----------------------------------
+
+Up to sign-off 06, ``region-x``, ``region-scan`` and the capture proof took
+the region's cells by the name ``u_region``. The layout puts 1,927 more cells
+on VDD_SW inside the fence (477 rebuffers, 383 hold cells, 309 remap
+buffers, 243 slew buffers, 132 scan-enable tree cells, 382 clock tree and
+clock delay cells and one trim cell) whose names don't say so. The checks now read the power netlist
+of the same layout (``scripts/supply_cells.py``) and take every cell whose
+VDD pin is on VDD_SW. They fail when an instance is missing from the power
+netlist, a supply pin is on neither VDD nor VDD_SW, or an instance named
+after the region is on VDD. Runs by hand on the patched layout
+(``final.v`` and ``final_pg.v`` of layout d0791c9d...):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - ``region-x``
+     - passes; 11,996 VDD_SW cells drive 11,997 nets, forced unknown while
+       isolated
+   * - ``region-scan``
+     - passes; 1,648 VDD_SW nets reach cells outside and are forced unknown;
+       no unknown in 6,812 always-on scan flops after 4 captures
+   * - ``capture-proof``
+     - passes in both states; with ``pwr_sw_iso`` at 1, no output of the
+       11,996 VDD_SW cells reaches any of 17,257 endpoints, SRAM inputs and
+       output ports or 7,141 clock pins outside the region
+   * - power netlist copy with ``hold47956`` (an always-on BUFx2 driving the
+       D pin of ``u_writeback.skid_data_q[65]``) moved to VDD_SW
+     - ``capture-proof`` fails with ``pwr_sw_iso`` at 1 (1 input reached);
+       ``region-scan`` passes, because that flop's clock gate stayed closed
+       in all four captures; the name-based checks could not have seen it
+   * - ``open-scan-clamps`` fault on both netlists (``--supply``)
+     - ``region-scan`` fails (clamp outputs not at 0 at start) and
+       ``capture-proof`` fails (2,108 inputs reached), as before
+   * - power netlist of release 1.0 with the netlist of 1.1
+     - ``region-x`` stops: 18 instances missing from the power netlist
+   * - power netlist missing
+     - ``region-scan`` fails (missing input)
+
+Placement now writes ``place_pg.v`` as well, for the checks that CI runs on
+the placed netlist. The planted faults that run these checks now name the
+power netlist among the files they need, and the ``open-scan-clamps`` fault
+damages both netlists.
+
+
 Release run
 -----------
 

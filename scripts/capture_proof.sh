@@ -3,14 +3,15 @@
 set -u
 
 # Take the inputs, then the router's command
-if [ $# -lt 4 ] || [ "$4" != "--" ]; then
-  echo "usage: capture_proof.sh NETLIST FOLDER WRAPPER_OR_EMPTY -- ROUTER COMMAND"
+if [ $# -lt 5 ] || [ "$5" != "--" ]; then
+  echo "usage: capture_proof.sh NETLIST POWER_NETLIST FOLDER WRAPPER_OR_EMPTY -- ROUTER COMMAND"
   exit 2
 fi
 netlist=$1
-folder=$2
-damage=$3
-shift 4
+supply=$2
+folder=$3
+damage=$4
+shift 5
 timeout_seconds=${CAPTURE_PROOF_TIMEOUT:-1800}
 script=$(dirname "$0")/capture_proof.tcl
 mkdir -p "$folder"
@@ -31,7 +32,7 @@ run_step() {
   rm -f "$step_folder/status"
   {
     CHECK_NETLIST=$step_netlist CAPTURE_PROOF_RESULTS=$step_folder CAPTURE_PROOF_DAMAGE=$step_damage \
-      CAPTURE_PROOF_ISOLATION=$step_isolation timeout "$timeout_seconds" "$@" "$script" < /dev/null 2>&1
+      CAPTURE_PROOF_ISOLATION=$step_isolation CAPTURE_PROOF_SWITCHED=$folder/switched_cells.txt timeout "$timeout_seconds" "$@" "$script" < /dev/null 2>&1
     echo $? > "$step_folder/status"
   } | tee "$log" | grep --line-buffered '^capture-proof:' | \
     sed -u -e "s/^capture-proof: PASS\$/capture-proof: proof with pwr_sw_iso held at $step_isolation passed/" \
@@ -56,6 +57,18 @@ if [ -n "$damage" ]; then
     exit 1
   fi
   netlist=$folder/damaged.v
+fi
+
+# List the cells on VDD_SW from the power netlist, for the proof at 1
+# A damaged copy keeps every instance of the netlist, so the list holds.
+rm -f "$folder/switched_cells.txt"
+python3 "$(dirname "$0")/supply_cells.py" "$supply" "$netlist" "$folder/switched_cells.txt" \
+  > "$folder/supply_cells.log" 2>&1
+status=$?
+sed 's/^supply-cells:/capture-proof:/' "$folder/supply_cells.log"
+if [ "$status" != 0 ] || [ ! -s "$folder/switched_cells.txt" ]; then
+  echo "capture-proof: FAIL (no list of VDD_SW cells from $supply)"
+  exit 1
 fi
 
 # Prove the netlist with pwr_sw_iso held at 0, then at 1

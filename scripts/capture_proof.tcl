@@ -6,6 +6,7 @@ set netlist $::env(CHECK_NETLIST)
 set results $::env(CAPTURE_PROOF_RESULTS)
 set damage [expr {[info exists ::env(CAPTURE_PROOF_DAMAGE)] ? $::env(CAPTURE_PROOF_DAMAGE) : ""}]
 set isolation [expr {[info exists ::env(CAPTURE_PROOF_ISOLATION)] ? $::env(CAPTURE_PROOF_ISOLATION) : ""}]
+set switched_list [expr {[info exists ::env(CAPTURE_PROOF_SWITCHED)] ? $::env(CAPTURE_PROOF_SWITCHED) : ""}]
 set failures {}
 
 # Print a line of the check
@@ -332,15 +333,47 @@ if {[llength $registers] == 0 || [llength $flop_pins] != 2 * [llength $registers
 }
 
 # Gather the VDD_SW cells' outputs and the inputs outside the region
+# The region is every cell that the power netlist puts on VDD_SW, from the
+# list that scripts/supply_cells.py wrote; names don't tell, since buffers,
+# hold cells and tree leaves in the fence are not named after the region.
 # The always-on SRAMs' inputs and the output ports count among those inputs,
 # so that a region value written into a macro or an unclamped region scan
 # output shows too.
+proc in_region {name} {
+    global switched
+    return [dict exists $switched [regsub {/[^/]*$} $name ""]]
+}
 if {$isolation eq "1"} {
+    set switched {}
+    if {$switched_list eq "" || ![file exists $switched_list]} {
+        say "no list of VDD_SW cells ('$switched_list'), so nothing was proved"
+        puts "capture-proof: FAIL"
+        exit 1
+    }
+    set handle [open $switched_list]
+    foreach name [split [string trim [read $handle]] \n] {
+        dict set switched $name 0
+    }
+    close $handle
     set region_cells {}
     foreach cell $cells {
-        if {![get_property $cell is_hierarchical] && [regexp $region_pattern [get_full_name $cell]]} {
+        set name [get_full_name $cell]
+        if {![get_property $cell is_hierarchical] && [dict exists $switched $name]} {
             lappend region_cells $cell
+            dict set switched $name 1
         }
+    }
+    set unmatched [dict size [dict filter $switched value 0]]
+    set unnamed 0
+    foreach cell $region_cells {
+        if {![regexp $region_pattern [get_full_name $cell]]} {
+            incr unnamed
+        }
+    }
+    say "region: [dict size $switched] cells on VDD_SW listed, [llength $region_cells] found in the netlist,\
+        $unnamed of them not named after the region"
+    if {$unmatched > 0} {
+        fail "$unmatched cells of the VDD_SW list are not in the netlist"
     }
     set region_sources {}
     foreach pin [get_pins -quiet -of_objects $region_cells -filter "direction == output"] {
@@ -350,13 +383,13 @@ if {$isolation eq "1"} {
     }
     set outside_list [all_outputs]
     foreach pin $endpoint_list {
-        if {![regexp $region_pattern [get_full_name $pin]]} {
+        if {![in_region [get_full_name $pin]]} {
             lappend outside_list $pin
         }
     }
     set sram_inputs {}
     foreach cell $cells {
-        if {[get_property $cell ref_name] in $macro_masters && ![regexp $region_pattern [get_full_name $cell]]} {
+        if {[get_property $cell ref_name] in $macro_masters && ![dict exists $switched [get_full_name $cell]]} {
             foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
                 lappend outside_list $pin
                 dict set sram_inputs [get_full_name $pin] 1
@@ -369,7 +402,7 @@ if {$isolation eq "1"} {
     }
     set outside_clock_pins {}
     foreach name [dict keys $clock_pins] {
-        if {![regexp $region_pattern $name]} {
+        if {![in_region $name]} {
             dict set outside_clock_pins $name 1
         }
     }

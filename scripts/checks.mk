@@ -3,6 +3,9 @@
 .PHONY: scan-shift xcheck netlist-bench region-x region-scan gate-models capture-x capture-proof clamp-hazard idle-power layout-figures
 
 CHECK_NETLIST ?= $(BUILD)/pnr/place.v
+# The power netlist of the same layout, from which the region checks take
+# the cells on VDD_SW
+CHECK_SUPPLY_NETLIST ?= $(basename $(CHECK_NETLIST))_pg.v
 CHECK_RESULTS ?= $(BUILD)/checks
 CHECK_CELLS = $(CHECK_RESULTS)/cells.f
 CHECK_LAYOUT ?= $(BUILD)/pnr/final.def
@@ -35,14 +38,15 @@ netlist-bench: gate-models
 # Force the region unknown while it is isolated, in the region run
 region-x: gate-models
 	@mkdir -p $(CHECK_RESULTS)/region_x
-	@python3 scripts/region_x.py $(CHECK_NETLIST) $(CHECK_RESULTS)/region_x/region_x_tb.sv
+	@python3 scripts/region_x.py $(CHECK_NETLIST) $(CHECK_SUPPLY_NETLIST) $(CHECK_RESULTS)/region_x/region_x_tb.sv
 	@sh scripts/netlist_bench.sh $(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_RESULTS)/region_x \
 		--only "+test=region" --extra $(abspath $(CHECK_RESULTS))/region_x/region_x_tb.sv \
 		-- $(call sim_gate,run.f,region_x_tb,1)
 
 # Scan the always-on chains with VDD_SW off and isolation held, then leave scan mode
 region-scan: gate-models
-	@python3 scripts/region_scan.py $(CHECK_NETLIST) $(CHECK_RESULTS)/region_scan --cells $(CHECK_CELLS) --patterns 4 \
+	@python3 scripts/region_scan.py $(CHECK_NETLIST) $(CHECK_RESULTS)/region_scan --cells $(CHECK_CELLS) \
+		--supply $(CHECK_SUPPLY_NETLIST) --patterns 4 \
 		-- $(call sim_gate,$(CHECK_RESULTS)/region_scan/run.f,region_scan_tb,1)
 
 # Capture with every SRAM output unknown, and look for unknowns in the scan flops
@@ -59,7 +63,7 @@ capture-x: gate-models
 CAPTURE_PROOF_DAMAGE ?=
 capture-proof:
 	$(check_netlist_present)
-	@sh scripts/capture_proof.sh $(CHECK_NETLIST) \
+	@sh scripts/capture_proof.sh $(CHECK_NETLIST) $(CHECK_SUPPLY_NETLIST) \
 		$(CHECK_RESULTS)/capture_proof$(if $(CAPTURE_PROOF_DAMAGE),_damaged) "$(CAPTURE_PROOF_DAMAGE)" -- $(PNR)
 
 # Prove by ternary simulation in the timer that no clamp enable can glitch as

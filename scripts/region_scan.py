@@ -11,8 +11,8 @@ import time
 
 import capture_x
 import scan_shift
+import supply_cells
 
-REGION_CELL = re.compile(r"^u_region[./]")
 CLAMP_CELL = re.compile(r"^u_clamp_.*\.bit_clamp$")
 CLAMP_REGISTER = re.compile(r"^clamp_closed_q\[\d+\]")
 
@@ -33,11 +33,11 @@ def log(message):
 
 
 # Sort the chains into always-on and VDD_SW ones
-def region_chains(chains):
+def region_chains(chains, switched):
     flags = []
     problems = []
     for chain in chains:
-        inside = sum(1 for name in chain["flops"] if REGION_CELL.search(name))
+        inside = sum(1 for name in chain["flops"] if name in switched)
         if inside and inside != len(chain["flops"]):
             problems.append(f"chain {chain['index']} has {inside} of {len(chain['flops'])} flops in the region")
         flags.append(inside > 0)
@@ -65,11 +65,12 @@ def exit_presets(netlist, chains, longest):
 
 
 # Find the region's nets that reach a cell outside the region
-# Only these are forced unknown. Every net outside the region then takes
-# exactly the values it would take with all region nets forced, and forcing
-# all of them made the simulation more than ten times slower.
-def region_boundary(netlist, outputs):
-    cells = [name for name in netlist.instances if REGION_CELL.search(name)]
+# The region is every cell on VDD_SW in the power netlist. Only these nets
+# are forced unknown. Every net outside the region then takes exactly the
+# values it would take with all region nets forced, and forcing all of them
+# made the simulation more than ten times slower.
+def region_boundary(netlist, outputs, switched):
+    cells = [name for name in netlist.instances if name in switched]
     inside = set(cells)
     nets = {net for net, (name, _) in netlist.drivers.items() if name in inside}
     boundary = set()
@@ -176,7 +177,7 @@ def run(arguments):
     folder = arguments.folder
     os.makedirs(folder, exist_ok=True)
     bench = os.path.join(arguments.repository, "tests", "cases", "region_scan_tb.sv")
-    for path in (arguments.netlist, arguments.cells, bench):
+    for path in (arguments.netlist, arguments.supply, arguments.cells, bench):
         if not os.path.isfile(path):
             log(f"{path} is missing, so nothing was run")
             print("region-scan: FAIL (missing input)", flush=True)
@@ -189,11 +190,19 @@ def run(arguments):
         [os.path.join(kit, name) for name in scan_shift.KIT_FILES]
         + sorted(glob.glob(os.path.join(arguments.repository, "sim", "*.v"))))
     netlist = scan_shift.Netlist(arguments.netlist, ports)
+    try:
+        switched, unnamed = supply_cells.switched_cells(arguments.supply, set(netlist.instances))
+    except supply_cells.SupplyError as error:
+        log(str(error))
+        print("region-scan: FAIL (no supply map)", flush=True)
+        return 1
+    log(f"{len(switched)} instances on {supply_cells.SWITCHED_NET} in {arguments.supply}, "
+        f"{unnamed} of them not named after the region")
     chains, unchained = scan_shift.trace_chains(netlist)
     problems = [f"chain {chain['index']}: {chain['problem']}" for chain in chains if chain["problem"]]
     if unchained:
         problems.append(f"{unchained} scan flops on no chain")
-    flags, mixed = region_chains(chains)
+    flags, mixed = region_chains(chains, switched)
     problems.extend(mixed)
     scan_shift.write_bench_header(chains, os.path.join(folder, "scan_chains.svh"), 0)
     log(f"{flags.count(False)} always-on chains ({', '.join(str(c['index']) for c, f in zip(chains, flags) if not f)}), "
@@ -201,10 +210,10 @@ def run(arguments):
 
     capture_x.split_macro_outputs(netlist)
     vectors, outputs = declarations(arguments.netlist)
-    region_cells, nets, boundary = region_boundary(netlist, outputs)
+    region_cells, nets, boundary = region_boundary(netlist, outputs, switched)
     references = sorted(net_reference(net, vectors) for net in boundary)
     flops = sorted(name for name, (cell, _) in netlist.instances.items()
-                   if scan_shift.is_scan_flop(cell) and not REGION_CELL.search(name))
+                   if scan_shift.is_scan_flop(cell) and name not in switched)
     clamps = sorted(name for name in netlist.instances if CLAMP_CELL.search(name))
     registers = sorted(name for name, (cell, _) in netlist.instances.items()
                        if CLAMP_REGISTER.search(name) and scan_shift.is_scan_flop(cell))
@@ -238,7 +247,7 @@ def run(arguments):
 
     # Shift, capture and unload with VDD_SW off, then leave scan mode
     # The run has no cell delays, so a glitch of the clamp gate as scan_mode
-    # falls can't show here. The gate's cover is what rules it out.
+    # falls can't show here; make clamp-hazard proves the gate free of one.
     sim_log = os.path.join(folder, "sim.log")
     log(f"simulating {arguments.patterns} patterns, then the exit from scan mode")
     status, lines = simulate(arguments.command, sim_log, arguments.timeout)
@@ -344,6 +353,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("folder")
     parser.add_argument("--cells", required=True, help="file list that the models step wrote")
+    parser.add_argument("--supply", required=True, help="power netlist of the same layout")
     parser.add_argument("--repository", default=".")
     parser.add_argument("--patterns", type=int, default=4, help="captures")
     parser.add_argument("--reset-cycles", type=int, default=8, help="clk cycles with rst_n low after scan mode ends")

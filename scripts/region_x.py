@@ -4,6 +4,8 @@
 import re
 import sys
 
+import supply_cells
+
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
 
 
@@ -11,13 +13,15 @@ def log(message):
     print(f"region-x: {message}", flush=True)
 
 
-# Read the nets driven by the region's cells
-def region_nets(netlist_path):
+# Read the nets driven by the region's cells, the cells on VDD_SW
+def region_nets(netlist_path, switched):
     text = open(netlist_path).read()
     vectors = set(re.findall(r"^\s*wire\s+\[\d+:\d+\]\s+(\\\S+|\w+)", text, re.M))
     nets = set()
     cells = 0
-    for match in re.finditer(r"^\s*(\w+)\s+(\\u_region\.\S+|u_region\w*)\s*\((.*?)\);", text, re.M | re.S):
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if supply_cells.clean_name(match[2]) not in switched:
+            continue
         cells += 1
         for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match[3]):
             net = net.strip()
@@ -39,10 +43,20 @@ def reference(net, vectors):
 
 
 def main():
-    netlist_path, bench_path = sys.argv[1], sys.argv[2]
-    nets, vectors, cells = region_nets(netlist_path)
+    if len(sys.argv) != 4:
+        sys.exit("usage: region_x.py NETLIST POWER_NETLIST BENCH")
+    netlist_path, power_netlist, bench_path = sys.argv[1:]
+    try:
+        switched, unnamed = supply_cells.switched_cells(power_netlist, supply_cells.instance_names(netlist_path))
+    except (OSError, supply_cells.SupplyError) as error:
+        sys.exit(f"region-x: {error}")
+    log(f"{len(switched)} instances on {supply_cells.SWITCHED_NET} in {power_netlist}, "
+        f"{unnamed} of them not named after the region")
+    nets, vectors, cells = region_nets(netlist_path, switched)
     if cells == 0 or not nets:
-        sys.exit("region-x: no cell of u_region in the netlist")
+        sys.exit("region-x: no cell on VDD_SW in the netlist")
+    if cells != len(switched):
+        sys.exit(f"region-x: {cells} of the {len(switched)} cells on VDD_SW read from the netlist")
     log(f"{cells} region cells drive {len(nets)} nets")
     references = sorted(reference(net, vectors) for net in nets)
     with open(bench_path, "w") as out:

@@ -244,7 +244,7 @@ name = "region_clamp_open"
 build = "python3 tests/faults/netlist_faults.py open-clamp --port eng5_req_ready build/pnr/final.v build/pnr/final.v"
 command = "make region-x CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/region_x SIM_THREADS=4"
 says = "clamped output of the region not 0"
-needs = ["build/pnr/final.v"]
+needs = ["build/pnr/final.v", "build/pnr/final_pg.v"]
 release = true
 
 [[fault]]
@@ -252,7 +252,7 @@ name = "left_store_gating_removed"
 build = "PNR_THREADS=4 sh tests/faults/capture_gating.sh build/pnr/final.v build/pnr/final.v u_leftstore.u_column"
 command = "make capture-proof CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/capture_proof PNR_THREADS=4"
 says = "reached from SRAM read data"
-needs = ["build/pnr/final.v"]
+needs = ["build/pnr/final.v", "build/pnr/final_pg.v"]
 release = true
 
 [[fault]]
@@ -289,18 +289,18 @@ release = true
 
 [[fault]]
 name = "scan_clamps_open"
-build = "python3 tests/faults/netlist_faults.py open-scan-clamps build/pnr/final.v build/pnr/final.v"
+build = "python3 tests/faults/netlist_faults.py open-scan-clamps --supply build/pnr/final_pg.v build/pnr/final.v build/pnr/final.v"
 command = "make region-scan CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/region_scan SIM_THREADS=4"
 says = "clamp outputs not at 0 at start"
-needs = ["build/pnr/final.v"]
+needs = ["build/pnr/final.v", "build/pnr/final_pg.v"]
 release = true
 
 [[fault]]
 name = "scan_clamps_open_proof"
-build = "python3 tests/faults/netlist_faults.py open-scan-clamps build/pnr/final.v build/pnr/final.v"
+build = "python3 tests/faults/netlist_faults.py open-scan-clamps --supply build/pnr/final_pg.v build/pnr/final.v build/pnr/final.v"
 command = "make capture-proof CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/capture_proof_isolation PNR_THREADS=4"
 says = "inputs outside the region reached from VDD_SW cells"
-needs = ["build/pnr/final.v"]
+needs = ["build/pnr/final.v", "build/pnr/final_pg.v"]
 release = true
 
 [[fault]]

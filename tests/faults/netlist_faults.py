@@ -23,7 +23,8 @@ def net_name(text):
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, power=False):
+        self.power = power
         with open(path) as handle:
             self.text = handle.read()
         self.instances = {}
@@ -183,8 +184,9 @@ def open_scan_clamps(netlist, arguments):
         _, start, end = netlist.instances[name][1][pin]
         netlist.edits.append((start, end, inner))
         declarations.append(f" wire {inner};\n")
+        supplies = "    .VDD(VDD),\n    .VSS(VSS),\n" if netlist.power else ""
         cells.append(f" OR2x2_ASAP7_75t_R fault_scan_open_{bit} (.A({inner}),\n    .B(scan_mode),\n"
-                     f"    .Y(\\{net} ));\n")
+                     f"{supplies}    .Y(\\{net} ));\n")
         log(f"{net}: {name} ({netlist.cell(name)}) now drives {inner}, ORed with scan_mode")
     first = INSTANCE.search(netlist.text).start()
     netlist.edits.append((first, first, "".join(declarations) + "".join(cells)))
@@ -222,6 +224,8 @@ def main():
     scan_clamps = faults.add_parser("open-scan-clamps")
     consensus = faults.add_parser("cut-consensus")
     for fault in (chain, reset, clamp, read_bit, scan_clamps, consensus):
+        fault.add_argument("--supply", help="power netlist of the same layout, damaged the same way in place; "
+                           "an added cell takes VDD")
         fault.add_argument("netlist")
         fault.add_argument("output")
     arguments = parser.parse_args()
@@ -233,12 +237,22 @@ def main():
             and os.path.realpath(arguments.netlist) != os.path.abspath(arguments.netlist):
         sys.exit(f"netlist-faults: {arguments.netlist} lies behind a link, so it is not overwritten")
 
+    fault = {"cut-chain": cut_chain, "cut-reset": cut_reset, "open-clamp": open_clamp,
+             "stick-read-bit": stick_read_bit, "open-scan-clamps": open_scan_clamps,
+             "cut-consensus": cut_consensus}[arguments.fault]
     netlist = Netlist(arguments.netlist)
-    {"cut-chain": cut_chain, "cut-reset": cut_reset, "open-clamp": open_clamp,
-     "stick-read-bit": stick_read_bit, "open-scan-clamps": open_scan_clamps,
-     "cut-consensus": cut_consensus}[arguments.fault](netlist, arguments)
+    fault(netlist, arguments)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     netlist.write(arguments.output)
+
+    # Damage the power netlist the same way, so that the region checks find
+    # every instance's supply
+    if arguments.supply:
+        if os.path.realpath(arguments.supply) != os.path.abspath(arguments.supply):
+            sys.exit(f"netlist-faults: {arguments.supply} lies behind a link, so it is not overwritten")
+        power = Netlist(arguments.supply, power=True)
+        fault(power, arguments)
+        power.write(arguments.supply)
 
 
 if __name__ == "__main__":

@@ -116,11 +116,15 @@ Known weaknesses:
   ternary simulation (`make clamp-hazard`), which assumes that each library
   cell holds its output while one input moves and another controls it; no
   simulation with cell delays was run.
-- `region-scan` and the capture proof take the region's cells by name
-  (`u_region`); 1,927 buffers, hold cells and tree leaves inside the fence
-  are on `VDD_SW` without that name. A one-off read of `final_pg.v` found
-  none of them reaching an always-on register or SRAM input except through a
-  clamp, but neither check reads the power netlist.
+- `region-x`, `region-scan` and the capture proof now take the `VDD_SW`
+  cells from the layout's power netlist: 11,996 cells, 1,927 of them
+  buffers, hold cells and tree leaves inside the fence not named after the
+  region. Up to sign-off 06 they took them by name (`u_region`), and only a
+  one-off read of `final_pg.v` covered the others. On a copy of the power
+  netlist with one always-on hold cell moved to `VDD_SW`, the capture proof
+  fails, but `region-scan`, a simulation of four captures, passes, because
+  the flop behind that cell kept its clock gate closed
+  (`runs/eco-01.rst`, section Region cells from the power netlist).
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM views
   and on the specification's SRAM powers, so they are estimates.
 - `capture-x` and the netlist checks use random or directed patterns; the
