@@ -264,3 +264,14 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - same DEF and GDS as sign-off 06; 10 of 11 planted faults caught as expected
      - eco-01.rst
+   * - release 1.1, second release run
+     - 4b7eea1, clean clone
+     - make signoff (SIGNOFF PASS, record compared), then the release run with --release
+       beside it: SIGNOFF PASS, 31 checks passed
+     - +7.3 (sign-off)
+     - 0
+     - +9.5 (FF, worst of all modes, sign-off record)
+     - not kept
+     - 0 router, 0 DRC
+     - same DEF and GDS as sign-off 06; 12 of 12 planted faults caught
+     - eco-01.rst

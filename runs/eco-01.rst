@@ -346,5 +346,41 @@ The fault ``region_clamp_open`` ties one clamp of ``eng5_req_ready`` open.
 ``make region-x`` did fail on that netlist, but the testbench's new clamp
 check stopped the run first, at cycle 1 (``clamped output of the region not
 0 at a clk edge``), so the message that the entry expected never came. The
-entry now expects the new message. The release run has not been repeated,
-so release 1.1 is not signed off; that run is the next step.
+entry now expects the new message.
+
+Second release run
+------------------
+
+Release 1.1 is commit 4b7eea1. It adds to 907eedc the updated fault entry,
+the clamp hazard proof and the region cells taken from the power netlist
+(sections above), with a planted fault for the proof. A clean clone of
+930c9f6 had been started first, and was stopped during its sign-off runs
+when these checks changed, so it has no verdict. Everything below ran in one
+clone of 4b7eea1, made fresh and left unchanged (``git status`` clean), with
+``build/`` a link to an empty folder.
+
+``make signoff`` rebuilt release 1.0 from cfb33a7 (DEF sum 0a12bec9...,
+equal to the released one), patched it and reached the same DEF and GDS as
+sign-off 06 (d0791c9d... and a97528ec...). The read-back passed 53 checks
+with no listed miss. Every own check passed, ``clamp-hazard`` included, and
+``region-x``, ``region-scan`` and the capture proof took 11,996 VDD_SW cells
+from ``final_pg.v``. Its own sign-off run gave SIGNOFF PASS, 30 checks
+passed with the record compared (23 of 23); the whole ``make signoff`` took
+105 minutes.
+
+The release run was started in the same clone once the read-back was done,
+beside ``make signoff``'s own checks and sign-off run, and ended in 80
+minutes (excerpt of its report)::
+
+    PASS  frozen       6 of 6 items passed, 759 s
+            note: placement: frozen.except allows 16 changes
+    PASS  slack        54 of 54 items passed, 943 s
+    PASS  clocks       21 of 21 items passed, 4450 s
+    PASS  faults       12 of 12 items passed, 338 s
+    PASS  record       23 of 23 items passed, 0 s
+    figures: ... setup_slack_ns=0.007326 hold_slack_ns=0.009488 ...
+    SIGNOFF PASS nbu: 31 passed; not applicable: antenna, rebuilt, levels
+
+All twelve planted faults were caught with their expected messages:
+``region_clamp_open`` with the testbench's clamp check, and the new
+``clamp_consensus_removed`` by ``clamp-hazard``. Release 1.1 is signed off.

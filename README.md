@@ -33,9 +33,13 @@ the ten clamp-control gates (`runs/eco-01.rst`). The patched layout of
 commit ea26eae is signed off: `make signoff SIGNOFF_ARGS=--record` in a
 clone of that commit built it, read the hand-off views back, passed the
 project's own checks and ran the sign-off command in full with `--record`
-(sign-off 06): SIGNOFF PASS, 29 checks passed and 5 not applicable. The
-release run of release 1.1 failed on one planted fault's expected message and
-has not been repeated, so release 1.1 is not yet signed off (Release 1.1).
+(sign-off 06): SIGNOFF PASS, 29 checks passed and 5 not applicable.
+Release 1.1 is commit 4b7eea1, which adds two checks to that layout's
+sign-off and changes no design file: from a clean clone of it, `make
+signoff` gave SIGNOFF PASS with the record compared, and the release run,
+`signoff run signoff/nbu.toml --release`, gave SIGNOFF PASS with 31 checks
+passed and all 12 planted faults caught. Release 1.1 is signed off (section
+Release 1.1).
 
 The RTL is frozen but for this ECO, and the outline is fixed at 254.34 x
 169.56 um of core (die 260.82 x 173.88 um, 45,351 um2), which the locked
@@ -46,12 +50,12 @@ and sign-off 06, `runs/route-11.rst` for release 1.0).
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off 06, ea26eae | closed |
-| Release sign-off | SIGNOFF PASS with `--release`, from a clean clone | SIGNOFF FAIL: 30 passed, `faults` 10 of 11 (one entry expected the old message of a check that did fail; entry updated, run not repeated), record 23 of 23 | release run, clean clone of 907eedc | open |
+| Release sign-off | SIGNOFF PASS with `--release`, from a clean clone | SIGNOFF PASS: 31 passed, `faults` 12 of 12, record 23 of 23; `make signoff` in the same clone SIGNOFF PASS | release run, clean clone of 4b7eea1 | closed |
 | The 1.1 layout is the 1.0 layout with the patch | `[frozen]` passes from the 1.0 DEF | passes; 18 cells added, 16 removed, 0 moved, 40 nets rerouted; 1.0 DEF rebuilt with its released checksum | sign-off 06 `frozen`, ea26eae | closed |
 | Clamps hold in scan mode, RTL | clamp outputs checked for both values of `pwr_sw_iso`, and the exit from scan mode with `VDD_SW` off | the region run of the testbench passes, and the clamp bench around it passes with 24,296 clamp checks with `VDD_SW` off and 330 in scan mode; forced stuck nets of the clamp control caught 16 of 16 by the clamp bench, 13 of 16 by the twelve runs | sign-off 06 `bench`, `make scan-isolation`, ea26eae | closed |
-| Region-off scan at gate level | passes on 1.1, fails on 1.0 | passes on the final netlist; on the 1.0 netlist 1,127 clamp outputs open and 993 always-on flops unknown at capture | `make region-scan` in sign-off 06's `make signoff`, ea26eae | closed |
-| Capture proof, `pwr_sw_iso` held at 0 and at 1 | both pass on 1.1, held at 1 fails on 1.0 | both pass; on 1.0, 2,108 inputs outside the region reached from `VDD_SW` cells | `make capture-proof`, ea26eae | closed |
-| Clamp enables hold while `scan_mode` changes (DR-17) | constant with `scan_mode` unknown while both sources close the clamps and while both open them | all 1,127 enables constant in both states; on the 1.0 netlist unknown while both close, on a copy without the consensus term unknown while both open | `make clamp-hazard` by hand on the patched layout's netlist (`runs/eco-01.rst`, section Clamp hazard proof) | closed (ternary simulation; no run with cell delays) |
+| Region-off scan at gate level | passes on 1.1, fails on 1.0 | passes on the final netlist with the 11,996 `VDD_SW` cells of the power netlist forced off; on the 1.0 netlist 1,127 clamp outputs open and 993 always-on flops unknown at capture (cells by name) | `make region-scan` in `make signoff` of the clean clone of 4b7eea1; 1.0 by hand on ea26eae | closed |
+| Capture proof, `pwr_sw_iso` held at 0 and at 1 | both pass on 1.1, held at 1 fails on 1.0 | both pass, with the region's cells from the power netlist; on 1.0, 2,108 inputs outside the region reached from `VDD_SW` cells (cells by name) | `make capture-proof` in `make signoff` of the clean clone of 4b7eea1; 1.0 by hand on ea26eae | closed |
+| Clamp enables hold while `scan_mode` changes (DR-17) | constant with `scan_mode` unknown while both sources close the clamps and while both open them | all 1,127 enables constant in both states; on the 1.0 netlist unknown while both close, on a copy without the consensus term unknown while both open | `make clamp-hazard` in `make signoff` of the clean clone of 4b7eea1, and by hand on the copies (`runs/eco-01.rst`, section Clamp hazard proof) | closed (ternary simulation; no run with cell delays) |
 | Testbench on the RTL | every run passes | 12 of 12 runs and the stuck-cell bench | sign-off 06 `bench`, ea26eae | closed |
 | Testbench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | sign-off 06 `gatesim`, ea26eae | closed |
 | Coverage and mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines and branches with the stuck-cell bench (99.0% and 99.0% by the testbench alone), 29 of 30 and 20 of 20 mutants (27 of 30 by the testbench alone) | sign-off 06 `coverage`, `mutants`, ea26eae | closed, one survivor listed in `doc/spec.rst` |
@@ -75,7 +79,7 @@ and sign-off 06, `runs/route-11.rst` for release 1.0).
 | Scan shift through every chain | every chain shifts | 16 of 16, final netlist | `make scan-shift`, ea26eae | closed |
 | No control output unknown after reset | none | 30 of 30 checks pass, final netlist | `make xcheck`, ea26eae | closed |
 | No SRAM output or clamp puts an unknown into a scan flop | none | proved with `pwr_sw_iso` held at 0 and at 1; none unknown over 64 random captures | `make capture-proof`, `make capture-x`, ea26eae | closed |
-| Region forced unknown at gate level, clamps at 0 | every clamped output at 0, engines 0 to 3 at full rate | passes on the final netlist | `make region-x`, ea26eae | closed |
+| Region forced unknown at gate level, clamps at 0 | every clamped output at 0, engines 0 to 3 at full rate | passes on the final netlist, with the nets of the 11,996 `VDD_SW` cells of the power netlist forced unknown | `make region-x` in `make signoff` of the clean clone of 4b7eea1 | closed |
 | Memory BIST in netlist simulation | passes on all 13 macros | passes on the final netlist | `make netlist-bench`, run `bist`, ea26eae | closed |
 | DRC, LVS, routing | no violation | 0 router markers, 0 DRC beyond stock markers, LVS clean | sign-off 06, ea26eae | closed |
 | Equivalence of the netlist with the RTL | proved | proved with `scan_mode` free and `scan_en` held at 0, so the clamp change is compared | sign-off 06 `equiv`, `rtl`, ea26eae | closed |
@@ -87,23 +91,32 @@ drop, which take the SRAM power from the specification's table.
 
 ## Release 1.1
 
-Release 1.1 is commit 907eedc: sign-off 06's record on the layout of
-ea26eae, and a fix to the make rule that copies release 1.0's floorplan,
-which a clean clone needed. Everything below ran in one clone of it, made
-fresh and left unchanged (`git status` clean), with `build/` a link to an
-empty folder. `make signoff` rebuilt release 1.0 from its commit (DEF sum
-0a12bec9..., equal to the released one), patched it, and reached the same
-DEF and GDS as sign-off 06 (checksums d0791c9d... and a97528ec...); the
-hand-off read-back passed 53 checks with no listed miss, and every own check
-passed. Its own sign-off run then gave SIGNOFF PASS, 30 checks passed with the record compared (23 of 23). The release run, `signoff run signoff/nbu.toml
---release`, was started beside it once the build was done: SIGNOFF FAIL, 30 checks passed and one failed, `faults`, with 10 of the 11 planted faults caught and the record compared (23 of 23). The fault `region_clamp_open` was caught, since `make region-x` failed on the damaged netlist, but with the message of the testbench's new clamp check (`clamped output of the region not 0`) in place of the one that its entry expected (`port 5 drives an unknown value`). The entry now expects the new message; the release run has not been repeated since, so release 1.1 is not signed off.
+Release 1.1 is commit 4b7eea1. It adds to the layout of sign-off 06
+(ea26eae) the fault entry that expects the region check's new message, the
+clamp hazard proof (`make clamp-hazard`) with a planted fault, and the
+region checks' and capture proof's reading of the power netlist; no RTL,
+constraint or layout script of the patched block changed. Everything below
+ran in one clone of it, made fresh and left unchanged (`git status` clean),
+with `build/` a link to an empty folder. `make signoff` rebuilt release 1.0
+from its commit (DEF sum 0a12bec9..., equal to the released one), patched
+it, and reached the same DEF and GDS as sign-off 06 (checksums d0791c9d...
+and a97528ec...); the hand-off read-back passed 53 checks with no listed
+miss, and every own check passed. Its own sign-off run gave SIGNOFF PASS, 30
+checks passed with the record compared (23 of 23). The release run,
+`signoff run signoff/nbu.toml --release`, started beside it once the
+read-back was done, gave SIGNOFF PASS: 31 checks passed, all 12 planted
+faults caught with their expected messages, the record compared (23 of 23),
+setup +7.3 ps and hold +9.5 ps in its figures (`runs/eco-01.rst`, section
+Second release run).
+
+The release run before it, on a clean clone of 907eedc, gave SIGNOFF FAIL:
+the fault `region_clamp_open` was caught, since `make region-x` failed on
+the damaged netlist, but with the message of the testbench's new clamp
+check in place of the one its entry expected. The entry was updated for the
+run above.
 
 Open:
 
-- The release run: `faults` failed on the entry `region_clamp_open`, whose
-  check caught the damage with a new message; the entry is updated, and the
-  release run of the updated commit is still to be made. `make signoff` in
-  the same clean clone gave SIGNOFF PASS with the record compared.
 - The `rst_n` arc of release 1.0's Liberty view read 0.62 ps over the
   block's own check at 0 ps slew; its cause was not found. The patch changed
   the `rst_n` cone (the port's delay cell now drives a buffer and the shared
@@ -133,6 +146,9 @@ Known weaknesses:
   1 in the idle term), with the reason no test can see it (`doc/spec.rst`).
 - 1,362 hold cells remain, mostly on port inputs and scan hops between clock
   leaves (`runs/hold-01.rst`); 184 of them buy the 6 ps left for flat timing.
+- Sign-off's worst hold at FF moved between release 1.0 and 1.1 (func +9.4
+  to +10.3 ps, shift +10.1 to +9.5 ps) on paths that do not pass the patch,
+  such as the one from `eng2_req_cand[58]`; why was not examined.
 
 ## Release 1.0
 
