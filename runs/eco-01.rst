@@ -384,3 +384,55 @@ minutes (excerpt of its report)::
 All twelve planted faults were caught with their expected messages:
 ``region_clamp_open`` with the testbench's clamp check, and the new
 ``clamp_consensus_removed`` by ``clamp-hazard``. Release 1.1 is signed off.
+
+Hold at FF between the releases
+-------------------------------
+
+Sign-off's worst hold at FF moved between release 1.0 and release 1.1 on
+paths that do not pass the patch: func from +9.4 to +10.3 ps, shift from
++10.1 to +9.5 ps. The cause is the register that the port budgets count
+from, not a path.
+
+What was run: sign-off's ``slack`` check alone on release 1.0, in
+``build/release-1.0/src`` as ``make`` rebuilt it (``signoff run
+signoff/nbu.toml --only slack`` with an output folder of its own: PASS, 54 of
+54, hold +9.4 ps); the ``slack`` check of ``make signoff`` on release 1.1
+(commit 0be1edb, the same layout as 4b7eea1: hold +10.3 ps in func, +9.5 ps
+in shift); and, by hand, timer sessions set up as sign-off's fast-corner
+session (its database, its fast parasitics, its Liberty set, one corner
+loaded) that list each register's clock arrival midway between early and
+late, as the constraints' mean-arrival helper measures it. These sessions
+are not part of the repository; the layout router could not read sign-off's
+database, so they ran in the open timer that sign-off runs. Both sessions
+reproduced sign-off's choice of register and the 1.0 slack to 0.1 ps.
+
+- The worst shift hold is the same path in both releases,
+  ``eng2_req_cand[58]`` to ``engine[2].u_port.intake_cand_q[58]``, with the
+  same cells, the same data delays to 0.1 ps and the same capture clock
+  (252.5 ps). Only the input delay's reference changed: 1.0 counts from
+  ``u_scoreboard.engine_queue[6].cand_q[0][16]`` (early arrival 211.6 ps),
+  1.1 from ``u_region.engine[3].u_port.data_word_q[83]`` (211.1 ps).
+- In func, 1.0 counts from ``engine[0].u_port.queue_word_q[0][85]`` (early
+  211.0 ps, late 243.9 ps) and 1.1 from ``u_apb_regs.ctu_count_q[11]``
+  (212.6 and 242.3 ps). The same input path reads +9.4 ps in 1.0 and +11.0
+  ps in 1.1, so a scan hop inside the block, +10.3 ps, is now the worst.
+- The register nearest the mean midpoint changed because the mean moved by
+  0.004 ps (227.459 to 227.463 ps in shift, of 9,637 registers). A hundred
+  registers arrive later by more than 0.05 ps, at most by 1.1 ps
+  (``clamp_closed_q[1]`` and ``[3]``), and all lie below one clock net,
+  ``clknet_leaf_14_clk``. Its route is unchanged, but its extracted wire
+  capacitance rose from 15.4 to 16.2 fF: ``scripts/route_neighbours.py``
+  on the two DEFs shows that ``net46715``, which the patch rerouted after it
+  lost the four old shared-term gates as loads, now runs 14.2 um beside it on
+  the next M6 track (gap 0.064 um). It is the only clock net whose extracted
+  capacitance changed.
+- Candidates for the reference sit within 0.004 ps of the mean midpoint but
+  spread differently between early and late arrival, so a change of the
+  mean far below a picosecond moves the port hold budgets by up to 1.6 ps.
+  The project's own comparison above (``make patch-slacks``) saw no change
+  at the worst hold, since the flow loads both corners in one session and
+  picks the register nearest the mean at both.
+
+The 6 ps of hold that the routed repair leaves for flat timing at the chip
+level covers such moves; no fix was made. The same sensitivity holds for any
+later layout change that touches a clock net's neighbours.

@@ -147,8 +147,12 @@ Known weaknesses:
 - 1,362 hold cells remain, mostly on port inputs and scan hops between clock
   leaves (`runs/hold-01.rst`); 184 of them buy the 6 ps left for flat timing.
 - Sign-off's worst hold at FF moved between release 1.0 and 1.1 (func +9.4
-  to +10.3 ps, shift +10.1 to +9.5 ps) on paths that do not pass the patch,
-  such as the one from `eng2_req_cand[58]`; why was not examined.
+  to +10.3 ps, shift +10.1 to +9.5 ps) on paths that do not pass the patch.
+  The paths are unchanged; the port budgets count from another register,
+  because a rerouted net now runs beside one clock net and moved the mean
+  clock arrival by 0.004 ps, and the registers nearest the mean differ by up
+  to 1.6 ps in early arrival (`runs/eco-01.rst`, section Hold at FF between
+  the releases). The 6 ps left for flat timing covers it; no fix was made.
 
 ## Release 1.0
 
