@@ -385,6 +385,14 @@ All twelve planted faults were caught with their expected messages:
 ``region_clamp_open`` with the testbench's clamp check, and the new
 ``clamp_consensus_removed`` by ``clamp-hazard``. Release 1.1 is signed off.
 
+``make signoff`` ran again on commit 0be1edb (the records above, no design
+file changed) in a fresh build folder on a newly started machine: release
+1.0 rebuilt with its released DEF sum, the same final DEF and GDS
+(d0791c9d... and a97528ec...), the read-back 53 passed with no listed miss,
+every own check passed, and the sign-off run gave SIGNOFF PASS, 30 checks
+passed with the record compared (23 of 23), in 75 minutes. Its reports are
+the release 1.1 side of the section below.
+
 Hold at FF between the releases
 -------------------------------
 
