@@ -58,14 +58,10 @@ read_sdc -read_dir /opt/signoff constraints/nbu_func.sdc
 # Keep the clamps and the root gates
 # The clamps of the region's scan outputs see a constant 0 until the chains
 # are stitched, and a root gate's enable may fold to a constant.
-# The clamp control's cells carry a consensus term that optimization would
-# remove, so they are kept as the RTL instantiates them.
 set clamp_cells [get_cells -hierarchical *bit_clamp]
 set root_gates [get_cells -hierarchical *u_icg]
-set control_cells [get_cells -hierarchical u_iso_control*]
-puts "synth: keeping [llength $clamp_cells] clamp cells, [llength $control_cells] clamp control cells and [llength $root_gates] root clock gates"
+puts "synth: keeping [llength $clamp_cells] clamp cells and [llength $root_gates] root clock gates"
 set_dont_touch $clamp_cells
-set_dont_touch $control_cells
 set_dont_touch $root_gates
 
 # Build, with the stages that guide the equivalence check
