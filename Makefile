@@ -144,6 +144,9 @@ scan-isolation: $(BUILD)/sim/inputs.sum
 		if grep -q '^BENCH PASS' $(BUILD)/scan_isolation/run.log && ! grep -q 'BENCH FAIL' $(BUILD)/scan_isolation/run.log; then \
 			echo "scan-isolation: PASS"; else tail -n 5 $(BUILD)/scan_isolation/run.log; echo "scan-isolation: FAIL"; exit 1; fi
 
+# Release 1.1, an ECO on release 1.0's routed layout
+-include eco/eco1/eco.mk
+
 # Stages that other includes provide
 ifeq ($(wildcard model/murphi/model.mk),)
 model:
@@ -156,18 +159,38 @@ floorplan place:
 endif
 
 # Whole sign-off from a clean checkout
-# Every stage to the GDS and the hand-off views with their read-back, the
-# project's own checks on the final netlist and layout, the sign-off command
-# over all of it, then its reports into the hand-off.
-SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x region-scan capture-x capture-proof clamp-hazard
+# Release 1.0 to the GDS and the hand-off views with their read-back, and
+# the project's own checks that apply to it on its final netlist and layout;
+# then the same for release 1.1, the ECO on that layout; then the sign-off
+# command on both configurations side by side, and their reports into each
+# hand-off. Release 1.0 opens every clamp in scan mode, so the checks of
+# scan with the region off (region-scan, the capture proof with pwr_sw_iso
+# at 1, clamp-hazard and scan-isolation) belong to release 1.1 alone.
+SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x capture-x capture-proof
 SIGNOFF_LAYOUT_CHECKS = idle-power layout-figures
+SIGNOFF_CONFIGURATIONS = nbu nbu_eco1
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-build signoff-runs $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
 signoff:
-	@$(MAKE) --no-print-directory scan-isolation check-floorplan bumps gds routed-picture handoff handoff-check
-	@$(MAKE) --no-print-directory CHECK_NETLIST=$(BUILD)/pnr/final.v CHECK_RESULTS=$(BUILD)/checks-final \
+	@$(MAKE) --no-print-directory signoff-build
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_CONFIGURATIONS)) signoff-runs
+	@$(MAKE) --no-print-directory handoff-reports eco1-handoff-reports
+
+signoff-build:
+	@$(MAKE) --no-print-directory check-floorplan bumps gds routed-picture handoff handoff-check
+	@$(MAKE) --no-print-directory CHECK_NETLIST=$(BUILD)/pnr/final.v CHECK_RESULTS=$(BUILD)/checks-final CAPTURE_PROOF_HELD=0 \
 		$(SIGNOFF_NETLIST_CHECKS)
 	@$(MAKE) --no-print-directory CHECK_LAYOUT=$(BUILD)/pnr/final.def CHECK_RESULTS=$(BUILD)/checks-final \
 		$(SIGNOFF_LAYOUT_CHECKS)
-	signoff run signoff/nbu.toml --out $(BUILD)/signoff/nbu $(SIGNOFF_ARGS)
-	@$(MAKE) --no-print-directory handoff-reports
+	@$(MAKE) --no-print-directory eco1-signoff-build
+
+# Run the sign-off command on one configuration, with its log beside its folder
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
+
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS)): signoff-run-%:
+	@mkdir -p $(BUILD)/signoff
+	@echo "signoff: running signoff/$*.toml $(SIGNOFF_ARGS), log in $(BUILD)/signoff/$*.log"
+	@signoff run signoff/$*.toml --out $(BUILD)/signoff/$* $(SIGNOFF_ARGS) > $(BUILD)/signoff/$*.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|OPEN)' $(BUILD)/signoff/$*.log | sed 's/^/signoff $*: /'; \
+		tail -n 1 $(BUILD)/signoff/$*.log | sed 's/^/signoff $*: /'; \
+		exit $$status

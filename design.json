@@ -2,7 +2,6 @@
   "top": "nbu_top",
   "files": [
     "rtl/nbu_apb_regs.v",
-    "rtl/nbu_clamp_control.v",
     "rtl/nbu_clock_gate.v",
     "rtl/nbu_clock_mux.v",
     "rtl/nbu_ctu_ctrl.v",

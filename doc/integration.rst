@@ -39,8 +39,9 @@ placement and clock tree stay those of release 1.0. For you this means:
   clamp enable now passes the new shared gate. The combinational arcs from
   both ports to the clamped outputs are as many as in release 1.0 (1,610 from
   ``pwr_sw_iso``).
-* Every hand-off view is built again from the ECO's database. The LEF keeps
-  the outline and pins of release 1.0.
+* Every hand-off view is built again from the ECO's database, into
+  ``build/eco1/handoff`` (see Hand-off views). The LEF keeps the outline and
+  pins of release 1.0.
 
 The clock tree, the placement of every other cell and the routing of every
 net that the patch did not touch are those of release 1.0, so the figures in
@@ -75,9 +76,12 @@ unless this section gives a new one.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database into
-``build/handoff``, and ``make handoff-check`` reads them back (see Read-back
-below).
+Release 1.1 is the one to integrate. ``make eco1-handoff`` builds its views
+from the ECO's final database (``build/eco1/pnr/final.odb``) into
+``build/eco1/handoff`` and reads them back there, in the ECO's copy of the
+tree, with its constraints and UPF. ``make handoff`` and ``make
+handoff-check`` do the same for release 1.0 from ``build/pnr`` into
+``build/handoff`` (see Read-back below). ``make signoff`` builds both.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +127,7 @@ below).
        (``signoff/timing/MODE/CORNER/*.rpt``), and the IR report and voltage
        map of ``VDD``, ``VDD_SW`` and ``VSS`` (``signoff/ir/NET.log`` and
        ``NET.voltage.csv``). ``make signoff`` copies them after the sign-off
-       command through ``make handoff-reports``.
+       command through ``make handoff-reports`` and ``make eco1-handoff-reports``.
 
 Constraints
 ~~~~~~~~~~~
@@ -305,7 +309,8 @@ writing the model without it; its cause was not found, and the read-back
 kept the verdict as a listed miss in ``flow/handoff_misses.txt``. The patch
 of release 1.1 changed that cone: the port's delay cell now drives a buffer
 and the shared clamp gate. On release 1.1 the read-back passes 53 checks
-with no listed miss. The sampled setup and hold arcs lie within 0.16 ps at
+with no listed miss (its own list, ``eco/eco1/handoff_misses.txt``, is
+empty). The sampled setup and hold arcs lie within 0.16 ps at
 SS and 0.18 ps at FF, ``rst_n`` within 0.03 ps, and the clock-to-output arcs
 within 2.4 ps late and 3.1 ps early. The empty top reads -44.48 ps of setup
 at SS, against -16.87 ps in release 1.0, which is the growth of the

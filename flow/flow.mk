@@ -7,18 +7,7 @@ PNR_THREADS ?= 8
 PICTURE_TOOL ?= openroad -exit
 export PNR_RESULTS PNR_NETLIST PNR_SDC PNR_THREADS
 
-# Release 1.1 is a patch on the routed layout of release 1.0
-# That release is rebuilt from its own commit, and its DEF must match the
-# released one. With PNR_BASE empty, every stage runs from the netlist.
-RELEASE_BASE_COMMIT ?= cfb33a749485d720f5b3a71f60a106db57848282
-RELEASE_BASE_DEF_SUM ?= 0a12bec94627ed77d7141be40ce0a132
-RELEASE_BASE_THREADS ?= 8
-PNR_BASE ?= $(BUILD)/release-1.0
-PNR_BASE_RESULTS = $(PNR_BASE)/src/build/pnr
-export PNR_BASE_RESULTS
-
-
-.PHONY: floorplan place cts groute route eco patch final gds picture routed-picture floorplan-picture check-floorplan bumps
+.PHONY: floorplan place cts groute route eco final gds picture routed-picture floorplan-picture check-floorplan bumps
 
 floorplan: $(PNR_RESULTS)/floorplan.odb
 place: $(PNR_RESULTS)/place.odb $(PNR_RESULTS)/place_timing.rpt
@@ -26,7 +15,6 @@ cts: $(PNR_RESULTS)/cts.odb
 groute: $(PNR_RESULTS)/groute.odb
 route: $(PNR_RESULTS)/route.odb
 eco: $(PNR_RESULTS)/eco.odb
-patch: $(PNR_RESULTS)/patch.odb
 final: $(PNR_RESULTS)/final.def
 gds: $(PNR_RESULTS)/final.gds
 picture: $(PNR_RESULTS)/placed.png
@@ -77,7 +65,6 @@ define run_stage
 	@grep -E '^(Measured|Outline|Core|Macro band|Fence|Scan|Supplies|Placement:|Placement stage|Floorplan stage|Reports|Global route|Picture|wns|tns)' $(PNR_RESULTS)/$(3).log || true
 endef
 
-ifeq ($(PNR_BASE),)
 $(PNR_RESULTS)/floorplan.odb: $(PNR_RESULTS)/floorplan.sum
 	$(call run_stage,flow/floorplan.tcl,$(PNR),floorplan)
 
@@ -110,64 +97,6 @@ $(PNR_RESULTS)/eco.odb: $(PNR_RESULTS)/eco.sum $(PNR_RESULTS)/route.odb
 $(PNR_RESULTS)/final.def: $(PNR_RESULTS)/final.sum $(PNR_RESULTS)/eco.odb
 	$(call run_stage,flow/final.tcl,$(PNR),final)
 	@grep -E '^(Final)' $(PNR_RESULTS)/final.log
-
-else
-# Rebuild release 1.0 from its commit, to its final stage
-$(PNR_BASE)/base.sum: stamp-force
-	$(call content_stamp,,$(RELEASE_BASE_COMMIT) $(RELEASE_BASE_DEF_SUM) $(RELEASE_BASE_THREADS) $(TOOL_VERSIONS))
-
-$(PNR_BASE)/final.def: $(PNR_BASE)/base.sum
-	@echo "release 1.0: building commit $(RELEASE_BASE_COMMIT) in $(PNR_BASE)/src"
-	@rm -rf $(PNR_BASE)/src $@
-	@mkdir -p $(PNR_BASE)/src
-	@git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(PNR_BASE)/src
-	@env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u PNR_RESULTS -u PNR_NETLIST -u PNR_SDC -u PNR_OPTIONS \
-		$(MAKE) -C $(PNR_BASE)/src final PNR_THREADS=$(RELEASE_BASE_THREADS) > $(PNR_BASE)/build.log 2>&1 || \
-		{ tail -n 30 $(PNR_BASE)/build.log; echo "release 1.0: failed, see $(PNR_BASE)/build.log"; exit 1; }
-	@sum=$$(md5sum < $(PNR_BASE_RESULTS)/final.def | cut -d ' ' -f 1); \
-		if [ "$$sum" != "$(RELEASE_BASE_DEF_SUM)" ]; then \
-			echo "release 1.0: DEF sum $$sum, released $(RELEASE_BASE_DEF_SUM)"; exit 1; fi; \
-		echo "release 1.0: DEF sum $$sum, equal to the released one"
-	@cp $(PNR_BASE_RESULTS)/final.def $@
-
-# Take the floorplan and placement of release 1.0, which the patch keeps
-$(PNR_RESULTS)/floorplan.odb: $(PNR_BASE)/final.def
-	@mkdir -p $(@D)
-	@cp $(PNR_BASE_RESULTS)/floorplan.odb $(PNR_BASE_RESULTS)/floorplan.def $(@D)/
-
-$(PNR_RESULTS)/place.odb: $(PNR_BASE)/final.def $(PNR_RESULTS)/floorplan.odb
-	@mkdir -p $(@D)
-	@cp $(PNR_BASE_RESULTS)/place.odb $(PNR_BASE_RESULTS)/place.def $(PNR_BASE_RESULTS)/place.v $(@D)/
-
-$(PNR_RESULTS)/floorplan.def: $(PNR_RESULTS)/floorplan.odb
-	@test -f $@
-
-# Patch the clamp control into the routed layout of release 1.0
-patch_inputs := $(PNR_NETLIST) $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/patch.tcl scripts/clamp_patch.py
-$(eval $(call pnr_stamp_rule,patch,$(PNR)))
-
-$(PNR_RESULTS)/patch.odb: $(PNR_RESULTS)/patch.sum $(PNR_BASE)/final.def
-	@python3 scripts/clamp_patch.py $(PNR_NETLIST) $(PNR_RESULTS)/patch_cells.tcl
-	$(call run_stage,flow/patch.tcl,$(PNR),patch)
-	@grep -E '^Patch: (clamp paths|[0-9]+ (cells|fill|clamp|router|nets))' $(PNR_RESULTS)/patch.log | cut -c 1-160
-
-$(PNR_RESULTS)/final.def: $(PNR_RESULTS)/final.sum $(PNR_RESULTS)/patch.odb
-	$(call run_stage,flow/final.tcl,PNR_ROUTED=$(PNR_RESULTS)/patch.odb $(PNR),final)
-	@grep -E '^(Final)' $(PNR_RESULTS)/final.log
-
-# Compare every endpoint's slack with release 1.0, in every mode
-.PHONY: patch-slacks
-patch-slacks: $(PNR_RESULTS)/patch_slacks.txt
-$(PNR_RESULTS)/patch_slacks.txt: $(PNR_RESULTS)/final.def scripts/endpoint_slacks.tcl scripts/slack_compare.py
-	@echo "patch-slacks: timing release 1.0 and the patched layout"
-	@SLACKS_DB=$(PNR_BASE_RESULTS)/final.odb SLACKS_SPEF=$(PNR_BASE_RESULTS)/final.spef SLACKS_OUT=$(PNR_RESULTS)/slacks_1.0.tsv \
-		$(PNR) scripts/endpoint_slacks.tcl > $(PNR_RESULTS)/slacks_1.0.log 2>&1 || { tail -n 5 $(PNR_RESULTS)/slacks_1.0.log; exit 1; }
-	@SLACKS_DB=$(PNR_RESULTS)/final.odb SLACKS_SPEF=$(PNR_RESULTS)/final.spef SLACKS_OUT=$(PNR_RESULTS)/slacks_final.tsv \
-		$(PNR) scripts/endpoint_slacks.tcl > $(PNR_RESULTS)/slacks_final.log 2>&1 || { tail -n 5 $(PNR_RESULTS)/slacks_final.log; exit 1; }
-	@python3 scripts/slack_compare.py $(PNR_RESULTS)/slacks_1.0.tsv $(PNR_RESULTS)/slacks_final.tsv --worst 20 > $@.new
-	@mv $@.new $@
-	@cat $@
-endif
 
 # Stream the final database with the kit's cell layouts
 $(PNR_RESULTS)/final.gds: $(PNR_RESULTS)/gds.sum $(PNR_RESULTS)/final.def

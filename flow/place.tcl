@@ -108,5 +108,4 @@ report_design_area
 write_db $results_dir/place.odb
 write_def $results_dir/place.def
 write_verilog $results_dir/place.v
-write_verilog -include_pwr_gnd $results_dir/place_pg.v
 puts "Placement stage took [expr {[clock seconds] - $stage_start}] s, global placement [expr {$global_done - $stage_start}] s"

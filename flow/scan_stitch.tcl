@@ -112,9 +112,8 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
         lappend open_outputs $index
     }
 }
-# A scan clamp that the region does not need carries an always-on chain
-# That chain's output reads 0 in scan mode with pwr_sw_iso at 1, so the
-# block has exactly as many scan clamps as region chains to avoid it.
+# A scan clamp that the region does not need carries an always-on chain,
+# which is safe because scan mode holds every clamp open
 set region_chains [expr {min($best_region_chains, [llength $clamped_outputs])}]
 puts "Scan: [llength $clamped_outputs] scan outputs leave through clamps (bits $clamped_outputs), the fence needs $best_region_chains chains"
 if {$region_chains == 0} {

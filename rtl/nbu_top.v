@@ -371,17 +371,8 @@ module nbu_top #(
     clamp_closed_q <= {10{core_rst | iso_sync | (hold_count_q != 2'd0)}};
   end
 
-  // Close the clamps from the raw pins while rst_n is low, before any clock
-  // edge; in scan mode the clamps follow the pwr_sw_iso port
-  nbu_clamp_control #(
-    .WIDTH(10)
-  ) u_iso_control (
-    .clamp_closed_q(clamp_closed_q),
-    .pwr_sw_iso(pwr_sw_iso),
-    .rst_n(rst_n),
-    .scan_mode(scan_mode),
-    .clamp_n(clamp_n)
-  );
+  // Close the clamps from the raw pins while rst_n is low, before any clock edge
+  assign clamp_n = ~((clamp_closed_q | {10{pwr_sw_iso & ~rst_n}}) & {10{~scan_mode}});
 
   // Gather the engine pins
   assign req_valid = {eng7_req_valid, eng6_req_valid, eng5_req_valid, eng4_req_valid, eng3_req_valid, eng2_req_valid, eng1_req_valid, eng0_req_valid};

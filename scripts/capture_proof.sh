@@ -13,6 +13,11 @@ folder=$3
 damage=$4
 shift 5
 timeout_seconds=${CAPTURE_PROOF_TIMEOUT:-1800}
+held=${CAPTURE_PROOF_HELD:-0 1}
+case "$held" in
+  0|1|"0 1") ;;
+  *) echo "capture-proof: FAIL (CAPTURE_PROOF_HELD is '$held', not 0, 1 or '0 1')"; exit 1 ;;
+esac
 script=$(dirname "$0")/capture_proof.tcl
 mkdir -p "$folder"
 
@@ -62,18 +67,21 @@ fi
 # List the cells on VDD_SW from the power netlist, for the proof at 1
 # A damaged copy keeps every instance of the netlist, so the list holds.
 rm -f "$folder/switched_cells.txt"
-python3 "$(dirname "$0")/supply_cells.py" "$supply" "$netlist" "$folder/switched_cells.txt" \
-  > "$folder/supply_cells.log" 2>&1
-status=$?
-sed 's/^supply-cells:/capture-proof:/' "$folder/supply_cells.log"
-if [ "$status" != 0 ] || [ ! -s "$folder/switched_cells.txt" ]; then
-  echo "capture-proof: FAIL (no list of VDD_SW cells from $supply)"
-  exit 1
+if [ "$held" != "${held#*1}" ]; then
+  python3 "$(dirname "$0")/supply_cells.py" "$supply" "$netlist" "$folder/switched_cells.txt" \
+    > "$folder/supply_cells.log" 2>&1
+  status=$?
+  sed 's/^supply-cells:/capture-proof:/' "$folder/supply_cells.log"
+  if [ "$status" != 0 ] || [ ! -s "$folder/switched_cells.txt" ]; then
+    echo "capture-proof: FAIL (no list of VDD_SW cells from $supply)"
+    exit 1
+  fi
 fi
 
-# Prove the netlist with pwr_sw_iso held at 0, then at 1
+# Prove the netlist with pwr_sw_iso held at each value asked, 0 and 1 by default
+# Release 1.0 opens every clamp in scan mode, so only 0 applies to it.
 failed=""
-for isolation in 0 1; do
+for isolation in $held; do
   echo "capture-proof: proving $netlist with pwr_sw_iso held at $isolation"
   step_folder=$folder/pwr_sw_iso_$isolation
   if ! run_step "$netlist" "" "$isolation" "$step_folder" "$step_folder/proof.log" "PASS" "$@"; then

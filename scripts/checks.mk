@@ -60,10 +60,13 @@ capture-x: gate-models
 # With CAPTURE_PROOF_DAMAGE set to a wrapper instance (u_leftstore.u_column),
 # a copy without that wrapper's scan-mode gating is proved instead, which
 # must fail.
+# Release 1.0 opens every clamp in scan mode, so its proof holds pwr_sw_iso
+# at 0 alone (CAPTURE_PROOF_HELD=0).
 CAPTURE_PROOF_DAMAGE ?=
+CAPTURE_PROOF_HELD ?= 0 1
 capture-proof:
 	$(check_netlist_present)
-	@sh scripts/capture_proof.sh $(CHECK_NETLIST) $(CHECK_SUPPLY_NETLIST) \
+	@CAPTURE_PROOF_HELD="$(CAPTURE_PROOF_HELD)" sh scripts/capture_proof.sh $(CHECK_NETLIST) $(CHECK_SUPPLY_NETLIST) \
 		$(CHECK_RESULTS)/capture_proof$(if $(CAPTURE_PROOF_DAMAGE),_damaged) "$(CAPTURE_PROOF_DAMAGE)" -- $(PNR)
 
 # Prove by ternary simulation in the timer that no clamp enable can glitch as

@@ -195,20 +195,6 @@ sources.VDD_SW = [
     ["M9", 200.436, 119.000], ["M9", 200.436, 125.000], ["M9", 200.436, 131.000],
 ]
 
-# Release 1.1 is the clamp control patched into the routed layout of release 1.0
-# The removed cells are the patch stage's own record (build/pnr/patch.log):
-# the ten old clamp-control gates and the six gates of their shared terms
-# left without a load.
-[frozen]
-start = "build/release-1.0/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "_08150_", "_08152_", "_08149_", "_08151_", "_08218_", "_08506_",
-    "_11427_", "_08551_", "_11453_", "_08186_", "rebuffer46504", "_08217_",
-    "rebuffer46503", "_08145_", "remap46020", "rebuffer43957",
-]
-reason = "the patch removes the ten AO21 gates that drove clamp_n and the six gates of their shared terms that no other cell reads; no other cell moves or goes"
-
 # Own checks, each planted with a damage that it must catch
 # Each build damages a built file in place in the sign-off command's copy,
 # so that the same command passes on a clean copy. check-floorplan and bumps
@@ -243,16 +229,16 @@ release = true
 name = "region_clamp_open"
 build = "python3 tests/faults/netlist_faults.py open-clamp --port eng5_req_ready build/pnr/final.v build/pnr/final.v"
 command = "make region-x CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/region_x SIM_THREADS=4"
-says = "clamped output of the region not 0"
+says = "port 5 drives an unknown value"
 needs = ["build/pnr/final.v", "build/pnr/final_pg.v"]
 release = true
 
 [[fault]]
 name = "left_store_gating_removed"
 build = "PNR_THREADS=4 sh tests/faults/capture_gating.sh build/pnr/final.v build/pnr/final.v u_leftstore.u_column"
-command = "make capture-proof CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/capture_proof PNR_THREADS=4"
+command = "make capture-proof CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/capture_proof CAPTURE_PROOF_HELD=0 PNR_THREADS=4"
 says = "reached from SRAM read data"
-needs = ["build/pnr/final.v", "build/pnr/final_pg.v"]
+needs = ["build/pnr/final.v"]
 release = true
 
 [[fault]]
@@ -285,28 +271,4 @@ build = "python3 tests/faults/layout_faults.py move-strap --net VDD --shift 1.0 
 command = "make bumps -o build/pnr/floorplan.odb"
 says = "bumps: FAIL"
 needs = ["build/pnr/floorplan.def"]
-release = true
-
-[[fault]]
-name = "scan_clamps_open"
-build = "python3 tests/faults/netlist_faults.py open-scan-clamps --supply build/pnr/final_pg.v build/pnr/final.v build/pnr/final.v"
-command = "make region-scan CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/region_scan SIM_THREADS=4"
-says = "clamp outputs not at 0 at start"
-needs = ["build/pnr/final.v", "build/pnr/final_pg.v"]
-release = true
-
-[[fault]]
-name = "scan_clamps_open_proof"
-build = "python3 tests/faults/netlist_faults.py open-scan-clamps --supply build/pnr/final_pg.v build/pnr/final.v build/pnr/final.v"
-command = "make capture-proof CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/capture_proof_isolation PNR_THREADS=4"
-says = "inputs outside the region reached from VDD_SW cells"
-needs = ["build/pnr/final.v", "build/pnr/final_pg.v"]
-release = true
-
-[[fault]]
-name = "clamp_consensus_removed"
-build = "python3 tests/faults/netlist_faults.py cut-consensus build/pnr/final.v build/pnr/final.v"
-command = "make clamp-hazard CHECK_NETLIST=build/pnr/final.v CHECK_RESULTS=build/faults/clamp_hazard PNR_THREADS=2"
-says = "clamp-hazard: failed: both open"
-needs = ["build/pnr/final.v"]
 release = true

@@ -479,43 +479,6 @@ module nbu_tb;
     check_idle();
   endfunction
 
-  // Clamped outputs of the region at the ports
-  // scan_out[15:11] are the outputs of the region's chains.
-  logic [3:0][199:0] region_engine_outputs;
-
-  for (genvar n = 4; n < PORTS; n++) begin : clamped_engine
-    assign region_engine_outputs[n - 4] = {req_ready[n], rsp_valid[n], rsp_kind[n], rsp_id[n], rsp_data[n]};
-  end
-
-  int scan_closed_checks = 0;
-
-  // Decide whether the clamps must be closed now. In scan mode they follow
-  // pwr_sw_iso at once, and while rst_n is low pwr_sw_iso closes them
-  // directly. Otherwise the clamp registers have closed them 4 cycles after
-  // pwr_sw_iso rose.
-  function automatic bit clamps_must_close();
-    if (pwr_sw_iso !== 1'b1)
-      return 0;
-    return scan_mode === 1'b1 || rst_n === 1'b0 || isolation_high >= 4;
-  endfunction
-
-  function automatic void check_clamps(string when);
-    if (cycle == 0 || !clamps_must_close())
-      return;
-    if (scan_mode === 1'b1)
-      scan_closed_checks++;
-    if (region_engine_outputs !== '0 || scan_out[15:11] !== 5'd0)
-      fail($sformatf("clamped output of the region not 0 %s (scan_mode %b, rst_n %b, pwr_sw_iso %b, scan_out %h)",
-                     when, scan_mode, rst_n, pwr_sw_iso, scan_out));
-  endfunction
-
-  // Check the clamps 1 ps after every clk edge and every change
-  always @(posedge clk or negedge clk)
-    #0.001 check_clamps("at a clk edge");
-
-  always @(region_engine_outputs or scan_out or pwr_sw_iso or scan_mode or rst_n)
-    #0.001 check_clamps("after a change");
-
   // Judge both idle outputs in every cycle. pwr_sw_idle is seen here, and
   // STATUS bit 0 is kept for the reads that sample it.
   function automatic bit region_moving();

@@ -81,7 +81,7 @@ def main():
 
     # Describe each pin by the signal it takes
     lines = ["# Clamp control cells of the synthesized netlist, by the signals they take",
-             f"# Written by scripts/clamp_patch.py from {arguments.netlist}",
+             f"# Written by eco/eco1/clamp_patch.py from {arguments.netlist}",
              "set patch_cells {"]
     enables = 0
     for name in inside:

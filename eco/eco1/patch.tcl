@@ -1,6 +1,7 @@
 # Clamp control patch on the release 1.0 layout
 
-set flow_dir [file dirname [info script]]
+# Run from the root of the patched copy, whose layout scripts are release 1.0's
+set flow_dir flow
 source $flow_dir/settings.tcl
 source $flow_dir/supply.tcl
 source $flow_dir/electrical.tcl
