@@ -162,18 +162,22 @@ endif
 # Release 1.0 to the GDS and the hand-off views with their read-back, and
 # the project's own checks that apply to it on its final netlist and layout;
 # then the same for release 1.1, the ECO on that layout; then the sign-off
-# command on both configurations side by side, and their reports into each
-# hand-off. Release 1.0 opens every clamp in scan mode, so the checks of
+# command on both configurations, and their reports into each hand-off. Release 1.0 opens every clamp in scan mode, so the checks of
 # scan with the region off (region-scan, the capture proof with pwr_sw_iso
 # at 1, clamp-hazard and scan-isolation) belong to release 1.1 alone.
 SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x capture-x capture-proof
 SIGNOFF_LAYOUT_CHECKS = idle-power layout-figures
 SIGNOFF_CONFIGURATIONS = nbu nbu_eco1
 SIGNOFF_ARGS ?=
+
+# Run the configurations one at a time unless asked
+# Two sign-off runs side by side took up to 45.5 GB together, and with four
+# at once the kernel stopped one for want of memory on a 47 GB machine.
+SIGNOFF_JOBS ?= 1
 .PHONY: signoff signoff-build signoff-runs $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
 signoff:
 	@$(MAKE) --no-print-directory signoff-build
-	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_CONFIGURATIONS)) signoff-runs
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-runs
 	@$(MAKE) --no-print-directory handoff-reports eco1-handoff-reports
 
 signoff-build:

@@ -332,6 +332,15 @@ which left the block's worst slack unchanged and moved the CTU input paths by
 Pins
 ----
 
+.. figure:: images/floorplan.png
+   :width: 100%
+
+   The 13 SRAM macros (blue), the switched region's fence (orange hatch)
+   and its VDD_SW straps on M9 (green) among the VDD and VSS straps, and the
+   signal pins (red) on all four edges, 260.82 x 173.88 um. Drawn by ``make
+   floorplan-picture`` from the final DEF of release 1.0; the picture drawn
+   from release 1.1's is the same file.
+
 .. list-table::
    :header-rows: 1
 

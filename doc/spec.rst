@@ -34,6 +34,21 @@ clamp registers to the pins of engines 4 to 7, which were once the worst
 paths in ``func``. With the placement frozen only sizing can recover them, so
 they are timed at the first placement of the patch.
 
+The tree holds release 1.0: its RTL, testbench, design file, constraints,
+UPF, synthesis script and layout scripts, so that ``make`` rebuilds the 1.0
+database with its released DEF checksum. Release 1.1 is ECO 1. Its changes
+to the RTL, testbench, design file, UPF, scan shift constraints and
+synthesis script are patches (``eco/eco1/*.patch`` and
+``tools/synth_eco1.patch``), which ``make eco1-tree`` applies to a copy of
+the tree in ``build/eco1/src``. The ECO stage (``eco/eco1/patch.tcl``) runs
+in that copy on the routed database of release 1.0 in ``build/pnr``, and
+writes release 1.1's layout and views under ``build/eco1``.
+``signoff/nbu_eco1.toml`` signs it off with the block's limits, a
+``[frozen]`` table that starts from ``build/pnr/final.def``, and goals on the
+ECO's size: no cell of release 1.0 moved or resized, at most 24 cells added,
+20 removed and 60 nets rerouted. This specification describes release 1.1,
+and says where release 1.0 differs.
+
 Units
 -----
 
@@ -961,8 +976,11 @@ longest latency of the fetch and late-word paths over every run. Their goals
 are given in sections Pipelines and latency and Credits and throughput.
 
 The project's own scripts cover what the sign-off command does not measure.
-``make signoff`` runs all of them on the final netlist and layout, after
-every stage of the flow and before the sign-off command.
+``make signoff`` runs them on the final netlist and layout of each release,
+after every stage of the flow and before the sign-off command. Release 1.0
+opens every clamp in scan mode, so ``region-scan``, ``clamp-hazard`` and the
+capture proof with ``pwr_sw_iso`` held at 1 apply to release 1.1 alone, which
+``make eco1-checks`` runs in the ECO's copy of the tree.
 
 .. list-table::
    :header-rows: 1
@@ -1032,8 +1050,8 @@ insertion delay at the port registers are measured by the sign-off command's
 is flat, so flat timing across a hierarchy does not apply.
 
 ``region-x``, ``region-scan`` and ``capture-proof`` take the VDD_SW cells
-from the power netlist of the same layout (``final_pg.v``, or
-``place_pg.v`` after placement), not from instance names: the repair and
+from the power netlist of the same layout (``final_pg.v``), not from
+instance names: the repair and
 clock tree steps put buffers, hold cells, scan-enable and clock tree leaves
 inside the fence whose names do not say so. Each check fails when an
 instance of the netlist is missing from the power netlist, when a supply pin

@@ -275,3 +275,15 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - same DEF and GDS as sign-off 06; 12 of 12 planted faults caught
      - eco-01.rst
+   * - sign-off 07, ECO 1
+     - a7e01b7, working tree
+     - release 1.0 from the tree and release 1.1 as ECO 1, both from an empty
+       build; the whole sign-off run on both configurations with --record:
+       SIGNOFF PASS on both
+     - +16.4 (1.0), +7.3 (1.1) (sign-off)
+     - 0
+     - +9.4 (1.0), +9.5 (1.1) (FF, worst of all modes)
+     - not kept
+     - 0 router, 0 DRC
+     - the released DEF of 1.0; the DEF and GDS of 1.1 as at 4b7eea1
+     - eco-01.rst

@@ -3,13 +3,17 @@ ECO 01: clamp control in scan mode, release 1.1
 
 Release 1.1 changes one rule: in scan mode the isolation clamps follow the
 ``pwr_sw_iso`` port, where release 1.0 opened them. The change is an ECO on
-the routed database of release 1.0, not a new layout. ``make`` rebuilds
-release 1.0 from its commit (cfb33a7) into ``build/release-1.0`` and stops
-unless its DEF checksum is the released one (0a12bec9...). The patch stage
-(``flow/patch.tcl``) then works on that database, and the final stage, the
-GDS merge and the hand-off views follow as before. Every figure below comes
-from ``make final patch-slacks`` on 8 threads of the layout of commit
-ea26eae, unless a sign-off run is named.
+the routed database of release 1.0, not a new layout. Up to commit
+f243895, ``make`` rebuilt release 1.0 from its commit (cfb33a7) into
+``build/release-1.0`` and stopped unless its DEF checksum was the released
+one (0a12bec9...). The patch stage (``flow/patch.tcl``, now
+``eco/eco1/patch.tcl``) then worked on that database, and the final stage,
+the GDS merge and the hand-off views followed as before. Since commit
+a7e01b7 the tree is release 1.0 itself and release 1.1 is ECO 1, a patch
+applied to a copy of it (section Release 1.1 kept as ECO 1); the sections
+before that one keep the names of their time. Every figure below comes from
+``make final patch-slacks`` on 8 threads of the layout of commit ea26eae,
+unless a sign-off run is named.
 
 Patch
 -----
@@ -444,3 +448,152 @@ reproduced sign-off's choice of register and the 1.0 slack to 0.1 ps.
 The 6 ps of hold that the routed repair leaves for flat timing at the chip
 level covers such moves; no fix was made. The same sensitivity holds for any
 later layout change that touches a clock net's neighbours.
+
+Release 1.1 kept as ECO 1
+-------------------------
+
+Up to commit f243895, release 1.1 changed the RTL, testbench, design file,
+UPF, scan shift constraints, synthesis script and sign-off configuration in
+place, and ``make`` rebuilt release 1.0 from an older commit. Since commit
+a7e01b7 the tree is release 1.0 again (its locked RTL, testbench,
+constraints, UPF, synthesis and layout scripts, and ``signoff/nbu.toml``
+with its nine planted faults and its read-back miss), and release 1.1 is
+ECO 1:
+
+- six patches, ``eco/eco1/{rtl,tb,design,upf,constraints}.patch`` and
+  ``tools/synth_eco1.patch``, made from the release 1.1 files of commit
+  f243895 against those of release 1.0, which ``make eco1-tree`` applies in
+  order to a copy of the tree in ``build/eco1/src``, stopping on one that
+  does not apply. Applied to release 1.0's files they give release 1.1's,
+  byte for byte. ``scripts/tree_design.py`` then writes
+  ``build/eco1/design.json``, the copy's design file with every path named
+  from the project's root, since the sign-off command resolves them there;
+- the ECO stage, ``eco/eco1/patch.tcl`` and ``eco/eco1/clamp_patch.py``,
+  run in the copy on ``build/pnr/final.odb``, the tree's own routed
+  database, with the final stage, GDS, picture, hand-off views and own
+  checks of release 1.1 under ``build/eco1``. The copy reads its own list of
+  read-back misses, ``eco/eco1/handoff_misses.txt``, which is empty;
+- ``signoff/nbu_eco1.toml``, which includes the locked ECO limits, reads the
+  copy, keeps ``[frozen]`` from ``build/pnr/final.def`` with the 16 removed
+  cells, sets the ECO's goals on the frozen figures and plants twelve faults,
+  whose checks run in the copy (``make eco1-check``).
+
+The change is one of form: both layouts were built again from an empty
+``build/`` in the working tree and came out as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Release 1.0 (``make gds``)
+     - Release 1.1 (``make eco1``)
+   * - Final DEF, md5
+     - 0a12bec94627ed77d7141be40ce0a132, the released sum
+     - d0791c9d92d4bef093af89148a7c4ef7, as at 4b7eea1
+   * - GDS, md5
+     - 98f0c4dd12027383a10cf316917c3869
+     - a97528ec21608888109ae8f8d617afa6, as at 4b7eea1
+   * - Routed picture
+     - not drawn for release 1.0
+     - the committed ``doc/images/routed.png``, byte for byte
+   * - Hand-off read-back
+     - 52 passed, 2 listed misses (the ``rst_n`` arc), as in release 1.0
+     - see the sign-off runs below
+   * - Time, 8 threads
+     - 11 minutes from the RTL
+     - 4 minutes from the synthesized netlist (patch, final, GDS)
+
+The patch stage printed the lines of sign-off 06: 14 cells added and 16
+removed, 18 added in all with 38 fill cells under them, clamp paths at
++14.2, -1.1 and +12.6 ps at the three points, 36 nets routed again and no
+router marker. Release 1.0's placement script does not write the placed
+power netlist (``place_pg.v``) that commit 4b7eea1 added, so CI now runs on
+the placed netlist only the checks that need none: ``scan-shift``,
+``xcheck``, ``netlist-bench`` and the capture proof with ``pwr_sw_iso`` at 0.
+``capture-proof`` takes ``CAPTURE_PROOF_HELD=0`` for release 1.0, which
+opens every clamp in scan mode, and ``make signoff`` runs ``region-scan``,
+``clamp-hazard``, ``scan-isolation`` and the proof at 1 on release 1.1 alone.
+
+ECO checks on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's configuration takes its design file and synthesized netlist from
+``[vars]``, so that each can be swapped for release 1.0's with ``-D``.
+Both runs were meant to fail, and did:
+
+- ``signoff run signoff/nbu_eco1.toml -D
+  design_file=build/eco1/design_rtl_1.0.json --only bench``, the ECO's
+  testbench on release 1.0's RTL (``make eco1-design-rtl-1.0``): FAIL, 15 of
+  16 items passed. The region run stopped at three errors of the clamp
+  check, the first ``clamped output of the region not 0 after a change
+  (scan_mode 1, rst_n 1, pwr_sw_iso 1, scan_out 0000)``.
+- ``signoff run signoff/nbu_eco1.toml -D
+  synth_netlist=build/synth/nbu_top.v --only gatesim,equiv``, release 1.0's
+  synthesized netlist against the ECO's final one: ``equiv`` FAIL, 800 of
+  1,637 outputs and 2,286 of 9,639 registers' next states differ (the
+  outputs of engines 4 to 7 first).
+
+The same run's ``gatesim`` and a run of ``rtl`` on release 1.0's RTL were
+stopped before they ended: four sign-off runs side by side (two with
+``--record``, the CI run and this one) took the machine's 47 GB, and the
+kernel stopped one of the record runs. Both are run again below.
+
+Sign-off of both levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off 07 is ``signoff run CONFIG --record`` on both configurations, side
+by side, in the working tree of commit a7e01b7 with both layouts built from
+an empty ``build/`` as above. Together the two runs took up to 45.5 GB, so
+``make signoff`` now runs them one after the other unless ``SIGNOFF_JOBS=2``
+is given.
+
+::
+
+    SIGNOFF PASS nbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nbu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        15 of 15 items passed
+            cells_moved 0 (at most 0), cells_resized 0 (at most 0), cells_added 18 (at most 24),
+            cells_removed 16 (at most 20), nets_rerouted 40 (at most 60)
+
+The record of release 1.0 came out as the one that release 1.0 committed
+(sign-off 05): every figure of ``runs/signoff.csv`` under ``nbu`` is the same,
+setup +16.4 ps at SS, hold +9.4 ps at FF. That of release 1.1, now under
+``nbu_eco1``, is the one recorded before under ``nbu``: setup +7.3 ps, hold
++9.5 ps, power 87.7 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup at SS, func, func_swoff, shift
+     - +16.4 ps, +16.4 ps, +5.47 ns
+     - +7.3 ps, +16.4 ps, +5.47 ns
+   * - Hold at FF, func, shift
+     - +9.4 ps, +10.1 ps
+     - +10.3 ps, +9.5 ps
+   * - Clock latency, skew, port register skew at SS
+     - 379, 48.2, 27.5 ps
+     - 379, 48.2, 27.5 ps
+   * - IR drop, VDD, VDD_SW, VSS
+     - 1.40%, 1.69%, 1.95%
+     - 1.40%, 1.69%, 1.95%
+   * - Power at SS
+     - 87.7 mW
+     - 87.7 mW
+   * - Synthesized, placed cells
+     - 43,298, 54,304
+     - 43,202, 54,306
+
+The project's own checks passed on both releases in the same working tree:
+on release 1.0 ``check-floorplan``, ``bumps``, the hand-off read-back (52
+passed, 2 listed misses), ``scan-shift``, ``xcheck``, ``netlist-bench``,
+``region-x``, ``capture-x``, ``capture-proof`` at 0, ``idle-power`` (12.9%)
+and ``layout-figures``; on release 1.1 the read-back (53 passed, no listed
+miss), ``scan-isolation``, the same netlist and layout checks with
+``region-scan``, ``capture-proof`` at 0 and at 1 and ``clamp-hazard``, and
+``eco1-bumps``. The fault ``region_clamp_open`` of ``signoff/nbu.toml``,
+planted by hand on release 1.0's netlist, still fails ``region-x`` with its
+expected message (``port 5 drives an unknown value``).

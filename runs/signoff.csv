@@ -7,16 +7,37 @@ nbu,bench_request_latency_cycles,4
 nbu,bench_swoff_words_per_kcycle,984
 nbu,bench_workload_end_ns,12142
 nbu,bench_workload_start_ns,3660
-nbu,cell_area_um2,7932.6
+nbu,cell_area_um2,7932.41
 nbu,core_area_um2,43125.9
 nbu,die_area_um2,45351.4
-nbu,excepted_endpoints,9582
-nbu,exceptions,18
-nbu,hold_slack_ns,0.009488
-nbu,max_delays_ns,10.909
+nbu,excepted_endpoints,5362
+nbu,exceptions,16
+nbu,hold_slack_ns,0.009436
+nbu,max_delays_ns,0.909
 nbu,period_ns,0.909
-nbu,power_mw,87.6694
-nbu,setup_slack_ns,0.007326
-nbu,synth_cells,43202
-nbu,timed_endpoints,69909
-nbu,wire_length_um,843081
+nbu,power_mw,87.6686
+nbu,setup_slack_ns,0.016404
+nbu,synth_cells,43298
+nbu,timed_endpoints,69908
+nbu,wire_length_um,842898
+nbu_eco1,bench_context_words_per_kcycle,985
+nbu_eco1,bench_forward_latency_cycles,4
+nbu_eco1,bench_idle_end_ns,4938
+nbu_eco1,bench_idle_start_ns,2211
+nbu_eco1,bench_request_latency_cycles,4
+nbu_eco1,bench_swoff_words_per_kcycle,984
+nbu_eco1,bench_workload_end_ns,12142
+nbu_eco1,bench_workload_start_ns,3660
+nbu_eco1,cell_area_um2,7932.6
+nbu_eco1,core_area_um2,43125.9
+nbu_eco1,die_area_um2,45351.4
+nbu_eco1,excepted_endpoints,9582
+nbu_eco1,exceptions,18
+nbu_eco1,hold_slack_ns,0.009488
+nbu_eco1,max_delays_ns,10.909
+nbu_eco1,period_ns,0.909
+nbu_eco1,power_mw,87.6694
+nbu_eco1,setup_slack_ns,0.007326
+nbu_eco1,synth_cells,43202
+nbu_eco1,timed_endpoints,69909
+nbu_eco1,wire_length_um,843081
