@@ -171,8 +171,8 @@ SIGNOFF_CONFIGURATIONS = nbu nbu_eco1
 SIGNOFF_ARGS ?=
 
 # Run the configurations one at a time unless asked
-# Two sign-off runs side by side took up to 45.5 GB together, and with four
-# at once the kernel stopped one for want of memory on a 47 GB machine.
+# Two sign-off runs side by side took up to 46.5 GB of a 47 GB machine, and
+# the kernel stopped one of them for want of memory when other jobs ran too.
 SIGNOFF_JOBS ?= 1
 .PHONY: signoff signoff-build signoff-runs $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
 signoff:

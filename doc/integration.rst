@@ -71,7 +71,9 @@ unless this section gives a new one.
        unknown while both sources close the clamps and while both open them
      - passes; fails on release 1.0 while both close
    * - Sign-off
-     - SIGNOFF PASS with 29 checks passed (sign-off 06)
+     - SIGNOFF PASS with 29 checks passed (sign-off 06); the release run of
+       its own configuration, ``signoff/nbu_eco1.toml``, from a clean clone
+       of commit 913ddef: SIGNOFF PASS, 31 checks passed
 
 Hand-off views
 --------------

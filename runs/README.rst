@@ -287,3 +287,16 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - the released DEF of 1.0; the DEF and GDS of 1.1 as at 4b7eea1
      - eco-01.rst
+   * - release 1.0 and 1.1, ECO 1
+     - 913ddef, clean clone
+     - make signoff SIGNOFF_JOBS=2: both layouts and all own checks, nbu
+       SIGNOFF PASS (record compared), the nbu_eco1 run killed for want of
+       memory; then both release runs: SIGNOFF PASS, 30 and 31 checks
+       passed
+     - +16.4 (1.0), +7.3 (1.1) (sign-off)
+     - 0
+     - +9.4 (1.0), +9.5 (1.1) (FF, worst of all modes)
+     - not kept
+     - 0 router, 0 DRC
+     - released DEF and GDS of both; 9 of 9 and 12 of 12 planted faults caught
+     - eco-01.rst

@@ -491,14 +491,14 @@ The change is one of form: both layouts were built again from an empty
      - 0a12bec94627ed77d7141be40ce0a132, the released sum
      - d0791c9d92d4bef093af89148a7c4ef7, as at 4b7eea1
    * - GDS, md5
-     - 98f0c4dd12027383a10cf316917c3869
+     - 98f0c4dd12027383a10cf316917c3869, as at cfb33a7
      - a97528ec21608888109ae8f8d617afa6, as at 4b7eea1
    * - Routed picture
      - not drawn for release 1.0
      - the committed ``doc/images/routed.png``, byte for byte
    * - Hand-off read-back
      - 52 passed, 2 listed misses (the ``rst_n`` arc), as in release 1.0
-     - see the sign-off runs below
+     - 53 passed, no listed miss, as at 4b7eea1
    * - Time, 8 threads
      - 11 minutes from the RTL
      - 4 minutes from the synthesized netlist (patch, final, GDS)
@@ -519,7 +519,7 @@ ECO checks on release 1.0
 
 The ECO's configuration takes its design file and synthesized netlist from
 ``[vars]``, so that each can be swapped for release 1.0's with ``-D``.
-Both runs were meant to fail, and did:
+Each run was meant to fail, and did:
 
 - ``signoff run signoff/nbu_eco1.toml -D
   design_file=build/eco1/design_rtl_1.0.json --only bench``, the ECO's
@@ -533,10 +533,41 @@ Both runs were meant to fail, and did:
   1,637 outputs and 2,286 of 9,639 registers' next states differ (the
   outputs of engines 4 to 7 first).
 
-The same run's ``gatesim`` and a run of ``rtl`` on release 1.0's RTL were
-stopped before they ended: four sign-off runs side by side (two with
-``--record``, the CI run and this one) took the machine's 47 GB, and the
-kernel stopped one of the record runs. Both are run again below.
+- ``--only gatesim`` with the same swap: FAIL, 23 of 24 items passed. The
+  region run fails on release 1.0's synthesized netlist from all four starts
+  (three random seeds and all ones), stopped at three errors.
+- ``-D design_file=build/eco1/design_rtl_1.0.json --only rtl``, the ECO's
+  final netlist against release 1.0's RTL: FAIL, 3 of 6 items passed. 800
+  of 1,637 outputs, 4,215 of 9,607 registers' next states and 14 macro
+  inputs differ.
+
+The ECO's own checks of scan with the region off were run on release 1.0's
+final netlist in the same working tree, and fail there as they must:
+
+- ``make region-scan CHECK_NETLIST=build/pnr/final.v``: FAIL, 1,127 of
+  1,127 clamp outputs not at 0 from the start, 1,068 of 6,812 always-on scan
+  flops unknown after the second capture (``clamp outputs not at 0, VDD_SW
+  scan outputs not at 0, always-on scan flops unknown after capture,
+  always-on scan outputs unknown``).
+- ``make capture-proof CHECK_NETLIST=build/pnr/final.v
+  CAPTURE_PROOF_HELD=1``: FAIL, 2,108 endpoints, SRAM inputs and output
+  ports outside the region reached from the 11,996 VDD_SW cells.
+
+The first run of ``gatesim`` and ``rtl`` here was stopped before it ended:
+four sign-off runs side by side (two with ``--record``, the CI run and this
+one) took the machine's 47 GB, and the kernel stopped one of the record
+runs, which was then run again alone beside the other.
+
+CI
+~~
+
+``.ci/run`` in a fresh clone of commit a7e01b7, with an empty ``HOME``,
+passed its 12 steps (lock, both levels' bench and early checks, coverage
+and mutants on the ECO's RTL, the ECO's clamp bench, release 1.0 through
+placement with its equivalence proof and the checks of its placed netlist)
+in 1,118 s, at low priority beside a sign-off run. It was not run again on
+the later commits, which change the Makefile's sign-off step and documents
+only.
 
 Sign-off of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,3 +628,74 @@ miss), ``scan-isolation``, the same netlist and layout checks with
 ``eco1-bumps``. The fault ``region_clamp_open`` of ``signoff/nbu.toml``,
 planted by hand on release 1.0's netlist, still fails ``region-x`` with its
 expected message (``port 5 drives an unknown value``).
+
+Clean clone of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 as ECO 1 is commit 913ddef. Everything below ran in one clone of
+it, made fresh and left unchanged (``git status`` clean), with ``build/`` a
+link to an empty folder.
+
+``make signoff SIGNOFF_JOBS=2`` built both releases in 38 minutes: release
+1.0 from the RTL to final DEF 0a12bec9... and GDS 98f0c4dd..., release 1.1
+to final DEF d0791c9d... and GDS a97528ec..., all four as released. Every
+own check passed on both: the floorplan check, ``bumps`` for both
+configurations, the read-back (52 passed with 2 listed misses on 1.0, 53
+passed with none on 1.1), ``scan-shift`` (16 of 16), ``xcheck`` (30 of 30),
+``netlist-bench`` (12 of 12), ``region-x``, ``capture-x``, ``capture-proof``
+(at 0 on 1.0, at 0 and 1 on 1.1), ``idle-power`` (12.9% on both) and
+``layout-figures``, and on release 1.1 ``scan-isolation``, ``region-scan``
+and ``clamp-hazard``. The two sign-off runs then started side by side:
+
+::
+
+    signoff nbu: SIGNOFF PASS nbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       23 of 23 items passed
+    signoff nbu_eco1: Killed
+
+The run of ``nbu_eco1`` was stopped by the kernel for want of memory four
+minutes in, while ``region-scan`` and the capture proof at 1 ran by hand on
+release 1.0's netlist in the working tree beside the two runs (the machine's
+memory in use peaked at 46.5 of 47 GB). That run was not part of the release
+procedure and should not have shared the machine. ``make signoff`` stopped
+there with exit status 2, before copying the sign-off reports into the
+hand-offs.
+
+The release runs then ran in the same clone, side by side, once the
+``make signoff`` run of ``nbu`` and the killed one were over, the ECO's
+first:
+
+::
+
+    signoff run signoff/nbu_eco1.toml --release
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        15 of 15 items passed
+    PASS  faults       12 of 12 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS nbu_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+    signoff run signoff/nbu.toml --release
+    PASS  faults       9 of 9 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS nbu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each planted fault was caught with its expected message, among them
+``region_clamp_open`` with release 1.0's testbench message (``port 5 drives
+an unknown value``) in ``nbu`` and release 1.1's (``clamped output of the
+region not 0``) in ``nbu_eco1``, and the ECO's three faults of scan with the
+region off (``scan_clamps_open``, ``scan_clamps_open_proof``,
+``clamp_consensus_removed``). Their figures are those of sign-off 07. The
+ECO's release run took 60 minutes and release 1.0's 68 minutes.
+
+After the release runs, ``make signoff-run-nbu_eco1`` in the same clone ran
+the sign-off step of ``make signoff`` that had been killed, alone, and
+``make handoff-reports eco1-handoff-reports`` then copied both runs' timing
+and IR reports into the two hand-offs:
+
+::
+
+    signoff nbu_eco1: SIGNOFF PASS nbu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       23 of 23 items passed
+
+The build stages and own checks of ``make signoff`` were not run again for
+it; they had passed in the same clone.

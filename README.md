@@ -29,18 +29,22 @@ sign-off configuration, `signoff/nbu_eco1.toml`.
 
 | Release | Configuration | Final DEF, GDS (md5) | State |
 |---|---|---|---|
-| 1.0 | `signoff/nbu.toml` | 0a12bec9..., 98f0c4dd... | SIGNOFF PASS (sign-off 07); its release run was made at cfb33a7 |
-| 1.1 | `signoff/nbu_eco1.toml` | d0791c9d..., a97528ec... | SIGNOFF PASS (sign-off 07); its release run was made at 4b7eea1 |
+| 1.0 | `signoff/nbu.toml` | 0a12bec9..., 98f0c4dd... | signed off: SIGNOFF PASS in `make signoff` and with `--release` |
+| 1.1 | `signoff/nbu_eco1.toml` | d0791c9d..., a97528ec... | signed off: SIGNOFF PASS with `--release`, and in the sign-off step of `make signoff`, run again alone |
 
-Both releases are signed off from this tree. In sign-off 07 (the sign-off
-command with `--record` on both configurations, in the working tree of
-commit a7e01b7 with both layouts built from an empty `build/`), release 1.0
-gave SIGNOFF PASS with 28 checks passed and 6 not applicable, and release
-1.1 SIGNOFF PASS with 29 passed and 5 not applicable. Every own check passed
-on both. The release runs of this form of the repository, from a clean
-clone, are not yet recorded; the release run of commit 4b7eea1, the same
-release 1.1 layout in the earlier form, gave SIGNOFF PASS. The run records are `runs/eco-01.rst` (section
-Release 1.1 kept as ECO 1) and `runs/README.rst`.
+Both releases are signed off from commit 913ddef, in one clean clone of it
+with `build/` an empty link (`runs/eco-01.rst`, section Clean clone of the
+release commit). `make signoff` rebuilt both layouts with their released
+checksums, passed every own check on both, and gave SIGNOFF PASS on `nbu`
+(29 passed, record 23 of 23). Its run of `nbu_eco1` was stopped by the
+kernel for want of memory, while checks run by hand shared the machine;
+that step alone (`make signoff-run-nbu_eco1`) then gave SIGNOFF PASS, 30
+passed, record 23 of 23. The release runs in the same clone gave SIGNOFF PASS on both:
+`nbu_eco1` 31 passed with all 12 planted faults caught, `nbu` 30 passed with
+all 9, each with the record compared (23 of 23). Sign-off 07 (both
+configurations with `--record`, in the working tree of commit a7e01b7) made
+the record. The run records are `runs/eco-01.rst` (section Release 1.1 kept
+as ECO 1) and `runs/README.rst`.
 
 ## Release 1.1 against its targets
 
@@ -48,39 +52,40 @@ The SRAM timing rests on the kit's typical-only views, derated by 10%, so
 every figure that involves a macro is an estimate, and so are power and IR
 drop, which take the SRAM power from the specification's table.
 
-Figures come from sign-off 07 on `signoff/nbu_eco1.toml`, commit a7e01b7,
-unless another run is named. Release 1.1 has the layout of sign-off 06
-(commit ea26eae), and its figures are the same.
+Figures come from the release run of `signoff/nbu_eco1.toml` in the clean
+clone of commit 913ddef, and the own checks from `make signoff` in the same
+clone, unless another run is named. Sign-off 07 (commit a7e01b7) and sign-off
+06 (commit ea26eae, the same layout) gave the same figures.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off 07 | closed |
-| Release run | SIGNOFF PASS with `--release`, from a clean clone | not yet run in this form; the same layout at 4b7eea1 gave SIGNOFF PASS, 12 of 12 faults caught | release run of 4b7eea1 | open |
-| The ECO keeps the 1.0 layout | `[frozen]` from the 1.0 DEF; no cell moved or resized, at most 24 added, 20 removed, 60 nets rerouted | passes; 18 added, 16 removed, 0 moved, 0 resized, 40 nets rerouted | sign-off 07 `frozen`, `goals` | closed |
-| Both layouts unchanged by the new form | release 1.0's final DEF 0a12bec9..., release 1.1's DEF d0791c9d... and GDS a97528ec... | the same sums from an empty `build/` | `make gds`, `make eco1`, a7e01b7 | closed |
-| Clamps hold in scan mode, RTL | clamp outputs checked for both values of `pwr_sw_iso` and the exit from scan mode with `VDD_SW` off | 12 of 12 runs and the stuck-cell bench pass; on release 1.0's RTL the region run fails on the clamp check | sign-off 07 `bench`; the same bench on the 1.0 RTL (`runs/eco-01.rst`) | closed |
-| Region-off scan at gate level | passes on 1.1, fails on 1.0 | passes with the 11,996 `VDD_SW` cells of the power netlist forced off; fails on the 1.0 netlist | `make eco1-checks`, a7e01b7, working tree | closed |
-| Capture proof, `pwr_sw_iso` held at 0 and at 1 | both pass on 1.1; at 1 fails on 1.0 | both pass | `make eco1-checks`, a7e01b7, working tree | closed |
-| Clamp enables hold while `scan_mode` changes | constant with `scan_mode` unknown while both sources agree | all 1,127 enables constant | `make clamp-hazard`, a7e01b7, working tree | closed (ternary simulation) |
-| Testbench on the netlists | every run passes from three random starts and from all ones | 24 of 24 | sign-off 07 `gatesim` | closed |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20 | sign-off 07 | closed, one survivor listed |
-| Context words per 1,000 cycles, eight ports streaming | at least 950 | 985 | sign-off 07 `bench`, run workload | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | release run | closed |
+| Release run | SIGNOFF PASS with `--release`, from a clean clone | SIGNOFF PASS: 31 passed, `faults` 12 of 12, record 23 of 23 (release 1.0: 30 passed, 9 of 9) | release runs | closed |
+| The ECO keeps the 1.0 layout | `[frozen]` from the 1.0 DEF; no cell moved or resized, at most 24 added, 20 removed, 60 nets rerouted | passes; 18 added, 16 removed, 0 moved, 0 resized, 40 nets rerouted | release run `frozen`, `goals` | closed |
+| Both layouts unchanged by the new form | release 1.0's final DEF 0a12bec9..., release 1.1's DEF d0791c9d... and GDS a97528ec... | the same sums from an empty `build/`, and 98f0c4dd... for release 1.0's GDS as released | `make signoff` in the clean clone | closed |
+| Clamps hold in scan mode, RTL | clamp outputs checked for both values of `pwr_sw_iso` and the exit from scan mode with `VDD_SW` off | 12 of 12 runs and the stuck-cell bench pass; on release 1.0's RTL the region run fails on the clamp check | release run `bench`; the same bench on the 1.0 RTL (`runs/eco-01.rst`) | closed |
+| Region-off scan at gate level | passes on 1.1, fails on 1.0 | passes with the 11,996 `VDD_SW` cells of the power netlist forced off; on the 1.0 netlist 1,127 clamp outputs open and 1,068 always-on flops unknown | `make eco1-checks`; `make region-scan` on the 1.0 netlist, a7e01b7 (`runs/eco-01.rst`) | closed |
+| Capture proof, `pwr_sw_iso` held at 0 and at 1 | both pass on 1.1; at 1 fails on 1.0 | both pass; on the 1.0 netlist at 1, 2,108 inputs outside the region reached from `VDD_SW` cells | `make eco1-checks`; the proof at 1 on the 1.0 netlist, a7e01b7 | closed |
+| Clamp enables hold while `scan_mode` changes | constant with `scan_mode` unknown while both sources agree | all 1,127 enables constant | `make clamp-hazard` | closed (ternary simulation) |
+| Testbench on the netlists | every run passes from three random starts and from all ones | 24 of 24; on release 1.0's synthesized netlist the region run fails | release run `gatesim`; `runs/eco-01.rst` | closed |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20 | release run | closed, one survivor listed |
+| Context words per 1,000 cycles, eight ports streaming | at least 950 | 985 | release run `bench`, run workload | closed |
 | Group 0 words per 1,000 cycles, region isolated | at least 950 | 984 | run region | closed |
 | Request to data, writeback to waiting port | at most 4 cycles each | 4 and 4 | runs latency and late | closed |
-| Setup at 1.1 GHz, SS, 5% OCV | slack not negative in every mode | +7.3 ps func (`rst_n`'s asynchronous bound), +16.4 ps func_swoff, +5.47 ns shift | sign-off 07 `slack` | closed (SRAM paths are estimates) |
-| Hold at FF | slack not negative in every mode | +10.3 ps func and func_swoff, +9.5 ps shift | sign-off 07 `slack` | closed, 6 ps left for flat timing |
-| Port budgets and clocks | budgets from the registers' mean arrival; port register skew within 45.5 ps | met; latency 379 ps at SS, skew 48.2 ps, port register skew 27.5 ps | sign-off 07 `clocks` | closed |
-| Static IR drop | at most 2.4% at the workload's power | VDD 1.40%, VDD_SW 1.69%, VSS 1.95% | sign-off 07 `ir` | closed, estimate |
-| Power at SS, workload run | recorded | 87.7 mW (73.0 mW of it in the macros) | sign-off 07 `power` | recorded, estimate |
-| Idle standard-cell power | at most 15% of full load | 12.9% (1.88 against 14.56 mW at SS) | `make idle-power`, a7e01b7, working tree | closed |
-| SLVT share, utilization | at most 28%; 53% at the floorplan | 0%; 53.7% at the floorplan, 56.5% routed | `make layout-figures`, sign-off 07 | closed |
-| Instances | about 48,000 | 43,202 synthesized, 54,306 placed (no taps or fillers) | sign-off 07 | recorded |
+| Setup at 1.1 GHz, SS, 5% OCV | slack not negative in every mode | +7.3 ps func (`rst_n`'s asynchronous bound), +16.4 ps func_swoff, +5.47 ns shift | release run `slack` | closed (SRAM paths are estimates) |
+| Hold at FF | slack not negative in every mode | +10.3 ps func and func_swoff, +9.5 ps shift | release run `slack` | closed, 6 ps left for flat timing |
+| Port budgets and clocks | budgets from the registers' mean arrival; port register skew within 45.5 ps | met; latency 379 ps at SS, skew 48.2 ps, port register skew 27.5 ps | release run `clocks` | closed |
+| Static IR drop | at most 2.4% at the workload's power | VDD 1.40%, VDD_SW 1.69%, VSS 1.95% | release run `ir` | closed, estimate |
+| Power at SS, workload run | recorded | 87.7 mW (73.0 mW of it in the macros) | release run `power` | recorded, estimate |
+| Idle standard-cell power | at most 15% of full load | 12.9% (1.88 against 14.56 mW at SS) | `make idle-power` | closed |
+| SLVT share, utilization | at most 28%; 53% at the floorplan | 0%; 53.7% at the floorplan, 56.5% routed | `make layout-figures`, release run | closed |
+| Instances | about 48,000 | 43,202 synthesized, 54,306 placed (no taps or fillers) | release run | recorded |
 | Scan | 16 chains, none crossing the region, every chain shifts | 5 region chains of 565 flops, 11 of 619 to 620; 16 of 16 shift | floorplan check, `make eco1-checks` | closed |
 | No control output unknown after reset; no unknown captured from SRAMs or clamps | none | 30 of 30; none over 64 random captures and proved | `make eco1-checks` | closed |
 | Region forced unknown, clamps at 0; BIST on all 13 macros | both pass on the final netlist | pass | `make eco1-checks` | closed |
-| DRC, LVS, routing | no violation | 0 router markers, 0 DRC beyond stock markers, LVS clean | sign-off 07 | closed |
-| Equivalence | proved | `equiv` and `rtl` pass, with `scan_mode` free and `scan_en` at 0; `equiv` fails against release 1.0's netlist | sign-off 07; `runs/eco-01.rst` | closed |
-| Hand-off views | read back in fresh sessions | 53 passed, no listed miss (release 1.0: 52 passed, 2 listed misses) | `make eco1-handoff`, a7e01b7, working tree | closed |
+| DRC, LVS, routing | no violation | 0 router markers, 0 DRC beyond stock markers, LVS clean | release run | closed |
+| Equivalence | proved | `equiv` and `rtl` pass, with `scan_mode` free and `scan_en` at 0; against release 1.0's synthesized netlist and RTL both fail | release run; `runs/eco-01.rst` | closed |
+| Hand-off views | read back in fresh sessions | 53 passed, no listed miss (release 1.0: 52 passed, 2 listed misses) | `make eco1-handoff` | closed |
 
 ## Open items and known weaknesses
 
@@ -121,7 +126,7 @@ the content of its inputs changes.
 
 | Command | Result |
 |---|---|
-| `make signoff` | both releases: release 1.0 from the netlist to the GDS, its hand-off views and their read-back, and its own checks; then release 1.1, the patch, final stage, GDS, hand-off views, read-back and own checks; then `signoff run` on both configurations, one after the other (`SIGNOFF_JOBS=2` runs them side by side, which took up to 45.5 GB), and their reports into each hand-off. `SIGNOFF_ARGS=--record` passes options to the sign-off command, which refuses `--release` together with `--record` |
+| `make signoff` | both releases: release 1.0 from the netlist to the GDS, its hand-off views and their read-back, and its own checks; then release 1.1, the patch, final stage, GDS, hand-off views, read-back and own checks; then `signoff run` on both configurations, one after the other (`SIGNOFF_JOBS=2` runs them side by side, which took up to 46.5 GB of a 47 GB machine), and their reports into each hand-off. `SIGNOFF_ARGS=--record` passes options to the sign-off command, which refuses `--release` together with `--record` |
 | `signoff run signoff/nbu.toml --release`, `signoff run signoff/nbu_eco1.toml --release` | each release's whole sign-off with its planted faults (9 and 12) |
 | `make synth`, `make floorplan place cts groute route eco final gds` | release 1.0, stage by stage, in `build/synth` and `build/pnr` |
 | `make handoff handoff-check` | release 1.0's views in `build/handoff`, read back in fresh sessions |
