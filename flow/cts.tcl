@@ -242,7 +242,7 @@ proc driver_pin {net} {
 }
 
 # Find the registers that launch into each macro
-set lead_target 50.0
+set lead_target $macro_lead_target
 set macro_launch [dict create]
 foreach inst $macros {
     set registers [launching_registers $inst]
@@ -322,6 +322,61 @@ proc raise_gate {gate} {
         [expr {[clock_arrival $first_load slow] - $before_slow}]]
 }
 
+# Move a macro's own buffer up the tree until its lead meets the target
+proc raise_macro_clock {inst registers buffer_input} {
+    global lead_target
+    set lead [macro_lead $inst $registers fast]
+    while {$lead < $lead_target} {
+        set driver [driver_pin [$buffer_input getNet]]
+        if {$driver eq "NULL"} {
+            error "cts: [$inst getName] reaches the clock port with a lead of [format %.1f $lead] ps"
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            raise_gate [$driver getInst]
+        } elseif {[string match BUF* $master]} {
+            set parent [[[$driver getInst] findITerm A] getNet]
+            $buffer_input disconnect
+            $buffer_input connect $parent
+            estimate_parasitics -placement
+        } else {
+            error "cts: [$inst getName] reaches $master with a lead of [format %.1f $lead] ps"
+        }
+        set lead [macro_lead $inst $registers fast]
+    }
+    return $lead
+}
+
+# Trim a macro's lead with delay buffers ahead of its own buffer
+# A trim that takes the lead under the target is taken out again.
+proc trim_macro_clock {inst registers buffer lead} {
+    global lead_target trim_step gate_buffer macro_buffers
+    set buffer_input [$buffer findITerm A]
+    set trim_count 0
+    while {$lead > $lead_target + $trim_step} {
+        insert_buffer -buffer_cell $gate_buffer -load_pins [list "[$buffer getName]/A"] \
+            -buffer_name "[plain_name [$inst getName]]_trim" -net_name "[plain_name [$inst getName]]_trim"
+        set trim [[driver_pin [$buffer_input getNet]] getInst]
+        estimate_parasitics -placement
+        set trimmed [macro_lead $inst $registers fast]
+        if {$trimmed < $lead_target} {
+            set trim_net [$buffer_input getNet]
+            set parent [[$trim findITerm A] getNet]
+            $buffer_input disconnect
+            odb::dbInst_destroy $trim
+            odb::dbNet_destroy $trim_net
+            $buffer_input connect $parent
+            estimate_parasitics -placement
+            set lead [macro_lead $inst $registers fast]
+            break
+        }
+        dict set macro_buffers [$trim getName] 1
+        incr trim_count
+        set lead $trimmed
+    }
+    return [list $lead $trim_count]
+}
+
 # Hang each macro on the register tree ahead of its launching registers
 # Each macro gets a buffer of its own, because its 25 fF pin and the wire to
 # it would slow a tree net and the registers on it. The buffer starts on the
@@ -330,7 +385,7 @@ proc raise_gate {gate} {
 # the fast corner meets the target. A macro behind a root gate that is still
 # short at the gate's output raises the gate instead.
 set macro_buffer BUFx12_ASAP7_75t_L
-set trim_step 25.0
+set trim_step $macro_lead_trim_step
 foreach inst $macros {
     set registers [dict get $macro_launch [$inst getName]]
     set launch [earliest_launch $registers fast]
@@ -373,36 +428,10 @@ foreach inst $macros {
     estimate_parasitics -placement
 
     # Move up the tree until the lead is met
-    set lead [macro_lead $inst $registers fast]
-    while {$lead < $lead_target} {
-        set driver [driver_pin [$buffer_input getNet]]
-        if {$driver eq "NULL"} {
-            error "cts: [$inst getName] reaches the clock port with a lead of [format %.1f $lead] ps"
-        }
-        set master [[[$driver getInst] getMaster] getName]
-        if {[string match ICG* $master]} {
-            raise_gate [$driver getInst]
-        } elseif {[string match BUF* $master]} {
-            set parent [[[$driver getInst] findITerm A] getNet]
-            $buffer_input disconnect
-            $buffer_input connect $parent
-            estimate_parasitics -placement
-        } else {
-            error "cts: [$inst getName] reaches $master with a lead of [format %.1f $lead] ps"
-        }
-        set lead [macro_lead $inst $registers fast]
-    }
+    set lead [raise_macro_clock $inst $registers $buffer_input]
 
     # Trim a lead that overshoots with delay buffers ahead of its own buffer
-    set trim_count 0
-    while {$lead > $lead_target + $trim_step} {
-        incr trim_count
-        insert_buffer -buffer_cell $gate_buffer -load_pins [list "[$buffer getName]/A"] \
-            -buffer_name "[plain_name [$inst getName]]_trim" -net_name "[plain_name [$inst getName]]_trim"
-        dict set macro_buffers [[[driver_pin [$buffer_input getNet]] getInst] getName] 1
-        estimate_parasitics -placement
-        set lead [macro_lead $inst $registers fast]
-    }
+    lassign [trim_macro_clock $inst $registers $buffer $lead] lead trim_count
     puts [format "Clock tree: %s on %s through its own buffer and %d trim buffers, %d launching registers, lead %.1f ps" \
         [$inst getName] [[$buffer_input getNet] getName] $trim_count [llength $registers] $lead]
 }
@@ -413,6 +442,22 @@ foreach inst $macros {
 source $flow_dir/scan_order.tcl
 scan_order_chains $scan_order_band fast
 estimate_parasitics -placement
+
+# Raise again each macro that a later gate's move left short
+# A gate raised for a later macro delays its own registers back by whole
+# buffers, which can take the lead of a macro that those registers launch
+# into under the target.
+foreach inst $macros {
+    set registers [dict get $macro_launch [$inst getName]]
+    set lead [macro_lead $inst $registers fast]
+    if {$lead >= $lead_target} {
+        continue
+    }
+    set clock_buffer [[driver_pin [[$inst findITerm clk] getNet]] getInst]
+    set lead [raise_macro_clock $inst $registers [$clock_buffer findITerm A]]
+    lassign [trim_macro_clock $inst $registers $clock_buffer $lead] lead trim_count
+    puts [format "Clock tree: %s raised again, %d trim buffers, lead %.1f ps" [$inst getName] $trim_count $lead]
+}
 
 # Keep the repairs off the tree
 # Setup repair otherwise resizes tree buffers to skew the clock, which took
@@ -650,7 +695,7 @@ report_tns
 report_wns -min
 report_tns -min
 puts [format "Clock tree: shortest SRAM clock lead %.1f ps at the fast corner" $shortest_lead]
-set lead_limit 45.0
+set lead_limit $macro_lead_limit
 if {$shortest_lead < $lead_limit} {
     error "cts: an SRAM clock leads by [format %.1f $shortest_lead] ps at the fast corner, under $lead_limit ps"
 }

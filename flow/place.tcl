@@ -28,6 +28,11 @@ set global_done [clock seconds]
 # Stitch the chains
 source $flow_dir/scan_stitch.tcl
 
+# Add the spare gates where a layout's settings ask for them
+if {$spare_script ne ""} {
+    source $spare_script
+}
+
 # Keep flops and clock gates on RVT, and hold SLVT back for the last repair
 # The registers that launch into the SRAMs must keep their clock-to-output
 # for hold at the macro inputs, and the clock lead assumes RVT flops.

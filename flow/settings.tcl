@@ -110,6 +110,13 @@ set port_delay_cell HB2xp67_ASAP7_75t_R
 set port_delay_fanout 8
 set port_delay_setup_slack 150.0
 
+# SRAM clock lead at the fast corner
+# The lead covers the macros' 50 ps input hold without hold cells, and
+# trim buffers take off what overshoots it by more than a step.
+set macro_lead_target 50.0
+set macro_lead_trim_step 25.0
+set macro_lead_limit 45.0
+
 # Repair margins
 set slew_margin 15
 set cap_margin 10
@@ -129,6 +136,7 @@ set shift_hold_margin 4.0
 # Placement
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_R
+set spare_script ""
 
 # Reports
 set path_count 10
