@@ -42,7 +42,8 @@ report_checks -path_delay min -group_path_count 5 -format summary
 # Keep the routed design unchanged when it meets timing
 # The file is copied, because extraction has dropped the router's patches
 # from the design in this session.
-if {$setup_before >= $routed_setup_margin && $hold_before >= $routed_hold_margin && $limits_before == 0} {
+if {$setup_before >= $routed_setup_margin && $hold_before >= $routed_hold_margin && $limits_before == 0
+    && $vt_policy_script eq ""} {
     file copy -force $results_dir/route.odb $results_dir/eco.odb
     puts "Routed repair: nothing to repair"
     puts "Routed repair stage took [expr {[clock seconds] - $stage_start}] s"
@@ -83,6 +84,12 @@ with_scan_controls_free {repair_design -slew_margin $routed_slew_margin -cap_mar
 if {$setup_before < $routed_setup_margin} {
     repair_timing -setup -setup_margin $routed_setup_margin
 }
+
+# Give slack back as leakage where the layout's settings name a threshold policy
+if {$vt_policy_script ne ""} {
+    source $vt_policy_script
+}
+
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 set before_hold [llength [$block getInsts]]

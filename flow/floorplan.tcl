@@ -90,8 +90,8 @@ source $flow_dir/supply.tcl
 connect_supplies
 source $flow_dir/pdn.tcl
 
-# Place pins
-source $flow_dir/pins.tcl
+# Place pins, with a layout's own script where its settings name one
+source [expr {$pin_script ne "" ? $pin_script : "$flow_dir/pins.tcl"}]
 
 # Check the grid
 foreach net [list $always_on_net $switched_net $ground_net] {

@@ -23,16 +23,22 @@ floorplan-picture: $(PNR_RESULTS)/floorplan.png
 check-floorplan: $(PNR_RESULTS)/check_floorplan.log
 
 # Inputs of each stage, whose content decides whether it runs again
+# A layout whose settings source scripts of its own into the floorplan, the
+# placement or the routed repair names them, with the files that they read,
+# in FLOORPLAN_HOOKS, PLACE_HOOKS and ECO_HOOKS.
+FLOORPLAN_HOOKS ?=
+PLACE_HOOKS ?=
+ECO_HOOKS ?=
 pnr_settings := flow/settings.tcl flow/supply.tcl
 pnr_constraints := $(sort $(PNR_SDC) $(wildcard constraints/*.sdc))
 floorplan_inputs := $(PNR_NETLIST) $(pnr_constraints) $(pnr_settings) \
-	flow/floorplan.tcl flow/macros.tcl flow/region.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl
-place_inputs := $(pnr_constraints) $(pnr_settings) flow/place.tcl flow/scan_stitch.tcl
+	flow/floorplan.tcl flow/macros.tcl flow/region.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl $(FLOORPLAN_HOOKS)
+place_inputs := $(pnr_constraints) $(pnr_settings) flow/place.tcl flow/scan_stitch.tcl $(PLACE_HOOKS)
 stage_common := flow/corners.tcl flow/fence.tcl flow/electrical.tcl
 cts_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/cts.tcl flow/scan_order.tcl $(PNR_OPTIONS)
 groute_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/groute.tcl flow/shift_hold.tcl $(PNR_OPTIONS)
 route_inputs := $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/route.tcl
-eco_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/eco.tcl $(PNR_OPTIONS)
+eco_inputs := $(pnr_constraints) $(pnr_settings) $(stage_common) flow/eco.tcl $(PNR_OPTIONS) $(ECO_HOOKS)
 final_inputs := $(pnr_constraints) $(pnr_settings) flow/corners.tcl flow/electrical.tcl flow/final.tcl $(PNR_OPTIONS)
 gds_inputs := $(pnr_settings) $(GDS_SCRIPT)
 report_inputs := $(pnr_constraints) $(pnr_settings) flow/report.tcl

@@ -51,6 +51,7 @@ set fence_gap 14.0
 set east_strip 14.04
 set domain_gap 1.08
 set min_port_zone 20.0
+set pin_script ""
 
 # Switched region
 set region_name PD_SW
@@ -132,6 +133,7 @@ set routed_hold_margin [expr {$routed_hold_spread + $flat_hold_allowance}]
 set routed_slew_margin 3.2
 set routed_cap_margin 4.6
 set shift_hold_margin 4.0
+set vt_policy_script ""
 
 # Placement
 set place_density 0.60
