@@ -43,7 +43,7 @@ report_checks -path_delay min -group_path_count 5 -format summary
 # The file is copied, because extraction has dropped the router's patches
 # from the design in this session.
 if {$setup_before >= $routed_setup_margin && $hold_before >= $routed_hold_margin && $limits_before == 0
-    && $vt_policy_script eq ""} {
+    && $vt_policy_script eq "" && $eco_fix_script eq ""} {
     file copy -force $results_dir/route.odb $results_dir/eco.odb
     puts "Routed repair: nothing to repair"
     puts "Routed repair stage took [expr {[clock seconds] - $stage_start}] s"
@@ -96,6 +96,11 @@ set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
 set_dont_use $delay_cells
 puts "Routed repair: [expr {[llength [$block getInsts]] - $before_hold}] cells added for hold"
+
+# Mend the last near misses where the layout's settings name a script
+if {$eco_fix_script ne ""} {
+    source $eco_fix_script
+}
 
 # Place the new cells with the others held where they are
 foreach inst $frozen {

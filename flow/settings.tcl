@@ -134,6 +134,7 @@ set routed_slew_margin 3.2
 set routed_cap_margin 4.6
 set shift_hold_margin 4.0
 set vt_policy_script ""
+set eco_fix_script ""
 
 # Placement
 set place_density 0.60
