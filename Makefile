@@ -147,6 +147,9 @@ scan-isolation: $(BUILD)/sim/inputs.sum
 # Release 1.1, an ECO on release 1.0's routed layout
 -include eco/eco1/eco.mk
 
+# Release 2.0, the 1.2 GHz grade: release 1.1 on a new layout in the same slot
+-include grades/g1200/g1200.mk
+
 # Stages that other includes provide
 ifeq ($(wildcard model/murphi/model.mk),)
 model:
@@ -161,13 +164,15 @@ endif
 # Whole sign-off from a clean checkout
 # Release 1.0 to the GDS and the hand-off views with their read-back, and
 # the project's own checks that apply to it on its final netlist and layout;
-# then the same for release 1.1, the ECO on that layout; then the sign-off
-# command on both configurations, and their reports into each hand-off. Release 1.0 opens every clamp in scan mode, so the checks of
-# scan with the region off (region-scan, the capture proof with pwr_sw_iso
-# at 1, clamp-hazard and scan-isolation) belong to release 1.1 alone.
+# then the same for release 1.1, the ECO on that layout, and for release
+# 2.0, the grade's new layout; then the sign-off command on the three
+# configurations, and their reports into each hand-off. Release 1.0 opens
+# every clamp in scan mode, so the checks of scan with the region off
+# (region-scan, the capture proof with pwr_sw_iso at 1, clamp-hazard and
+# scan-isolation) belong to releases 1.1 and 2.0.
 SIGNOFF_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x capture-x capture-proof
 SIGNOFF_LAYOUT_CHECKS = idle-power layout-figures
-SIGNOFF_CONFIGURATIONS = nbu nbu_eco1
+SIGNOFF_CONFIGURATIONS = nbu nbu_eco1 nbu_g1200
 SIGNOFF_ARGS ?=
 
 # Run the configurations one at a time unless asked
@@ -178,7 +183,7 @@ SIGNOFF_JOBS ?= 1
 signoff:
 	@$(MAKE) --no-print-directory signoff-build
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-runs
-	@$(MAKE) --no-print-directory handoff-reports eco1-handoff-reports
+	@$(MAKE) --no-print-directory handoff-reports eco1-handoff-reports g1200-handoff-reports
 
 signoff-build:
 	@$(MAKE) --no-print-directory check-floorplan bumps gds routed-picture handoff handoff-check
@@ -187,6 +192,7 @@ signoff-build:
 	@$(MAKE) --no-print-directory CHECK_LAYOUT=$(BUILD)/pnr/final.def CHECK_RESULTS=$(BUILD)/checks-final \
 		$(SIGNOFF_LAYOUT_CHECKS)
 	@$(MAKE) --no-print-directory eco1-signoff-build
+	@$(MAKE) --no-print-directory g1200-signoff-build
 
 # Run the sign-off command on one configuration, with its log beside its folder
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
