@@ -30,6 +30,12 @@ plan of the change was fixed (DR-17 to DR-21). The results are those of
 sign-off 06 on commit 9ea6dee and of its ``make signoff``
 (``runs/eco-01.rst``).
 
+The plan of release 2.0, the 1.2 GHz grade, was reviewed the same way from
+the requirements and the project of release 1.1, and its budgets were
+recomputed at 833 ps from the figures measured in releases 1.0 and 1.1
+(DR-22 to DR-26). For these rows the last column names the check of the
+grade that is to cover each case.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22
@@ -295,6 +301,79 @@ sign-off 06 on commit 9ea6dee and of its ``make signoff``
      - 40 nets rerouted (36 of the patch, 4 neighbours). Worst hold at FF
        is +10.5 ps before and after in every mode in the flow's timing, and
        no endpoint left under 20 ps of hold lost more than 0.9 ps
+   * - DR-22
+     - The plan budgeted only the SRAM read among the macro paths. Every
+       path from a register to a macro's address, enable and write-data pins
+       loses the macro clock lead, measured at 98.6 to 149.8 ps at SS in
+       release 1.0 where about 85 ps was planned. At 833 ps that leaves
+       833 - 27 - 55 - lead = 601 to 652 ps. The worst such path of release
+       1.1, from ``u_ctu_ctrl.loaded_q[1]`` to an SRAM address pin, has
+       +16.4 ps and becomes about -60 ps. All four fetch cycles are used, so
+       no stage can be added.
+     - high
+     - The budgets carry the macro input paths with the measured lead. Both
+       cures keep four cycles. The loaded and pending checks are evaluated a
+       cycle ahead into a registered issue-ready vector per port, or each
+       macro gets the lead that its hold needs at FF, with hold cells on the
+       few inputs that then need them. An RTL change is a patch under
+       ``grades/g1200/`` with its reason taken from the timing report.
+     - timing of the macro input pins at the first placement of the grade,
+       before and after the cure, in its run record, and the request latency
+       of at most 4 cycles in the locked testbench
+   * - DR-23
+     - The asynchronous bound of ``rst_n`` and ``pwr_sw_iso`` through the
+       clamp gates to the engine 4 to 7 outputs is one period less the output
+       budget. It is 545 ps in release 1.1, met by 7.3 ps, and 499 ps at
+       833 ps, which the wiring of release 1.1 would miss by about 39 ps. No
+       register can be added to a term that must act before any clock runs.
+     - high
+     - The first placement is expected to fail, and the cure is physical. The
+       raw term gets a buffer tree of its own, and the clamp gates of each
+       engine's outputs are placed in the east strip close to their pins.
+       The bound stays one period unless the specification and the
+       integration notes give the reason for another.
+     - sign-off ``slack`` in ``func`` and ``func_swoff`` on the engine 4 to 7
+       outputs, with the path before and after the cure in the run record of
+       the grade
+   * - DR-24
+     - The plan's share of about 20% SLVT does not fit the 15% idle limit. At
+       SS and 100 C an SLVT cell leaks about 44 times its RVT twin (an AO21x1
+       35.1 against 0.80 nW). Idle and full-load power both scale with the
+       clock, so the idle share stays near the 12.9% of release 1.1 and only
+       about 0.4 mW of added leakage fits. 20% of the 54,306 placed cells of
+       release 1.1 is about 10,900 SLVT cells, which add about 0.37 mW at the
+       figures of the AO21x1 alone, before any larger cell or any LVT cell.
+       The plan's assumption that idle power grows more slowly than full load
+       with the clock does not hold.
+     - medium
+     - A leakage budget of about 0.35 mW at SS for what LVT and SLVT cells
+       add over RVT replaces the 20% count. LVT comes first and SLVT last,
+       and the idle share is measured after each repair that adds SLVT. The
+       SLVT limit stays at 28% of instances.
+     - ``make idle-power`` and ``make layout-figures`` on the layout of the
+       grade, and the leakage by Vt in its run record
+   * - DR-25
+     - A spare flip-flop fails the scan shift and capture checks when it is
+       on no chain, and the capture proof when it has no scan input, as
+       DR-19 found for release 1.1.
+     - medium
+     - The spare groups hold gates only (NAND2, NOR2, inverter, AO21, OA21
+       and buffer, with a tie cell). A fix that needs a new register is a
+       new layout (see the specification, section Release 2.0, the 1.2 GHz
+       grade).
+     - the own checks of the grade, ``scan-shift`` and ``capture-proof``
+       among them, run with the spares in, and the count and kinds of the
+       spares in its run record
+   * - DR-26
+     - The sign-off command reads ``cells`` as the planned size and lets
+       synthesis reach 1.5 times it, so the locked 96,000 allows 144,000
+       cells.
+     - low
+     - No change. The locked figure stays at twice the planned 48,000,
+       because synthesis settings alone move the count by half, and the
+       README records the instance count against the planned 48,000.
+     - ``synth_cells`` and ``logic_cells`` in the sign-off record of the
+       grade, compared with the planned 48,000 in the README
 
 The review recomputed these budgets and found them sound: the SRAM read to
 the port register (about 450 ps against 882 ps), the port budgets, 1,116

@@ -75,6 +75,118 @@ unless this section gives a new one.
        its own configuration, ``signoff/nbu_eco1.toml``, from a clean clone
        of commit 913ddef: SIGNOFF PASS, 31 checks passed
 
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0, the grade ``g1200``, is the block for the chip's 1.2 GHz grade.
+It has the function of release 1.1 on a new layout, with ``clk`` at 833 ps,
+and it drops into the same slot as releases 1.0 and 1.1. The outline stays
+260.82 x 173.88 um, and the pin shapes and pin order are those of release
+1.0. The sign-off configuration of the grade checks them in its frozen table
+against the final DEF of release 1.0. The power region, the bump sites and
+the 16 scan chains on their pins are also unchanged, so your floorplan,
+supply and test wiring stay as they are. Ports, modes and the protocols of
+isolation, scan and BIST are those of release 1.1 (see Release 1.1).
+
+The measured figures elsewhere on this page (clock arrivals, plain delays,
+hold and read-back slacks, IR drop, chain lengths and cell counts) belong to
+releases 1.0 and 1.1 and do not hold for the grade. Take its own from its
+hand-off reports and SDC files, and take the members and order of each scan
+chain from its hand-off netlist.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Connect ``clk`` at 833 ps (1.2 GHz) and ``pclk`` at 10 ns, asynchronous to
+each other as before. Scan shift still runs at 100 MHz. The uncertainty is
+27 ps for setup and 8 ps for hold, with 5% OCV, and hold is closed at FF
+with 6 ps left for flat timing at the chip level.
+
+Each outside budget is the share of the period that the budget of release
+1.1 takes of 909 ps, rounded up, and the SDC gives it as that share times
+833 ps. The minimum delay outside is 0 at every port.
+
+.. list-table:: Port budgets outside the block, modes func and func_swoff
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Share
+     - Outside budget
+   * - engine inputs and outputs
+     - ``clk``
+     - 40.1%
+     - 334.0 ps
+   * - ``ctu_valid``, ``ctu_cmd``, ``ctu_ready``
+     - ``clk``
+     - 45.0%
+     - 374.9 ps
+   * - reconstruction inputs (``wb_*``), ``wb_ready``
+     - ``clk``
+     - 50.1%
+     - 417.3 ps
+   * - APB inputs and outputs
+     - ``pclk``
+     - 40%
+     - 4 ns
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``pwr_sw_idle``,
+       ``scan_out``
+     - ``clk``
+     - 40%
+     - 333.2 ps
+   * - ``rst_n``, ``pwr_sw_iso``
+     - ``clk``
+     - 0 from the clock edge at the port
+     - bound to 833 ps, no hold check
+   * - ``presetn``
+     - ``pclk``
+     - as ``rst_n``
+     - as ``rst_n``
+
+In mode ``shift`` every port except the clocks and ``pwr_sw_iso`` has 4 ns
+against ``clk``, and ``pwr_sw_iso`` is bounded to one shift period from the
+port, as in release 1.1. The budgets count from the clock arrival at a
+reference register (see Constraints). The grade names a register of its own
+layout, and each of its SDC files gives that register's arrivals in a
+comment above the budgets, so derive any plain delays from those.
+
+``rst_n`` and ``pwr_sw_iso`` reach the outputs of engines 4 to 7 through
+the clamp gates without a register. Their bound is one ``clk`` period from
+the port, and the engine output budget comes off it, which leaves
+833 - 334 = 499 ps inside the block (545 ps at 909 ps). Time these inputs by
+the SDC and not by their Liberty arcs, as for release 1.1.
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make g1200-handoff`` writes the views of the grade into
+``build/g1200/handoff`` and reads them back in fresh sessions. They have the
+form given in Hand-off views:
+
+* GDS and LEF, with the outline and pins of release 1.0
+* Liberty, written at 833 ps
+* netlist and SPEF of the routed block
+* SDC of each mode (``func``, ``func_swoff`` and ``shift``)
+* UPF
+* the timing and IR reports of its sign-off run
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A later metal-only fix draws on the spare gates of the grade. They come in
+groups of a NAND2, a NOR2, an inverter, an AO21, an OA21 and a buffer. Each
+group has a tie cell that holds the inputs, and the groups are spread over
+the core with the logic density. The spares are named
+``u_region.spare_*`` inside the switched region and ``spare_*`` outside it,
+so ``get_cells *spare_*`` finds them all. ``build/g1200/pnr/spares.txt``
+lists them with the places that they had before legalizing, so look them up
+by name in the routed database.
+
+The spares are gates only. A fix that needs a new register can't be made in
+metal and is a new layout. The spares inside the fence are on ``VDD_SW``, so
+use them only for logic of the region, and take a spare outside the fence
+for any always-on logic.
+
 Hand-off views
 --------------
 

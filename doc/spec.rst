@@ -47,7 +47,8 @@ writes release 1.1's layout and views under ``build/eco1``.
 ``[frozen]`` table that starts from ``build/pnr/final.def``, and goals on the
 ECO's size: no cell of release 1.0 moved or resized, at most 24 cells added,
 20 removed and 60 nets rerouted. This specification describes release 1.1,
-and says where release 1.0 differs.
+and says where release 1.0 differs. Release 2.0 puts release 1.1 on a new
+layout at 1.2 GHz (see Release 2.0, the 1.2 GHz grade).
 
 Units
 -----
@@ -1282,3 +1283,327 @@ Decisions
   whose build starts after its ``req_ready`` rises.
 * The deadlock result assumes that the writeback of a CTU starts after every
   engine of its mask has released it.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is the block for the chip's 1.2 GHz grade, named ``g1200``. It
+has the function of release 1.1 on a new layout in the same slot, with
+``clk`` at 833 ps. It is not an ECO. It gets its own synthesis, floorplan,
+placement, clock tree and route, and the tree still builds releases 1.0 and
+1.1 as they were released. At 4Kp60 the faster clock gives about 9,800
+cycles per CTU (1.2 GHz over 60 x 34 CTUs and 60 pictures per second gives
+9,804) against 8,987 at 1.1 GHz, which leaves about 9% more cycles for
+candidate re-fetches.
+
+``make g1200-tree`` copies the tree to ``build/g1200/src`` and applies ECO
+1's patches and then the grade's own, in that order. You run the grade's
+stages with ``make g1200-synth``, ``g1200-place``, ``g1200-route`` and the
+others, or with ``make g1200`` up to the GDS. Each runs in the copy and
+writes its results under ``build/g1200``. The grade's patches sit under
+``grades/g1200/`` and set the period in the design file and the period and
+port budgets in the constraints. The sign-off configuration of the grade,
+``signoff/nbu_g1200.toml``, includes the locked limits in
+``signoff/nbu_g1200.limits.toml``.
+
+These stay as they are in release 1.1:
+
+* Function, ports, modes, ``QUEUE_DEPTH`` 2, the 4-cycle latencies of the
+  fetch and late-word paths and the throughput goals (see Pipelines and
+  latency and Credits and throughput). The RTL is that of release 1.1, built
+  as the copy with ECO 1's patches applied.
+* The outline of 260.82 x 173.88 um and the pin shapes and pin order of
+  release 1.0, so that the grade fits the chip's slot and abstract. The
+  grade's sign-off compares them with the final layout of release 1.0.
+* The power region and its fence, the bumps, the scan chain rules, the clamp
+  control (see Clamps in scan mode) and the capture rule (see Test).
+
+The testbench of release 1.1, with its reference model and ECO 1's test
+patch, is locked for the grade, so that no test is weakened to fit a faster
+layout. If closure needs an RTL change, make it a patch under
+``grades/g1200/`` that applies after ECO 1's patches, and take its reason
+from the timing report. The locked testbench, the equivalence of the netlist
+with the patched RTL, the mutants and the coverage then cover the change.
+
+Clocks and margins
+~~~~~~~~~~~~~~~~~~
+
+Only the core clock changes from release 1.1, whose period is 909 ps. Timing
+is closed in all three modes at SS, 0.63 V, 100 C, and hold also at the fast
+corner (see Timing budgets and Hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``g1200``
+   * - ``clk`` period
+     - 833 ps (1.2 GHz), 806 ps after the setup uncertainty
+   * - ``pclk`` period
+     - 10 ns, asynchronous
+   * - scan shift
+     - 100 MHz, with ``clk`` at 10 ns
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+   * - OCV
+     - 5%
+   * - SRAM derate
+     - 10%
+   * - hold
+     - at FF, with 6 ps left for flat timing at the chip level
+
+Port budgets
+~~~~~~~~~~~~
+
+Each outside budget takes the share of the period that the budget of
+release 1.1 takes of 909 ps, rounded up at the first decimal of a percent.
+No share of the grade is therefore smaller than in release 1.1. The
+constraints compute each budget as its share times the period (0.401 x
+833 ps for the engine ports), not as a figure in ps rounded once more, so
+that no budget is kinder than its share. The inside share is the period less
+the outside budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 24 16 22
+
+   * - Ports
+     - Release 1.1, outside
+     - Share at 909 ps
+     - ``g1200``, outside
+     - ``g1200``, inside
+   * - engine ports
+     - 364 ps
+     - 40.04%, so 40.1%
+     - 334.0 ps
+     - 472 ps
+   * - CTU commands
+     - 409 ps
+     - 44.99%, so 45.0%
+     - 374.9 ps
+     - 431 ps
+   * - reconstruction input
+     - 455 ps
+     - 50.06%, so 50.1%
+     - 417.3 ps
+     - 389 ps
+   * - APB, against ``pclk``
+     - 4 ns
+     - 40% of 10 ns
+     - 4 ns
+     - 5.97 ns
+   * - other ports, and every port in ``shift`` except ``pwr_sw_iso``
+     - 40%
+     - 40%
+     - 333.2 ps, and 4 ns in ``shift``
+     -
+   * - ``rst_n``, ``pwr_sw_iso``, ``presetn``
+     - one ``clk`` period from the port, no hold check
+     -
+     - one ``clk`` period from the port, no hold check (``pwr_sw_iso`` in
+       ``shift`` too)
+     - see below
+
+Reset and isolation paths to the clamps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``pwr_sw_iso`` reach the engine 4 to 7 outputs without a
+register, through the raw term of the clamp control and the clamp gates (see
+Switched region). Their bound is one core period from the port, and the
+output budget of the engine ports comes off it. The path inside the block
+therefore has::
+
+   909 - 364 = 545 ps   (release 1.1, met by 7.3 ps)
+   833 - 334 = 499 ps   (g1200)
+
+With the wiring of release 1.1 the grade would miss this bound by about
+39 ps. No register can be added to the term, because the clamps must close
+before any clock runs, and the pins are fixed by the slot. Where the layout
+misses the bound, the cure is physical. The raw term gets a buffer tree of
+its own, of LVT or SLVT cells, and the clamp gates of each engine's outputs
+are placed in the east strip close to their pins. The bound stays one
+period. A longer one would need a
+protocol of the power controller that allows it, given with its reason in
+this specification and in the integration notes.
+
+SRAM power for IR
+~~~~~~~~~~~~~~~~~
+
+The dynamic power of the macros scales with the clock, so the power of each
+macro for the IR run is its figure in the memory table times 1200/1100,
+rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Release 1.1 (mW each)
+     - ``g1200`` (mW each)
+   * - ``fakeram_256x128``
+     - 3.0
+     - 3.28
+   * - ``fakeram_256x64``
+     - 2.0
+     - 2.19
+   * - ``fakeram7_64x256``
+     - 2.5
+     - 2.73
+
+VDD carries the eight line-store macros, the bank pair of group 0 and the
+left store, and VDD_SW carries the bank pair of group 1. The macros
+therefore count 30.07 mW on VDD and 5.46 mW on VDD_SW, against 27.5 and
+5.0 mW. The workload's power rises about 9% with the clock, and the IR limit
+stays a static drop of 2.4% at the workload's power (see Power grid and IR
+drop).
+
+SRAM paths
+~~~~~~~~~~
+
+The read path of a fetch keeps its budget of 240 ps of derated read, about
+90 ps of bank select and substitution, 60 ps of wire and 25 ps of setup.
+That is 415 ps before OCV, now against 806 ps. The macro clock lead launches
+the read data earlier and helps this path.
+
+The paths from a register to the address, enable and write-data pins of a
+macro give the lead up (see SRAM clock lead). Their budget is the period
+less the setup uncertainty, the macro's 50 ps setup with its 10% derate, and
+the lead::
+
+   909 - 27 - 55 - lead = 677 to 728 ps   (release 1.1)
+   833 - 27 - 55 - lead = 601 to 652 ps   (g1200)
+
+The lead was measured at 98.6 to 149.8 ps at SS in release 1.0, not the
+85 ps that its 45 ps at the fast corner was planned to give. The worst path
+of this kind in release 1.1, from ``u_ctu_ctrl.loaded_q[1]`` to an SRAM
+address pin, has +16.4 ps at 909 ps, and about -60 ps with 76 ps less
+period.
+
+Closure
+~~~~~~~
+
+Use the levers in this order, which costs least first:
+
+#. Synthesis to 833 ps, so that the structure of the netlist (adder and
+   compare trees, mux depth) is built for the period.
+#. Placement driven by timing, with the macro bands of the floorplan kept
+   unless a report shows a path that spans them.
+#. LVT where RVT fails, and SLVT last (see Threshold voltages and leakage).
+#. Useful skew at the macro clock pins, as in release 1.0, with the lead
+   set to what the macros' hold needs (see SRAM clock lead of the grade).
+
+Two path classes need more than sizing and are expected to fail at the first
+placement (see the design review):
+
+* The macro input paths. The lead that meets the macros' 50 ps input hold at
+  FF costs 99 to 150 ps of setup at SS on every address, enable and
+  write-data path. All four fetch cycles are used, so no stage can be added
+  without breaking the 4-cycle latency. Two cures keep four cycles. The
+  loaded and pending checks are state, so they can be evaluated a cycle
+  ahead into a registered issue-ready vector per port, which leaves cycle 1
+  to arbitrate and drive the address. The lead can also be set per macro to
+  what the hold of that macro needs at FF, with hold cells on the few inputs
+  that then need them.
+* The raw term of the clamp enable, which gets a buffer tree of its own and
+  clamp gates close to the pins (see Reset and isolation paths to the
+  clamps).
+
+Threshold voltages and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leakage, not the SLVT count, limits the Vt mix. At SS and 100 C an SLVT cell
+leaks about 44 times its RVT twin (an AO21x1 leaks 35.1 against 0.80 nW),
+and an LVT cell about 7 times. Release 1.1 has no SLVT cell, and its idle
+power is 12.9% of full load (1.88 against 14.56 mW). Idle and full-load
+dynamic power both scale with the clock, to 2.05 and 15.88 mW at 1.2 GHz, so
+the share stays near 12.9%. The leakage L that LVT and SLVT cells add comes
+on top of both, and the 15% limit gives::
+
+   (2.05 + L) / (15.88 + L) <= 0.15   for L up to about 0.39 mW
+
+The grade therefore keeps a leakage budget of about 0.35 mW at SS for the
+leakage that LVT and SLVT cells add over their RVT twins. It uses LVT where
+RVT fails and SLVT last, and the idle share is measured after each repair
+that adds SLVT. The routed repair of the grade then gives the slack beyond
+its margin back as leakage (``grades/g1200/vt_policy.tcl``). It swaps cells
+to slower flavours and sizes them down wherever every path through them
+keeps 6 ps, twice the routed setup margin, with SLVT barred, and the cells
+that it changes are legalized and routed again in the same stage.
+``make g1200-leakage`` measures the leakage of each flavour on the final
+layout, and what LVT and SLVT add over their RVT twins.
+
+The SLVT share must also stay at most 28% of the standard-cell instances,
+but the leakage budget binds first. At the 34.3 nW that an AO21x1 adds, the
+budget holds about 10,200 SLVT cells. 28% of the 54,306 placed cells of
+release 1.1 would be about 15,200, which would add about 0.52 mW.
+
+Spare gates
+~~~~~~~~~~~
+
+The layout of the grade is the base of any later metal-only fix, so it
+carries spare gates, about 1% of the cell area. They come in groups of a
+NAND2, a NOR2, an inverter, an AO21, an OA21 and a buffer, with a tie cell
+that holds their inputs. The groups are placed after global placement and
+spread with the logic density, so that more sit where the logic is dense,
+and they are kept through repair. They are placed on both power domains,
+because a spare in the switched region can only serve logic of the region.
+Their names are ``u_region.spare_*`` inside the region and ``spare_*``
+outside it, so that a later fix finds them by query, and
+``build/g1200/pnr/spares.txt`` lists them. They are counted apart from the
+instance count.
+
+The groups hold no flip-flop. A spare flip-flop on no chain fails the scan
+shift and capture checks, and one without a scan input fails the capture
+proof. A fix that needs a new register is therefore a new layout.
+
+SRAM clock lead of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 hangs each macro on the register tree with a lead of at least
+50 ps at FF, so that the macros' 50 ps input hold is met without hold cells
+on a register that drives a pin directly. No input path of the grade is that
+short. With leads of 50 to 70 ps, its first trees left 62 to 116 ps of hold
+at the macros' inputs at FF, so the fastest input path takes about 70 ps
+from its clock edge. The grade therefore sets the lead target to 20 ps,
+which keeps about 30 ps of hold at every macro input before repair, and
+trims overshoot in steps of 8 ps. Hold repair pads any input that falls
+short of the routed hold margin. The repairs after the tree can shorten a
+lead by about 10 ps, so the stage stops only on a lead under 5 ps, a macro
+clocked with or after its launching registers.
+
+Pins
+~~~~
+
+The floorplan of the grade copies the shape, layer and place of every
+signal pin from the floorplan of release 1.0 (``grades/g1200/pins.tcl``),
+because the pin placer would choose other places for another netlist. The
+sign-off configuration compares the pins, their order and the outline with
+the final layout of release 1.0.
+
+Size and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed, so the netlist of the grade must fit the core of
+release 1.0. The floorplan check measures utilization at the floorplan, as
+the synthesized cells with their scan flip-flops, the taps and the macros
+over the core, and holds it to 53% within 2 points. Release 1.0 had 53.7%
+there, which leaves 1.3 points below the 55% limit. That is about 560 um2 of
+the 43,125.9 um2 core, or about 8% over the 6,950 um2 of cells and taps
+that release 1.0 had at the floorplan. Growth beyond that is bought back in
+synthesis before any change to the floorplan is proposed. The repair
+buffers, hold cells, clock tree and spares are added after the floorplan,
+so they are not in this figure, and the routed utilization is reported by
+``make layout-figures``.
+
+The locked ``cells`` figure is 96,000, twice the planned 48,000 instances,
+because synthesis settings alone move the count by half. The synthesized
+and logic cell counts of the grade are recorded against the planned 48,000.
+
+Checks
+~~~~~~
+
+Every check of release 1.1 runs on the grade, the project's own checks
+included (see Verification), and each must fail on its bad copy of the
+input, as for release 1.1. The idle share and the SLVT share are measured on
+the layout of the grade, and its endpoint slack histograms are compared with
+those of release 1.1 at 909 ps and at 833 ps.
