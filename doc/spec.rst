@@ -971,6 +971,16 @@ at the read port of the macro that the run names.
    * - bist
      - the testbench's bist run, with every macro watched
 
+Release 2.0 adds a third bench, ``queue_order_tb``, because the testbench
+is locked for the grade. In the latency run it holds each port's
+``rsp_ready`` low for 16 cycles once the port's first answer is taken, so
+that the output queue holds two fetches with different ids and a third
+request waits. It then checks that the next two answers carry the queued
+ids in order, and the second the model's kind and data. A port whose queue
+drops the second entry's id as it shifts (a mutant of ``engine[3]``'s port
+that the testbench lets pass) fails it. The sign-off command counts an extra
+bench in its coverage and mutant checks, but not at a release.
+
 The runs print the figures that the sign-off limits hold: the throughput of
 each group in the workload run, that of group 0 in the region run, and the
 longest latency of the fetch and late-word paths over every run. Their goals

@@ -58,6 +58,15 @@ inc = ["build/g1200/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bist_fault", "+test=bist"]
 
+# Output queue order, every port's queue filled by holding its ready and
+# drained, with the second entry's id, kind and data checked
+[[extra_bench]]
+top = "queue_order_tb"
+files = ["build/g1200/src/model/nbu_ref.sv", "build/g1200/src/tb/nbu_tb.sv", "build/g1200/src/tests/cases/queue_order_tb.sv"]
+inc = ["build/g1200/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=latency"]
+
 # Resets, each through two flops of its own domain
 [[crossing]]
 scheme = "reset"
