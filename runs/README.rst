@@ -300,3 +300,109 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - released DEF and GDS of both; 9 of 9 and 12 of 12 planted faults caught
      - eco-01.rst
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Each row is one ``make g1200`` of the grade's copy of the tree at 833 ps on
+8 threads, from the same synthesized netlist. Timing is the flow's own for
+``func`` at SS (placement with ideal clocks, the others with the built
+tree); the worst hold is at FF over every mode. Overflow is the global
+router's, over the adjusted capacity, at the global-route stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, SLVT
+     - Record
+   * - grade 01
+     - synthesis to 833 ps; release 1.1's lead settings
+     - clock tree, stopped at a 42.3 ps lead
+     - +7.1 placed
+     - not run
+     - 333 tracks at placement
+     - not run
+     - 51,201 placed
+     - g1200-place-01.rst
+   * - grade 02
+     - a short lead raised again, 8 ps trims; spare gates
+     - routed, final; sign-off stopped after frozen failed on the pins
+     - +3.0
+     - +12.0
+     - 383 tracks
+     - 0 router
+     - 6,529 SLVT, 0.598 mW added leakage; netlist-bench failed on the spare
+       tie nets' names
+     - g1200-place-01.rst
+   * - grades 03 to 05
+     - leakage recovery at global route, then in the routed repair at 3 ps
+     - routed, final
+     - +3.0
+     - +12.0
+     - 383 tracks
+     - 0 router
+     - 6,529 SLVT: the recovery refused or took its pass back
+     - g1200-place-01.rst
+   * - grade 06
+     - recovery at 6 ps
+     - routed, final, hand-off
+     - +2.8
+     - +11.9
+     - 383 tracks
+     - 0 router
+     - 2,722 SLVT; the read-back failed on two scan-output arcs
+     - g1200-place-01.rst
+   * - grade 07
+     - pins copied from release 1.0
+     - clock tree, stopped: a root gate reached the clock root short of the
+       50 ps lead
+     - +5.4 placed
+     - not run
+     - not run
+     - not run
+     - 51,318 placed
+     - g1200-place-01.rst
+   * - grade 08
+     - lead target 20 ps
+     - clock tree, stopped at a 9.7 ps lead against the 15 ps limit
+     - +13.6 after the tree
+     - +5.0
+     - not run
+     - not run
+     - 4,478 SLVT after the tree
+     - g1200-place-01.rst
+   * - grade 09
+     - lead limit 5 ps
+     - GDS, hand-off, own checks through region-scan; sign-off stopped after slack failed
+       (-2.3 ps, one endpoint)
+     - +0.8
+     - +12.0
+     - 221 tracks
+     - 0 router
+     - 1,429 SLVT
+     - g1200-place-01.rst
+   * - grade 10
+     - delay cells on the last near misses swapped in the routed repair
+     - GDS, hand-off, own checks, sign-off with --record
+     - +2.6
+     - +12.0
+     - 221 tracks
+     - 0 router
+     - 54,794 standard cells, 1,429 SLVT, 903 spares
+     - g1200-place-01.rst
+   * - sign-off 08
+     - f155198, working tree, grade 10
+     - the whole sign-off run with --record: SIGNOFF PASS, 29 passed
+     - +3.2 (sign-off)
+     - +9.7 (FF, shift)
+     - 221 tracks
+     - 0 router, 0 DRC, LVS clean
+     - 43,288 synthesized
+     - g1200-place-01.rst

@@ -6,113 +6,120 @@ picture up to 3840 samples wide, it builds the above, above-right and left
 neighbor context into ping-pong banks, serves it to eight mode-decision
 engines, forwards late left-neighbor words to engines that wait for them,
 reconciles the engines' speculative candidates, and writes the final
-reconstruction back into its line stores. It is one flat ASAP7 block at
-1.1 GHz (909 ps) with 13 SRAM macros and a switched power region (VDD_SW)
-that serves engines 4 to 7.
+reconstruction back into its line stores. It is one flat ASAP7 block with
+13 SRAM macros and a switched power region (VDD_SW) that serves engines 4
+to 7, built in two grades: 1.1 GHz (909 ps) and 1.2 GHz (833 ps).
 
-![Routed layout](doc/images/routed.png)
+![Routed layout of release 2.0](doc/images/routed_g1200.png)
 
-*Release 1.1, 260.82 x 173.88 um: signals on M2 to M7, the switched region
-on the east side. Drawn by `make eco1` (`build/eco1/pnr/routed.png`, the same
-file since commit ea26eae).*
+*Release 2.0, the 1.2 GHz grade, 260.82 x 173.88 um: signals on M2 to M7,
+the switched region on the east side. Drawn by `make g1200`
+(`build/g1200/pnr/routed.png`, grade 10, the layout of commit 71ebf14).*
 
 ## Releases
 
-Release 1.1 is the one to integrate. In scan mode its clamps follow
-`pwr_sw_iso`, so the block can be scan tested with `VDD_SW` off; in
-functional use it behaves as release 1.0. It is ECO 1 on the routed layout
-of release 1.0, kept as the introduction of the specification describes:
-the tree is release 1.0, and release 1.1 is a set of patches (`eco/eco1/`,
-`tools/synth_eco1.patch`) applied to a copy of the tree in `build/eco1/src`,
-with the ECO stage run on the tree's own routed database and its own
-sign-off configuration, `signoff/nbu_eco1.toml`.
+| Release | Clock | Configuration | Final DEF, GDS (md5) | State |
+|---|---|---|---|---|
+| 1.0 | 909 ps | `signoff/nbu.toml` | 0a12bec9..., 98f0c4dd... | signed off: SIGNOFF PASS in `make signoff` and with `--release` (commit 913ddef) |
+| 1.1 | 909 ps | `signoff/nbu_eco1.toml` | d0791c9d..., a97528ec... | signed off: SIGNOFF PASS with `--release` (commit 913ddef) |
+| 2.0 | 833 ps | `signoff/nbu_g1200.toml` | 35c84505..., 7477d0f7... | SIGNOFF PASS with the record written (sign-off 08); not yet released: the release run and `make signoff` from a clean clone are open |
 
-| Release | Configuration | Final DEF, GDS (md5) | State |
-|---|---|---|---|
-| 1.0 | `signoff/nbu.toml` | 0a12bec9..., 98f0c4dd... | signed off: SIGNOFF PASS in `make signoff` and with `--release` |
-| 1.1 | `signoff/nbu_eco1.toml` | d0791c9d..., a97528ec... | signed off: SIGNOFF PASS with `--release`, and in the sign-off step of `make signoff`, run again alone |
+The tree is release 1.0. Release 1.1 is ECO 1, a set of patches
+(`eco/eco1/`, `tools/synth_eco1.patch`) applied to a copy of the tree in
+`build/eco1/src`, with the ECO stage run on release 1.0's routed database.
+Release 2.0 is the grade `g1200`: the same copy with ECO 1's patches and the
+grade's own (`grades/g1200/`), in `build/g1200/src`, with a new synthesis
+and layout of its own in the slot of release 1.0. The releases for the chip
+are 1.1 for the 1.1 GHz bin and 2.0 for the 1.2 GHz bin; both have the
+function of release 1.1.
 
-Both releases are signed off from commit 913ddef, in one clean clone of it
-with `build/` an empty link (`runs/eco-01.rst`, section Clean clone of the
-release commit). `make signoff` rebuilt both layouts with their released
-checksums, passed every own check on both, and gave SIGNOFF PASS on `nbu`
-(29 passed, record 23 of 23). Its run of `nbu_eco1` was stopped by the
-kernel for want of memory, while checks run by hand shared the machine;
-that step alone (`make signoff-run-nbu_eco1`) then gave SIGNOFF PASS, 30
-passed, record 23 of 23. The release runs in the same clone gave SIGNOFF PASS on both:
-`nbu_eco1` 31 passed with all 12 planted faults caught, `nbu` 30 passed with
-all 9, each with the record compared (23 of 23). Sign-off 07 (both
-configurations with `--record`, in the working tree of commit a7e01b7) made
-the record. The run records are `runs/eco-01.rst` (section Release 1.1 kept
-as ECO 1) and `runs/README.rst`.
+## Release 2.0 against its targets
 
-## Release 1.1 against its targets
-
+Figures come from sign-off 08, `signoff run signoff/nbu_g1200.toml --record`
+in the working tree of commit f155198 on grade 10, the layout that the
+grade's files of commit 71ebf14 build, and the own checks from
+`make g1200-signoff-build` on the same layout, unless another run is named.
 The SRAM timing rests on the kit's typical-only views, derated by 10%, so
 every figure that involves a macro is an estimate, and so are power and IR
-drop, which take the SRAM power from the specification's table.
-
-Figures come from the release run of `signoff/nbu_eco1.toml` in the clean
-clone of commit 913ddef, and the own checks from `make signoff` in the same
-clone, unless another run is named. Sign-off 07 (commit a7e01b7) and sign-off
-06 (commit ea26eae, the same layout) gave the same figures.
+drop.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | release run | closed |
-| Release run | SIGNOFF PASS with `--release`, from a clean clone | SIGNOFF PASS: 31 passed, `faults` 12 of 12, record 23 of 23 (release 1.0: 30 passed, 9 of 9) | release runs | closed |
-| The ECO keeps the 1.0 layout | `[frozen]` from the 1.0 DEF; no cell moved or resized, at most 24 added, 20 removed, 60 nets rerouted | passes; 18 added, 16 removed, 0 moved, 0 resized, 40 nets rerouted | release run `frozen`, `goals` | closed |
-| Both layouts unchanged by the new form | release 1.0's final DEF 0a12bec9..., release 1.1's DEF d0791c9d... and GDS a97528ec... | the same sums from an empty `build/`, and 98f0c4dd... for release 1.0's GDS as released | `make signoff` in the clean clone | closed |
-| Clamps hold in scan mode, RTL | clamp outputs checked for both values of `pwr_sw_iso` and the exit from scan mode with `VDD_SW` off | 12 of 12 runs and the stuck-cell bench pass; on release 1.0's RTL the region run fails on the clamp check | release run `bench`; the same bench on the 1.0 RTL (`runs/eco-01.rst`) | closed |
-| Region-off scan at gate level | passes on 1.1, fails on 1.0 | passes with the 11,996 `VDD_SW` cells of the power netlist forced off; on the 1.0 netlist 1,127 clamp outputs open and 1,068 always-on flops unknown | `make eco1-checks`; `make region-scan` on the 1.0 netlist, a7e01b7 (`runs/eco-01.rst`) | closed |
-| Capture proof, `pwr_sw_iso` held at 0 and at 1 | both pass on 1.1; at 1 fails on 1.0 | both pass; on the 1.0 netlist at 1, 2,108 inputs outside the region reached from `VDD_SW` cells | `make eco1-checks`; the proof at 1 on the 1.0 netlist, a7e01b7 | closed |
-| Clamp enables hold while `scan_mode` changes | constant with `scan_mode` unknown while both sources agree | all 1,127 enables constant | `make clamp-hazard` | closed (ternary simulation) |
-| Testbench on the netlists | every run passes from three random starts and from all ones | 24 of 24; on release 1.0's synthesized netlist the region run fails | release run `gatesim`; `runs/eco-01.rst` | closed |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20 | release run | closed, one survivor listed |
-| Context words per 1,000 cycles, eight ports streaming | at least 950 | 985 | release run `bench`, run workload | closed |
-| Group 0 words per 1,000 cycles, region isolated | at least 950 | 984 | run region | closed |
-| Request to data, writeback to waiting port | at most 4 cycles each | 4 and 4 | runs latency and late | closed |
-| Setup at 1.1 GHz, SS, 5% OCV | slack not negative in every mode | +7.3 ps func (`rst_n`'s asynchronous bound), +16.4 ps func_swoff, +5.47 ns shift | release run `slack` | closed (SRAM paths are estimates) |
-| Hold at FF | slack not negative in every mode | +10.3 ps func and func_swoff, +9.5 ps shift | release run `slack` | closed, 6 ps left for flat timing |
-| Port budgets and clocks | budgets from the registers' mean arrival; port register skew within 45.5 ps | met; latency 379 ps at SS, skew 48.2 ps, port register skew 27.5 ps | release run `clocks` | closed |
-| Static IR drop | at most 2.4% at the workload's power | VDD 1.40%, VDD_SW 1.69%, VSS 1.95% | release run `ir` | closed, estimate |
-| Power at SS, workload run | recorded | 87.7 mW (73.0 mW of it in the macros) | release run `power` | recorded, estimate |
-| Idle standard-cell power | at most 15% of full load | 12.9% (1.88 against 14.56 mW at SS) | `make idle-power` | closed |
-| SLVT share, utilization | at most 28%; 53% at the floorplan | 0%; 53.7% at the floorplan, 56.5% routed | `make layout-figures`, release run | closed |
-| Instances | about 48,000 | 43,202 synthesized, 54,306 placed (no taps or fillers) | release run | recorded |
-| Scan | 16 chains, none crossing the region, every chain shifts | 5 region chains of 565 flops, 11 of 619 to 620; 16 of 16 shift | floorplan check, `make eco1-checks` | closed |
-| No control output unknown after reset; no unknown captured from SRAMs or clamps | none | 30 of 30; none over 64 random captures and proved | `make eco1-checks` | closed |
-| Region forced unknown, clamps at 0; BIST on all 13 macros | both pass on the final netlist | pass | `make eco1-checks` | closed |
-| DRC, LVS, routing | no violation | 0 router markers, 0 DRC beyond stock markers, LVS clean | release run | closed |
-| Equivalence | proved | `equiv` and `rtl` pass, with `scan_mode` free and `scan_en` at 0; against release 1.0's synthesized netlist and RTL both fail | release run; `runs/eco-01.rst` | closed |
-| Hand-off views | read back in fresh sessions | 53 passed, no listed miss (release 1.0: 52 passed, 2 listed misses) | `make eco1-handoff` | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, record written (21 figures) | sign-off 08 | closed |
+| Release run | SIGNOFF PASS with `--release` from a clean clone, every planted fault caught | not run yet | none | open |
+| `make signoff` on all three configurations | SIGNOFF PASS on each, in one run from a clean clone, older checksums unchanged | not run yet; in the working tree releases 1.0 and 1.1 rebuilt with their released sums after every flow change | none | open |
+| Setup at 833 ps, SS, 5% OCV, 27 ps | not negative in every mode | +3.2 ps func and func_swoff (`eng2_rsp_ready` to a port clock gate's enable), +5.47 ns shift | sign-off 08 `slack` | closed (SRAM paths are estimates) |
+| Hold at FF, 8 ps | not negative, with 6 ps left for flat timing | +9.9 ps func and func_swoff, +9.7 ps shift | sign-off 08 `slack` | closed |
+| Port budgets | engine 40.1%, CTU 45.0%, reconstruction 50.1% of 833 ps, APB 4 ns, others 40% | each computed as share times period in the constraints; port register skew 37.5 ps at SS against 41.65 ps | sign-off 08 `clocks`, `sdc` | closed |
+| SRAM input paths (DR-22) | met, 4-cycle latencies kept | worst +7.7 ps at SS in the flow; SRAM clock lead 9.7 to 34.4 ps at FF with a 20 ps target; no RTL change | `make g1200-paths`, `runs/g1200-place-01.rst` | closed |
+| Raw clamp term (DR-23) | 499 ps from `pwr_sw_iso` and `rst_n` to the engine 4 to 7 outputs | +57.5 ps in the flow, not the worst path of sign-off | `make g1200-paths` | closed |
+| Static IR drop | at most 2.4% at the workload's power, SRAM at 3.28, 2.19, 2.73 mW | VDD 1.26%, VDD_SW 1.96%, VSS 2.13% | sign-off 08 `ir` | closed, estimate |
+| Idle standard-cell power | at most 15% of full load | 12.5% (1.941 against 15.590 mW at SS) | `make idle-power` | closed |
+| SLVT, leakage (DR-24) | at most 28% of instances; about 0.35 mW added by LVT and SLVT at SS | 2.61% (1,429 of 54,794 standard cells); 0.181 mW added (0.092 SLVT, 0.089 LVT) | `make layout-figures`, `make g1200-leakage` | closed |
+| Throughput and latencies | at least 950 words per 1,000 cycles, both; 4 and 4 cycles | 985 and 984; 4 and 4 | sign-off 08 `goals` | closed |
+| Outline and pins | release 1.0's, frozen from its final DEF | 0 changes to pins, pin order and outline | sign-off 08 `frozen` | closed |
+| Spare gates (DR-25) | about 1% of the cell area, both domains, no flip-flop | 129 groups, 903 cells, 67.7 um2 (1.00%), 93 on VDD and 36 on VDD_SW | placement log, `runs/g1200-place-01.rst` | closed |
+| Region forced unknown, region-off scan, capture proof at 0 and 1, scan shift, four-state reset, BIST, clamp hazard | pass on the final netlist and layout | all pass: region-x, region-scan, capture-proof at 0 and 1, scan-shift 16 of 16, xcheck 30 of 30, netlist-bench 12 of 12, capture-x, clamp-hazard, scan-isolation | `make g1200-checks` | closed |
+| DRC, LVS, antennas, equivalence | clean, proved against the patched RTL | 0 router markers, `drc` 3 of 3, `lvs` 7 of 7, antennas not applicable (the kit has none), `equiv` and `rtl` pass | sign-off 08 | closed |
+| Hand-off views | read back in fresh sessions | 53 passed, no listed miss | `make g1200-handoff` | closed |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; by the design's own bench 27 of 30 and 19 of 20 (29 of 30 with the extra benches) | sign-off 08 | closed, survivors listed below |
+| Instances (DR-26) | about 48,000 planned | 43,288 synthesized (`synth_cells`), 54,794 standard cells placed with the 903 spares, 1,621 hold cells | sign-off 08, `make layout-figures` | recorded |
+| Power at SS, workload | recorded | 95.3 mW | sign-off 08 `power` | recorded, estimate |
+| Endpoint slacks | compared with release 1.1 | 0 setup misses against 753 for release 1.1's layout at 833 ps (worst -66.5 ps) | `make g1200-slacks` | recorded |
+
+## Release 1.1 against its targets
+
+Release 1.1's figures, from the release run in a clean clone of commit
+913ddef (`runs/eco-01.rst`), are unchanged by this work: its DEF and GDS
+rebuild with the released sums.
+
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| Sign-off, release run | SIGNOFF PASS with `--release` | 31 passed, faults 12 of 12, record 23 of 23 | closed |
+| The ECO keeps the 1.0 layout | no cell moved or resized, at most 24 added, 20 removed, 60 nets rerouted | 18 added, 16 removed, 0 moved, 0 resized, 40 rerouted | closed |
+| Setup at 909 ps, SS | not negative | +7.3 ps func, +16.4 ps func_swoff, +5.47 ns shift | closed (SRAM paths estimates) |
+| Hold at FF | not negative, 6 ps left for flat timing | +10.3 ps func and func_swoff, +9.5 ps shift | closed |
+| Static IR drop | at most 2.4% | VDD 1.40%, VDD_SW 1.69%, VSS 1.95% | closed, estimate |
+| Idle standard-cell power | at most 15% of full load | 12.9% (1.88 against 14.56 mW at SS) | closed |
+| Throughput and latencies | 950 words per 1,000 cycles; 4 and 4 cycles | 985 and 984; 4 and 4 | closed |
+| Hand-off views | read back in fresh sessions | 53 passed, no listed miss | closed |
 
 ## Open items and known weaknesses
 
-- The setup arc of `rst_n` in release 1.0's SS Liberty view reads 0.62 ps
-  over the block's own check at 0 ps slew. Output load and the port's bound
-  were ruled out, and the cause was not found. It stays a listed miss of
-  release 1.0's read-back (`flow/handoff_misses.txt`). On release 1.1 the arc
-  reads within 0.03 ps, and its list is empty.
-- The clamp gate's freedom from hazards as `scan_mode` changes is proved by
-  ternary simulation (`make clamp-hazard`), which assumes that each library
-  cell holds its output while one input moves and another controls it. No
-  simulation with cell delays was run.
-- On a copy of the power netlist with one always-on hold cell moved to
-  `VDD_SW`, the capture proof fails, but `region-scan` (four simulated
-  captures) passes, because that flop's clock gate stayed closed.
-- SRAM timing, power and IR drop are estimates (see above).
-- `capture-x` and the netlist checks use random or directed patterns; the
-  capture rule itself is proved by `capture-proof`.
-- One mutant survives as a listed testbench miss (`~writeback_busy` stuck at
-  1 in the idle term), with the reason no test can see it (`doc/spec.rst`).
-- 1,362 hold cells remain, 851 on port inputs and 505 on scan hops between
-  clock leaves (`runs/hold-01.rst`); 184 of them buy the 6 ps left for flat
-  timing at the chip level.
-- Sign-off's worst hold at FF differs between the releases on paths that do
-  not pass the patch, because the port budgets' reference register moved
-  (`runs/eco-01.rst`, section Hold at FF between the releases). The 6 ps
-  left for flat timing covers it.
+- Release 2.0 is not signed off for release yet. Sign-off 08 gives SIGNOFF
+  PASS with the record written, but the release run with `--release` (which
+  plants the twelve faults) and `make signoff` on all three configurations
+  from a clean clone of the release commit have not been run.
+- The sign-off command drew a control mutant that the locked testbench lets
+  survive: engine 3's port keeps a queued response's id only while the
+  queue shifts (`engine[3].u_port.pop` stuck at 0 in the logic of
+  `queue_id_q`). The testbench is locked for this grade, so the better test
+  is an extra bench, `tests/cases/queue_order_tb.sv`, which fills and drains
+  every port's queue and catches it (`signoff run --only bench,mutants`:
+  control 20 of 20, the mutant caught by `queue_order_tb`). The sign-off
+  command counts extra benches except at a release, where the locked
+  testbench alone gives 19 of 20 (bar 14).
+- Sign-off counts port budgets from a reference register of its own, and
+  read input paths into root clock-gate enables up to 3.1 ps worse than the
+  flow. The grade's routed repair swaps the delay cells on such paths where
+  hold allows (`grades/g1200/last_fixes.tcl`). The worst setup left,
+  +3.2 ps, is such a path whose hold cell is a buffer already, which the
+  script leaves alone.
+- The SRAM clock lead of 20 ps leaves the macros' input hold to the data
+  paths, about 70 ps long; the least hold at a macro input is +26.1 ps at
+  FF in the flow.
+- On an earlier layout (grade 06) the hand-off model's clock-to-output arcs
+  of two scan outputs read up to 8.6 ps under the block, on a chain that ends
+  about 100 um from its pin. The final layout reads within 4.7 ps; the cause
+  was not proven.
+- Carried from releases 1.0 and 1.1: the `rst_n` Liberty arc of release
+  1.0's read-back (a listed miss there); hazard freedom of the clamp enables
+  by ternary simulation only; `region-scan` takes region cells by name; SRAM
+  timing, power and IR are estimates; random or directed patterns in
+  `capture-x` and the netlist checks; the `~writeback_busy` mutant
+  survivor; 1,362 hold cells in release 1.1 and 1,621 in release 2.0.
+- No locked limit was found to misstate the requirements, and
+  `signoff/pending` is empty.
 
 ## Building and signing off
 
@@ -126,27 +133,27 @@ the content of its inputs changes.
 
 | Command | Result |
 |---|---|
-| `make signoff` | both releases: release 1.0 from the netlist to the GDS, its hand-off views and their read-back, and its own checks; then release 1.1, the patch, final stage, GDS, hand-off views, read-back and own checks; then `signoff run` on both configurations, one after the other (`SIGNOFF_JOBS=2` runs them side by side, which took up to 46.5 GB of a 47 GB machine), and their reports into each hand-off. `SIGNOFF_ARGS=--record` passes options to the sign-off command, which refuses `--release` together with `--record` |
-| `signoff run signoff/nbu.toml --release`, `signoff run signoff/nbu_eco1.toml --release` | each release's whole sign-off with its planted faults (9 and 12) |
+| `make signoff` | all three releases: release 1.0 from the netlist to the GDS, its hand-off views, their read-back and its own checks; then release 1.1, the patch, final stage, GDS, views and own checks; then release 2.0 from synthesis to the GDS, its views, own checks, leakage and path-class reports; then `signoff run` on the three configurations one after the other (`SIGNOFF_JOBS=2` runs two side by side, which took up to 46.5 GB of a 47 GB machine), and their reports into each hand-off. `SIGNOFF_ARGS=--record` passes options to the sign-off command |
+| `signoff run signoff/NAME.toml --release` | one release's whole sign-off with its planted faults (`nbu` 9, `nbu_eco1` 12, `nbu_g1200` 12) |
 | `make synth`, `make floorplan place cts groute route eco final gds` | release 1.0, stage by stage, in `build/synth` and `build/pnr` |
 | `make handoff handoff-check` | release 1.0's views in `build/handoff`, read back in fresh sessions |
-| `make eco1-tree` | the copy of the tree with release 1.1's patches in `build/eco1/src` and its design file `build/eco1/design.json`; the build stops on a patch that does not apply |
-| `make eco1-synth eco1-patch eco1-final eco1` | release 1.1's netlist, the patch on `build/pnr/final.odb`, the final stage, GDS and picture in `build/eco1` |
-| `make eco1-handoff`, `make eco1-checks` | release 1.1's views in `build/eco1/handoff` with their read-back; its own checks on its final netlist and layout and the clamp bench on its RTL |
-| `make eco1-slacks` | every endpoint's slack in release 1.0 and 1.1, each timed with its own constraints |
+| `make eco1-tree`, `make eco1`, `make eco1-handoff`, `make eco1-checks` | release 1.1: the patched copy, the patch on release 1.0's routed database with the final stage, GDS and picture, the views with their read-back, and the own checks, in `build/eco1` |
+| `make g1200-tree` | the copy of the tree with ECO 1's patches and then the grade's in `build/g1200/src`, and its design file `build/g1200/design.json`; the build stops on a patch that does not apply |
+| `make g1200-synth`, `make g1200-place`, `make g1200` | release 2.0's netlist, placement, and the whole layout to the GDS and picture, in `build/g1200`; the layout copies its pins from release 1.0's floorplan, which is built first |
+| `make g1200-handoff`, `make g1200-checks`, `make g1200-leakage`, `make g1200-paths`, `make g1200-slacks` | release 2.0's views with their read-back, its own checks, leakage by threshold flavour, the timing of its SRAM inputs and raw clamp term, and its endpoint slack histograms beside release 1.1's |
 | `make scan-shift xcheck netlist-bench region-x capture-x capture-proof`, `make idle-power layout-figures` | the project's own checks on the netlist and layout that `CHECK_NETLIST` and `CHECK_LAYOUT` name (`doc/spec.rst`, section Verification) |
 | `make sim`, `make lint`, `make model` | the testbench in the simulator, lint, and the protocol models (outside CI) |
-| `.ci/run` | what CI runs on every landing |
+| `.ci/run` | what CI runs on every landing: the lock, design and bench of releases 1.0 and 1.1, coverage and mutants of release 2.0, release 2.0's flow through placement with its equivalence proof and placed-netlist checks, and the early check of every configuration. The routed layouts, hand-off views, layout checks and whole sign-off runs are left to `make signoff` |
 
 ## Documents
 
 - [doc/spec.rst](doc/spec.rst): the specification, with the floorplan,
-  clocking, budgets and the protocol models' results
+  clocking, budgets, the protocol models' results, and the 1.2 GHz grade
 - [doc/interface.rst](doc/interface.rst): ports, registers, protocol,
   collisions and resets, enough to verify the block from
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and
   the test or run that covers each finding
 - [doc/integration.rst](doc/integration.rst): notes for chip integration,
   with the floorplan picture
-- [runs/README.rst](runs/README.rst): the runs and their records;
-  `runs/eco-01.rst` for release 1.1, `runs/route-11.rst` for release 1.0
+- [runs/README.rst](runs/README.rst): the table of layout runs, with a
+  record for each run that decided something
