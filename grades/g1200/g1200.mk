@@ -111,15 +111,18 @@ g1200-bumps: $(g1200_layout_inputs)
 
 # Run the project's own checks in the copy, on the final netlist and layout
 # by default: make g1200-check G1200_CHECKS="scan-shift xcheck" G1200_CHECK_RESULTS=checks
+# The capture proof holds pwr_sw_iso at 0 and at 1 unless G1200_CAPTURE_PROOF_HELD
+# names one.
 G1200_NETLIST_CHECKS = scan-shift xcheck netlist-bench region-x region-scan capture-x capture-proof clamp-hazard
 G1200_LAYOUT_CHECKS = idle-power layout-figures
 G1200_CHECKS ?= $(G1200_NETLIST_CHECKS) $(G1200_LAYOUT_CHECKS)
 G1200_CHECK_RESULTS ?= checks-final
 G1200_CHECK_NETLIST ?= pnr/final.v
+G1200_CAPTURE_PROOF_HELD ?= 0 1
 g1200-check:
 	@test -f $(G1200)/design.json || { echo "g1200-check: no patched tree in $(G1200_TREE), run make g1200-tree first"; exit 1; }
 	@$(g1200_make) CHECK_NETLIST=../$(G1200_CHECK_NETLIST) CHECK_LAYOUT=../pnr/final.def CHECK_RESULTS=../$(G1200_CHECK_RESULTS) \
-		$(G1200_CHECKS)
+		CAPTURE_PROOF_HELD="$(G1200_CAPTURE_PROOF_HELD)" $(G1200_CHECKS)
 
 # Check the clamp instances around the region run on the patched RTL, then
 # the final netlist and layout
