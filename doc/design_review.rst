@@ -33,8 +33,8 @@ sign-off 06 on commit 9ea6dee and of its ``make signoff``
 The plan of release 2.0, the 1.2 GHz grade, was reviewed the same way from
 the requirements and the project of release 1.1, and its budgets were
 recomputed at 833 ps from the figures measured in releases 1.0 and 1.1
-(DR-22 to DR-26). For these rows the last column names the check of the
-grade that is to cover each case.
+(DR-22 to DR-26). The results of these rows are those of grade 10 and
+sign-off 08 (``runs/g1200-place-01.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -317,9 +317,12 @@ grade that is to cover each case.
        macro gets the lead that its hold needs at FF, with hold cells on the
        few inputs that then need them. An RTL change is a patch under
        ``grades/g1200/`` with its reason taken from the timing report.
-     - timing of the macro input pins at the first placement of the grade,
-       before and after the cure, in its run record, and the request latency
-       of at most 4 cycles in the locked testbench
+     - timing of the macro input pins after the tree and on the routed
+       layout, before and after the cure, in the grade's run record. The
+       first trees left 62 to 116 ps of hold at the macro inputs, so the
+       lead target was cut from 50 to 20 ps with no RTL change, and the worst
+       macro input has +7.7 ps at SS in the flow. The request latency is 4
+       cycles in the locked testbench
    * - DR-23
      - The asynchronous bound of ``rst_n`` and ``pwr_sw_iso`` through the
        clamp gates to the engine 4 to 7 outputs is one period less the output
@@ -333,8 +336,9 @@ grade that is to cover each case.
        The bound stays one period unless the specification and the
        integration notes give the reason for another.
      - sign-off ``slack`` in ``func`` and ``func_swoff`` on the engine 4 to 7
-       outputs, with the path before and after the cure in the run record of
-       the grade
+       outputs, and the path in the run record of the grade. Synthesis at
+       833 ps built the term faster, and it met by +57.5 ps in the flow
+       without a tree of its own, so none was built
    * - DR-24
      - The plan's share of about 20% SLVT does not fit the 15% idle limit. At
        SS and 100 C an SLVT cell leaks about 44 times its RVT twin (an AO21x1
@@ -351,7 +355,10 @@ grade that is to cover each case.
        and the idle share is measured after each repair that adds SLVT. The
        SLVT limit stays at 28% of instances.
      - ``make idle-power`` and ``make layout-figures`` on the layout of the
-       grade, and the leakage by Vt in its run record
+       grade, and the leakage by Vt in its run record. The first routed
+       layout added 0.60 mW with 6,529 SLVT cells. With the 20 ps lead and
+       leakage recovery in the routed repair, LVT and SLVT add 0.18 mW
+       (1,429 SLVT, 2.6%), and the idle share is 12.5%
    * - DR-25
      - A spare flip-flop fails the scan shift and capture checks when it is
        on no chain, and the capture proof when it has no scan input, as
@@ -363,7 +370,7 @@ grade that is to cover each case.
        grade).
      - the own checks of the grade, ``scan-shift`` and ``capture-proof``
        among them, run with the spares in, and the count and kinds of the
-       spares in its run record
+       spares in its run record. All pass with 129 groups, 903 cells
    * - DR-26
      - The sign-off command reads ``cells`` as the planned size and lets
        synthesis reach 1.5 times it, so the locked 96,000 allows 144,000
@@ -372,8 +379,9 @@ grade that is to cover each case.
      - No change. The locked figure stays at twice the planned 48,000,
        because synthesis settings alone move the count by half, and the
        README records the instance count against the planned 48,000.
-     - ``synth_cells`` and ``logic_cells`` in the sign-off record of the
-       grade, compared with the planned 48,000 in the README
+     - ``synth_cells`` in the sign-off record of the grade (43,288),
+       compared with the planned 48,000 in the README. The record has no
+       ``logic_cells`` figure, and the size check notes 43,095 cells
 
 The review recomputed these budgets and found them sound: the SRAM read to
 the port register (about 450 ps against 882 ps), the port budgets, 1,116
