@@ -295,7 +295,10 @@ grade's, on extracted wires (``func``, setup at SS, hold at FF):
      - +2.6 ps
 
 Release 1.1's layout at 833 ps misses at 753 endpoints, by up to 66.5 ps,
-about the -60 ps that the plan foresaw on the macro input paths. The
+about the -60 ps that the plan foresaw on the macro input paths. Its worst
+ends are group 0's bank 0 write-data and address pins (``wd_in[120]``
+-66.5 ps, ``addr_in[5]`` -63.1 ps), an engine port's ``used_q[1]``
+(-64.9 ps) and the scoreboard's clock-gate enables (-59.9 ps). The
 grade's hold histogram keeps release 1.1's shape, with every end at 10 ps
 or more (4,939 ends between 10 and 25 ps, against 5,206).
 

@@ -105,8 +105,10 @@ g1200: $(g1200_layout_inputs)
 	@$(g1200_make) gds routed-picture
 
 # Compare the bump feed points of the grade's configuration with its floorplan
-g1200-bumps: $(g1200_layout_inputs)
-	@$(g1200_make) ../pnr/floorplan.odb
+# The floorplan is read as it stands, so that a damaged copy is judged and
+# not built again.
+g1200-bumps:
+	@test -f $(G1200_PNR)/floorplan.def || { echo "g1200-bumps: no $(G1200_PNR)/floorplan.def, run make g1200-floorplan first"; exit 1; }
 	@python3 scripts/bumps.py $(G1200_PNR)/floorplan.def --check signoff/nbu_g1200.toml
 
 # Run the project's own checks in the copy, on the final netlist and layout

@@ -142,10 +142,17 @@ def open_clamp(netlist, arguments):
     cell = netlist.cell(clamp)
     if not cell.startswith("AND2"):
         sys.exit(f"netlist-faults: clamp {clamp} is a {cell}, not an AND2")
+    # Look for the enable along the buffers in front of each pin, because a
+    # repair may have buffered clamp_n and left its name on either side
     for pin in ("A", "B"):
-        _, root, _ = netlist.source(netlist.net(clamp, pin))
-        if root.startswith("clamp_n"):
-            log(f"{arguments.port}: clamp {clamp}, enable {root} on pin {pin}")
+        net = netlist.net(clamp, pin)
+        names = [net]
+        while net in netlist.drivers and PASS_CELL.match(netlist.cell(netlist.drivers[net][0])):
+            net = netlist.net(netlist.drivers[net][0], "A")
+            names.append(net)
+        enables = [name for name in names if name.startswith("clamp_n")]
+        if enables:
+            log(f"{arguments.port}: clamp {clamp}, enable {enables[0]} on pin {pin}")
             netlist.tie(clamp, pin, 1)
             return
     sys.exit(f"netlist-faults: clamp {clamp} has no pin on a clamp_n net")
