@@ -406,3 +406,14 @@ router's, over the adjusted capacity, at the global-route stage.
      - 0 router, 0 DRC, LVS clean
      - 43,288 synthesized
      - g1200-place-01.rst
+   * - release 2.0
+     - clean clone of 326de1d, then a6d354b
+     - the grade and release 1.0 rebuilt with the same sums, own checks;
+       --release: FAIL on 10 of 12 faults at 326de1d, SIGNOFF PASS, 31
+       passed, 12 of 12 faults and record 23 of 23 at a6d354b
+     - +3.2 (sign-off)
+     - +9.7 (FF, shift)
+     - 221 tracks
+     - 0 router, 0 DRC, LVS clean
+     - DEF 35c84505, GDS 7477d0f7
+     - g1200-place-01.rst

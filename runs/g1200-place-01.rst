@@ -372,5 +372,48 @@ signoff/nbu_g1200.toml --only bench,mutants`` catches the mutant (control 20
 of 20, ``queue_order_tb.test=latency``). At a release only the locked
 testbench counts, which gives 27 of 30 and 19 of 20 (bars 26 and 14).
 
-Not run yet: the release run with its twelve planted faults, and ``make
-signoff`` on all three configurations from a clean clone.
+The release run with its twelve planted faults follows below.
+
+Release runs
+------------
+
+A clean clone of commit 326de1d, with ``build/`` an empty link, rebuilt the
+grade (``make g1200-signoff-build``) and release 1.0 (``make gds``) with the
+same sums: the grade's DEF 35c84505 and GDS 7477d0f7, release 1.0's DEF
+0a12bec9 and GDS 98f0c4dd. Every own check of the grade passed there, and
+the read-back passed 53 checks with no listed miss.
+
+``signoff run signoff/nbu_g1200.toml --release`` in that clone gave SIGNOFF
+FAIL: 30 checks passed, the record compared (23 of 23), and 10 of the 12
+planted faults caught. Two faults did not reach their checks:
+
+.. code-block:: text
+
+   fail bump_strap_moved: the command exited with 0 and did not print 'bumps: FAIL'
+   error region_clamp_open: the fault's build failed, which is no catch (...): netlist-faults: clamp u_clamp_eng5.slice[199].bit_clamp has no pin on a clamp_n net
+
+``make g1200-bumps`` built the floorplan again in the sign-off command's
+copy, which lacks the project's large built files, and so judged a new
+floorplan and not the damaged one. The open-clamp fault looked for a
+``clamp_n`` net only at the root of the clamp's enable, and the grade's
+repair had buffered ``clamp_n[1]``. Commit a6d354b reads the floorplan as it
+stands and follows the buffers in front of each clamp pin. By hand, the
+region check fails on the grade's netlist with the clamp tied open
+(``clamped output of the region not 0``), and ``bumps.py`` fails on a copy
+of the floorplan with a VDD strap moved.
+
+The same clone, brought to commit a6d354b with ``git pull`` (the commits
+after 326de1d change the fault build script, make targets, CI and
+documents, and no input of a layout stage; ``make g1200-tree`` copied the
+tree again and no stage ran), then gave with ``--release``:
+
+.. code-block:: text
+
+   PASS  faults       12 of 12 items passed, 277 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS nbu_g1200: 31 passed; not applicable: antenna, rebuilt, levels
+
+Not run yet: ``make signoff`` at its defaults on all three configurations
+in one run from a clean clone of the release commit, and the release run
+after it there, as the issue of the grade asks. They take about four hours
+together.

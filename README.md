@@ -22,7 +22,7 @@ the switched region on the east side. Drawn by `make g1200`
 |---|---|---|---|---|
 | 1.0 | 909 ps | `signoff/nbu.toml` | 0a12bec9..., 98f0c4dd... | signed off: SIGNOFF PASS in `make signoff` and with `--release` (commit 913ddef) |
 | 1.1 | 909 ps | `signoff/nbu_eco1.toml` | d0791c9d..., a97528ec... | signed off: SIGNOFF PASS with `--release` (commit 913ddef) |
-| 2.0 | 833 ps | `signoff/nbu_g1200.toml` | 35c84505..., 7477d0f7... | SIGNOFF PASS with the record written (sign-off 08); not yet released: the release run and `make signoff` from a clean clone are open |
+| 2.0 | 833 ps | `signoff/nbu_g1200.toml` | 35c84505..., 7477d0f7... | SIGNOFF PASS with `--release` in a clean clone (31 passed, faults 12 of 12, record 23 of 23); open: `make signoff` on all three configurations in one run from a clean clone |
 
 The tree is release 1.0. Release 1.1 is ECO 1, a set of patches
 (`eco/eco1/`, `tools/synth_eco1.patch`) applied to a copy of the tree in
@@ -46,8 +46,8 @@ drop.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, record written (21 figures) | sign-off 08 | closed |
-| Release run | SIGNOFF PASS with `--release` from a clean clone, every planted fault caught | not run yet | none | open |
-| `make signoff` on all three configurations | SIGNOFF PASS on each, in one run from a clean clone, older checksums unchanged | not run yet; in the working tree releases 1.0 and 1.1 rebuilt with their released sums after every flow change | none | open |
+| Release run | SIGNOFF PASS with `--release` from a clean clone, every planted fault caught | SIGNOFF PASS, 31 passed, faults 12 of 12, record 23 of 23, in a clean clone of 326de1d brought to a6d354b (its first run there caught 10 of 12, and a6d354b mended the two fault builds) | release run, `runs/g1200-place-01.rst` | closed for the grade alone |
+| `make signoff` on all three configurations | SIGNOFF PASS on each, in one run from a clean clone, older checksums unchanged | not run; the clean clone rebuilt the grade and release 1.0 with their sums, and the working tree rebuilt releases 1.0 and 1.1 with their released sums after every flow change | none | open |
 | Setup at 833 ps, SS, 5% OCV, 27 ps | not negative in every mode | +3.2 ps func and func_swoff (`eng2_rsp_ready` to a port clock gate's enable), +5.47 ns shift | sign-off 08 `slack` | closed (SRAM paths are estimates) |
 | Hold at FF, 8 ps | not negative, with 6 ps left for flat timing | +9.9 ps func and func_swoff, +9.7 ps shift | sign-off 08 `slack` | closed |
 | Port budgets | engine 40.1%, CTU 45.0%, reconstruction 50.1% of 833 ps, APB 4 ns, others 40% | each computed as share times period in the constraints; port register skew 37.5 ps at SS against 41.65 ps | sign-off 08 `clocks`, `sdc` | closed |
@@ -86,10 +86,11 @@ rebuild with the released sums.
 
 ## Open items and known weaknesses
 
-- Release 2.0 is not signed off for release yet. Sign-off 08 gives SIGNOFF
-  PASS with the record written, but the release run with `--release` (which
-  plants the twelve faults) and `make signoff` on all three configurations
-  from a clean clone of the release commit have not been run.
+- `make signoff` at its defaults on all three configurations in one run
+  from a clean clone of the release commit, with the release run after it
+  there, has not been run (about four hours). The grade's release run
+  passed in a clean clone of 326de1d brought to a6d354b by `git pull`, whose
+  later commits touch no input of a layout stage.
 - The sign-off command drew a control mutant that the locked testbench lets
   survive: engine 3's port keeps a queued response's id only while the
   queue shifts (`engine[3].u_port.pop` stuck at 0 in the logic of
