@@ -144,7 +144,7 @@ scan-isolation: $(BUILD)/sim/inputs.sum
 		if grep -q '^BENCH PASS' $(BUILD)/scan_isolation/run.log && ! grep -q 'BENCH FAIL' $(BUILD)/scan_isolation/run.log; then \
 			echo "scan-isolation: PASS"; else tail -n 5 $(BUILD)/scan_isolation/run.log; echo "scan-isolation: FAIL"; exit 1; fi
 
-# Release 1.1, an ECO on release 1.0's routed layout
+# Release 1.1: release 1.0 with the patches of ECO 1 and ECO 2, on a layout of its own
 -include eco/eco1/eco.mk
 
 # Release 2.0, the 1.2 GHz grade: release 1.1 on a new layout in the same slot
@@ -164,8 +164,8 @@ endif
 # Whole sign-off from a clean checkout
 # Release 1.0 to the GDS and the hand-off views with their read-back, and
 # the project's own checks that apply to it on its final netlist and layout;
-# then the same for release 1.1, the ECO on that layout, and for release
-# 2.0, the grade's new layout; then the sign-off command on the three
+# then the same for release 1.1 and for release 2.0, the grade, each a new
+# layout of its patched RTL in release 1.0's slot; then the sign-off command on the three
 # configurations, and their reports into each hand-off. Release 1.0 opens
 # every clamp in scan mode, so the checks of scan with the region off
 # (region-scan, the capture proof with pwr_sw_iso at 1, clamp-hazard and

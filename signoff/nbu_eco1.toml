@@ -1,16 +1,18 @@
-# Lepidolite-NBU sign-off configuration, ECO 1 (release 1.1)
+# Lepidolite-NBU sign-off configuration, release 1.1
 
 # Release 1.1 is the patched copy of the tree in build/eco1/src, which make
-# eco1-tree writes, with its layout patched into release 1.0's routed
-# database. The design file names the copy's files from the project's root.
-# Crossings, allowed inputs, scan, outline, power and bumps are release
-# 1.0's, as in signoff/nbu.toml.
+# eco1-tree writes (ECO 1's patches, then ECO 2's), with a layout of its own
+# in build/eco1 in the slot of release 1.0. The design file names the copy's
+# files from the project's root. Crossings, allowed inputs, scan, outline,
+# power and bumps are release 1.0's, as in signoff/nbu.toml.
 include = "signoff/nbu_eco1.limits.toml"
 design = "$design_file"
 
-# The design file and the synthesized netlist may be swapped for release
-# 1.0's (-D), to see the ECO's bench, gatesim, equiv and rtl checks fail on
-# the frozen design, as runs/eco-01.rst records.
+# The design file and the synthesized netlist may be swapped (-D): for
+# release 1.0's, to see ECO 1's bench, gatesim, equiv and rtl checks fail on
+# the frozen design, as runs/eco-01.rst records; for build/eco1/unmended/design.json
+# (make eco1-design-unmended), to see the bench of ECO 2's mend fail on the
+# RTL before it.
 [vars]
 design_file = "build/eco1/design.json"
 synth_netlist = "build/eco1/synth/nbu_top.v"
@@ -61,6 +63,16 @@ files = ["build/eco1/src/model/nbu_ref.sv", "build/eco1/src/tb/nbu_tb.sv", "buil
 inc = ["build/eco1/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bist_fault", "+test=bist"]
+
+# The BIST start against transfers at the edge that takes it and across
+# rst_n, the count of region responses at isolation, and the clear written
+# with a start, at the pins; the runs of the first three fail on the RTL
+# before ECO 2's mend (make eco1-mend-bench)
+[[extra_bench]]
+top = "start_count_tb"
+files = ["build/eco1/src/tests/cases/start_count_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=start_command", "+test=start_port", "+test=reset", "+test=count", "+test=clear"]
 
 # Resets, each through two flops of its own domain
 [[crossing]]
@@ -207,64 +219,30 @@ sources.VDD_SW = [
     ["M9", 200.436, 119.000], ["M9", 200.436, 125.000], ["M9", 200.436, 131.000],
 ]
 
-# The clamp control patched into the routed layout of release 1.0
-# The removed cells are the patch stage's own record (build/eco1/pnr/patch.log):
-# the ten old clamp-control gates and the six gates of their shared terms
-# left without a load.
 [frozen]
 start = "build/pnr/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "_08150_", "_08152_", "_08149_", "_08151_", "_08218_", "_08506_",
-    "_11427_", "_08551_", "_11453_", "_08186_", "rebuffer46504", "_08217_",
-    "rebuffer46503", "_08145_", "remap46020", "rebuffer43957",
-]
-reason = "the patch removes the ten AO21 gates that drove clamp_n and the six gates of their shared terms that no other cell reads; no other cell moves or goes"
-
-# Size of the ECO
-# The ten clamp gates, their shared terms and the buffers of their repair;
-# no cell of release 1.0 moves or changes size.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 24
-
-[[goal]]
-figure = "cells_removed"
-max = 20
-
-[[goal]]
-figure = "nets_rerouted"
-max = 60
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.1 is a new layout of the patched RTL in the slot of release 1.0"
 
 # Own checks, each planted with a damage that it must catch
 # Each build damages a built file in place in the sign-off command's copy,
-# so that the same command passes on a clean copy. The checks of the final
-# netlist and layout run in the patched tree (make eco1-check), which reads
-# its own testbench. The floorplan is release 1.0's, so check-floorplan
-# gets -o for that layout database, because make would otherwise run the
-# layout stages again wherever their stamps differ from the flow files.
+# so that the same command passes on a clean copy. The checks run in the
+# patched tree (make eco1-check), which reads its own testbench and
+# settings, and leaves the layout stages as they are.
 [[fault]]
 name = "floorplan_cells_added"
-build = "python3 tests/faults/layout_faults.py grow-cells --share 0.2 build/pnr/floorplan.def build/pnr/floorplan.def"
-command = "make check-floorplan PNR_RESULTS=build/faults/check_floorplan -o build/faults/check_floorplan/place.odb CHECK_DB=build/pnr/place.odb CHECK_FLOORPLAN_DEF=build/pnr/floorplan.def PNR_THREADS=4"
+build = "python3 tests/faults/layout_faults.py grow-cells --share 0.2 build/eco1/pnr/floorplan.def build/eco1/pnr/floorplan.def"
+command = "make eco1-check-floorplan ECO1_FLOORPLAN_CHECK=faults/check_floorplan PNR_THREADS=4"
 says = "FAIL utilization"
-needs = ["build/pnr/place.odb", "build/pnr/floorplan.def"]
+needs = ["build/eco1/pnr/place.odb", "build/eco1/pnr/floorplan.def"]
 release = true
 
 [[fault]]
 name = "bump_strap_moved"
-build = "python3 tests/faults/layout_faults.py move-strap --net VDD --shift 1.0 build/pnr/floorplan.def build/pnr/floorplan.def"
+build = "python3 tests/faults/layout_faults.py move-strap --net VDD --shift 1.0 build/eco1/pnr/floorplan.def build/eco1/pnr/floorplan.def"
 command = "make eco1-bumps"
 says = "bumps: FAIL"
-needs = ["build/pnr/floorplan.def"]
+needs = ["build/eco1/pnr/floorplan.def"]
 release = true
 
 [[fault]]

@@ -67,6 +67,16 @@ inc = ["build/g1200/src/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=latency"]
 
+# The BIST start against transfers at the edge that takes it and across
+# rst_n, the count of region responses at isolation, and the clear written
+# with a start, at the pins; the runs of the first three fail on the RTL
+# before ECO 2's mend (make eco1-mend-bench)
+[[extra_bench]]
+top = "start_count_tb"
+files = ["build/g1200/src/tests/cases/start_count_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=start_command", "+test=start_port", "+test=reset", "+test=count", "+test=clear"]
+
 # Resets, each through two flops of its own domain
 [[crossing]]
 scheme = "reset"

@@ -1,39 +1,51 @@
-# ECO 1: release 1.1 on the routed layout of release 1.0
+# Release 1.1: release 1.0 with the patches of ECO 1 and ECO 2, on a layout of its own
 
 ECO1 := $(BUILD)/eco1
 ECO1_TREE := $(ECO1)/src
 ECO1_PNR := $(ECO1)/pnr
 
-.PHONY: eco1 eco1-design-rtl-1.0 eco1-tree eco1-synth eco1-patch eco1-final eco1-gds eco1-handoff eco1-check eco1-checks eco1-bumps \
-	eco1-slacks eco1-handoff-reports eco1-signoff-build
+.PHONY: eco1 eco1-design-rtl-1.0 eco1-design-unmended eco1-tree eco1-synth eco1-equiv eco1-equiv-place eco1-floorplan eco1-place \
+	eco1-report eco1-cts eco1-groute eco1-route eco1-eco eco1-final eco1-gds eco1-picture eco1-check-floorplan eco1-handoff \
+	eco1-check eco1-checks eco1-mend-bench eco1-bumps eco1-slacks eco1-handoff-reports eco1-signoff-build
 
-# Copy the tree and apply the ECO's patches in order
+# Copy the tree and apply the patches of ECO 1, then of ECO 2, in order
 # The copy holds what synthesis, the layout scripts, the testbench and the
 # project's own checks read, so that a make inside it sees release 1.1. Its
 # paths stay relative, so build/eco1/design.json names them again from the
-# project's root for the sign-off command.
+# project's root for the sign-off command. ECO 1 makes the clamps hold in
+# scan mode; ECO 2 mends the BIST start's refusal, the readies' hold and the
+# count of region responses at isolation, and gives release 1.1 pins copied
+# from release 1.0's floorplan for its new layout.
 eco1_copied := Makefile design.json rtl tb model sim upf constraints tools flow scripts tests doc/spec.rst doc/interface.rst
 eco1_patches := eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/design.patch eco/eco1/upf.patch \
 	eco/eco1/constraints.patch tools/synth_eco1.patch
-eco1_tree_inputs = $(sort $(shell find $(eco1_copied) -type f)) $(eco1_patches) eco/eco1/handoff_misses.txt \
+eco2_rtl_patches := eco/eco2/rtl.patch
+eco2_patches := $(eco2_rtl_patches) eco/eco2/settings.patch
+release11_patches := $(eco1_patches) $(eco2_patches)
+eco1_tree_inputs = $(sort $(shell find $(eco1_copied) -type f)) $(release11_patches) eco/eco1/handoff_misses.txt \
 	scripts/tree_design.py
 
 eco1-tree: $(ECO1)/design.json
 
 $(ECO1)/tree.sum: stamp-force
-	$(call content_stamp,$(eco1_tree_inputs),tar patch -p1 $(eco1_patches))
+	$(call content_stamp,$(eco1_tree_inputs),tar patch -p1 $(release11_patches))
 
+# The copy is built beside the old one and then put in its place, so that a
+# run that reads the old copy meanwhile never finds it half written.
 $(ECO1)/design.json: $(ECO1)/tree.sum
 	@echo "eco1: copying the tree to $(ECO1_TREE)"
-	@rm -rf $(ECO1_TREE) $@
-	@mkdir -p $(ECO1_TREE)
-	@tar -c $(eco1_copied) | tar -x -C $(ECO1_TREE)
-	@for file in $(eco1_patches); do \
+	@rm -rf $(ECO1_TREE).new $(ECO1_TREE).old $@
+	@mkdir -p $(ECO1_TREE).new
+	@tar -c $(eco1_copied) | tar -x -C $(ECO1_TREE).new
+	@for file in $(release11_patches); do \
 		echo "eco1: applying $$file"; \
-		patch -d $(ECO1_TREE) -p1 --forward --no-backup-if-mismatch --reject-file=- --quiet < $$file || \
+		patch -d $(ECO1_TREE).new -p1 --forward --no-backup-if-mismatch --reject-file=- --quiet < $$file || \
 			{ echo "eco1: $$file does not apply to the tree, so the build stops"; exit 1; }; \
 	done
-	@cp eco/eco1/handoff_misses.txt $(ECO1_TREE)/flow/handoff_misses.txt
+	@cp eco/eco1/handoff_misses.txt $(ECO1_TREE).new/flow/handoff_misses.txt
+	@if [ -d $(ECO1_TREE) ]; then mv $(ECO1_TREE) $(ECO1_TREE).old; fi
+	@mv $(ECO1_TREE).new $(ECO1_TREE)
+	@rm -rf $(ECO1_TREE).old
 	@python3 scripts/tree_design.py $(ECO1_TREE) $@
 
 # Write a design file with the ECO's bench and release 1.0's RTL, on which
@@ -42,81 +54,124 @@ eco1-design-rtl-1.0: $(ECO1)/design_rtl_1.0.json
 $(ECO1)/design_rtl_1.0.json: $(ECO1)/design.json design.json
 	@python3 scripts/tree_design.py $(ECO1_TREE) $@ --rtl-from design.json
 
+# Write a design file with release 1.1's RTL before ECO 2's mend, on which
+# the bench of the mend (tests/cases/start_count_tb.sv) must fail: ECO 2's RTL
+# patches are taken back from a copy of the patched RTL
+eco1-design-unmended: $(ECO1)/unmended/design.json
+$(ECO1)/unmended/design.json: $(ECO1)/design.json $(eco2_rtl_patches)
+	@rm -rf $(ECO1)/unmended
+	@mkdir -p $(ECO1)/unmended
+	@cp -r $(ECO1_TREE)/rtl $(ECO1)/unmended/rtl
+	@for file in $(eco2_rtl_patches); do \
+		patch -d $(ECO1)/unmended -p1 -R --no-backup-if-mismatch --reject-file=- --quiet < $$file || \
+			{ echo "eco1: $$file does not come out of the patched RTL"; exit 1; }; \
+	done
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["files"] = [path.replace(sys.argv[2], sys.argv[3], 1) for path in design["files"]]; \
+		json.dump(design, open(sys.argv[4], "w"), indent=2)' \
+		$(ECO1)/design.json $(ECO1_TREE)/rtl/ $(ECO1)/unmended/rtl/ $@
+
 # Run make in the copy, with its own results under build/eco1
 # The variables that this make exports name release 1.0's results, so they
-# are cleared, and only the thread counts pass.
+# are cleared, and only the thread counts pass. The floorplan copies its
+# pins from release 1.0's floorplan, so that release 1.1 keeps its slot.
 eco1_make = cd $(ECO1_TREE) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u PNR_RESULTS -u PNR_NETLIST -u PNR_SDC \
 	-u HANDOFF_DIR -u HANDOFF_ODB -u HANDOFF_ODB_SPEF -u HANDOFF_PARASITICS -u HANDOFF_CHECK_DIR \
-	$(MAKE) --no-print-directory BUILD=.. PNR_THREADS=$(PNR_THREADS) SIM_THREADS=$(SIM_THREADS) SYNTH_THREADS=$(SYNTH_THREADS)
+	PNR_PIN_DEF=$(abspath $(PNR_RESULTS))/floorplan.def \
+	$(MAKE) --no-print-directory BUILD=.. PNR_THREADS=$(PNR_THREADS) SIM_THREADS=$(SIM_THREADS) SYNTH_THREADS=$(SYNTH_THREADS) \
+	FLOORPLAN_HOOKS="flow/pin_copy.tcl $(abspath $(PNR_RESULTS))/floorplan.def"
 
-# Synthesize the patched RTL with the patched script
-eco1-synth: $(ECO1)/synth/nbu_top.v
-
-$(ECO1)/synth/nbu_top.v: $(ECO1)/design.json stamp-force
+# Synthesize the patched RTL with the patched script, and prove the netlist
+# equal to the patched RTL
+eco1-synth: eco1-tree
 	@$(eco1_make) synth
 
-# Run a layout script in the copy: $(call eco1_stage,SCRIPT,LOG,SETTINGS,TOOL)
-define eco1_stage
-	$(if $(PNR),,$(error PNR is not set; tools/tools.mk gives it))
-	@echo "eco1 $(2): running $(1)"
-	@mkdir -p $(ECO1_PNR)
-	@cd $(ECO1_TREE) && env -u PNR_SDC PNR_RESULTS=../pnr PNR_NETLIST=../synth/nbu_top.v $(3) $(or $(4),$(PNR)) $(1) \
-		> ../pnr/$(2).log 2>&1 < /dev/null || \
-		{ tail -n 30 $(ECO1_PNR)/$(2).log; echo "eco1 $(2): failed, see $(ECO1_PNR)/$(2).log"; exit 1; }
-endef
+eco1-equiv: eco1-tree
+	@$(eco1_make) equiv
 
-# Inputs of each stage, whose content decides whether it runs again
-eco1_settings := $(addprefix $(ECO1_TREE)/,flow/settings.tcl flow/supply.tcl)
-eco1_constraints := $(addprefix $(ECO1_TREE)/,$(SDC))
-eco1_patch_inputs := $(ECO1)/synth/nbu_top.v $(PNR_RESULTS)/final.def $(eco1_constraints) $(eco1_settings) \
-	$(addprefix $(ECO1_TREE)/,flow/corners.tcl flow/electrical.tcl) eco/eco1/patch.tcl eco/eco1/clamp_patch.py
-eco1_final_inputs := $(eco1_constraints) $(eco1_settings) \
-	$(addprefix $(ECO1_TREE)/,flow/corners.tcl flow/electrical.tcl flow/final.tcl $(PNR_OPTIONS))
-eco1_gds_inputs := $(eco1_settings) $(ECO1_TREE)/$(GDS_SCRIPT)
-eco1_picture_inputs := $(eco1_settings) $(ECO1_TREE)/flow/picture.tcl
+# The layout stages, with the tree's flow scripts and settings
+# The floorplan copies its pins from release 1.0's floorplan, which is built
+# first.
+eco1_layout_inputs := eco1-tree $(PNR_RESULTS)/floorplan.odb
 
-$(ECO1_PNR)/patch.sum: stamp-force | $(ECO1)/synth/nbu_top.v $(PNR_RESULTS)/final.def
-	$(call content_stamp,$(eco1_patch_inputs),$(PNR) $(TOOL_VERSIONS))
-$(ECO1_PNR)/final.sum: stamp-force | $(ECO1)/design.json
-	$(call content_stamp,$(eco1_final_inputs),$(PNR) $(TOOL_VERSIONS))
-$(ECO1_PNR)/gds.sum: stamp-force | $(ECO1)/design.json
-	$(call content_stamp,$(eco1_gds_inputs),$(PNR) $(TOOL_VERSIONS))
-$(ECO1_PNR)/picture.sum: stamp-force | $(ECO1)/design.json
-	$(call content_stamp,$(eco1_picture_inputs),$(PICTURE_TOOL) $(TOOL_VERSIONS))
+# Prove the placed netlist, with its chains, equal to the RTL
+eco1-equiv-place: $(eco1_layout_inputs)
+	@$(eco1_make) equiv-place
 
-# Patch the clamp control into release 1.0's routed database
-eco1-patch: $(ECO1_PNR)/patch.odb
+eco1-floorplan: $(eco1_layout_inputs)
+	@$(eco1_make) floorplan
 
-$(ECO1_PNR)/patch.odb: $(ECO1_PNR)/patch.sum
-	@cd $(ECO1_TREE) && python3 $(CURDIR)/eco/eco1/clamp_patch.py ../synth/nbu_top.v ../pnr/patch_cells.tcl
-	$(call eco1_stage,$(CURDIR)/eco/eco1/patch.tcl,patch,PNR_BASE_RESULTS=$(abspath $(PNR_RESULTS)))
-	@grep -E '^Patch: (clamp paths|[0-9]+ (cells|fill|clamp|router|nets))' $(ECO1_PNR)/patch.log | cut -c 1-160
+eco1-place: $(eco1_layout_inputs)
+	@$(eco1_make) place
 
-# Extract, time every mode and write the views for sign-off
-eco1-final: $(ECO1_PNR)/final.def
+eco1-report: $(eco1_layout_inputs)
+	@$(eco1_make) ../pnr/place_timing.rpt
 
-$(ECO1_PNR)/final.def: $(ECO1_PNR)/final.sum $(ECO1_PNR)/patch.odb
-	$(call eco1_stage,flow/final.tcl,final,PNR_ROUTED=../pnr/patch.odb)
-	@grep -E '^(Final)' $(ECO1_PNR)/final.log
+eco1-cts: $(eco1_layout_inputs)
+	@$(eco1_make) cts
 
-# Stream the layout, and draw it
-eco1-gds: $(ECO1_PNR)/final.gds
+eco1-groute: $(eco1_layout_inputs)
+	@$(eco1_make) groute
 
-$(ECO1_PNR)/final.gds: $(ECO1_PNR)/gds.sum $(ECO1_PNR)/final.def
-	$(call eco1_stage,$(GDS_SCRIPT),gds)
-	@grep -E '^gds:' $(ECO1_PNR)/gds.log
+eco1-route: $(eco1_layout_inputs)
+	@$(eco1_make) route
 
-$(ECO1_PNR)/routed.png: $(ECO1_PNR)/picture.sum $(ECO1_PNR)/final.def
-	$(call eco1_stage,flow/picture.tcl,routed_picture,QT_QPA_PLATFORM=offscreen PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.4 \
-		PICTURE_DEF=../pnr/final.def PICTURE_FILE=../pnr/routed.png,$(PICTURE_TOOL))
+eco1-eco: $(eco1_layout_inputs)
+	@$(eco1_make) eco
 
-eco1: $(ECO1_PNR)/final.gds $(ECO1_PNR)/routed.png
+eco1-final: $(eco1_layout_inputs)
+	@$(eco1_make) final
+
+eco1-gds: $(eco1_layout_inputs)
+	@$(eco1_make) gds
+
+eco1-picture: $(eco1_layout_inputs)
+	@$(eco1_make) picture
+
+eco1: $(eco1_layout_inputs)
+	@$(eco1_make) gds routed-picture
 
 # Write the hand-off views in the copy and read them back
-# The layout stages of the copy's own make would start from a floorplan,
-# so its final DEF and GDS are taken as they are.
-eco1-handoff: $(ECO1_PNR)/final.gds
-	@$(eco1_make) -o ../pnr/final.def -o ../pnr/final.gds handoff handoff-check
+eco1-handoff: eco1
+	@$(eco1_make) handoff handoff-check
+
+# Hold the placed design to the floorplan and scan targets, with its report
+# in a folder of its own when asked (ECO1_FLOORPLAN_CHECK=faults/check_floorplan)
+# The layout stages are left as they are, because make would otherwise run
+# them again wherever their stamps differ from the flow files.
+ECO1_FLOORPLAN_CHECK ?= pnr
+eco1-check-floorplan:
+	@test -f $(ECO1)/design.json || { echo "eco1-check-floorplan: no patched tree in $(ECO1_TREE), run make eco1-tree first"; exit 1; }
+	@$(eco1_make) PNR_RESULTS=../$(ECO1_FLOORPLAN_CHECK) -o ../$(ECO1_FLOORPLAN_CHECK)/place.odb \
+		CHECK_DB=../pnr/place.odb CHECK_FLOORPLAN_DEF=../pnr/floorplan.def check-floorplan
+
+# Run the bench of ECO 2's mend (tests/cases/start_count_tb.sv) in the copy
+# on release 1.1's RTL, where every run must pass, and on the RTL before the
+# mend, where each run of a fault must fail on the check of that fault:
+# run:check pairs, with - for a run that checks what the RTL did before too
+MEND_BENCH_RUNS := start_command:start_collision start_port:start_collision reset:reset_start count:response_count clear:-
+mend_bench_design = python3 scripts/bench_design.py $(ECO1_TREE)/design.json $(ECO1)/mend_bench/$(1).json --top start_count_tb \
+	--file tests/cases/start_count_tb.sv $(foreach run,$(MEND_BENCH_RUNS),--plusargs +test=$(firstword $(subst :, ,$(run)))) $(2)
+eco1-mend-bench: $(ECO1)/unmended/design.json
+	@mkdir -p $(ECO1)/mend_bench
+	@$(call mend_bench_design,mended)
+	@$(call mend_bench_design,unmended,--rtl-dir ../unmended/rtl)
+	@echo "mend-bench: release 1.1's RTL"
+	@$(eco1_make) DESIGN_JSON=../mend_bench/mended.json BUILD=../mend_bench/mended sim
+	@echo "mend-bench: the RTL before the mend, where every run must fail"
+	@if $(eco1_make) DESIGN_JSON=../mend_bench/unmended.json BUILD=../mend_bench/unmended sim \
+			> $(abspath $(ECO1))/mend_bench/unmended.log 2>&1; then \
+		echo "mend-bench: FAIL: every run passed on the RTL before the mend"; exit 1; fi
+	@number=0; missed=0; for pair in $(MEND_BENCH_RUNS); do \
+		number=$$((number + 1)); run=$${pair%%:*}; check=$${pair#*:}; \
+		test "$$check" = - && continue; \
+		log=$(ECO1)/mend_bench/unmended/sim/run_$$number.log; \
+		if grep -q "^BENCH FAIL: $$check:" $$log; then \
+			echo "mend-bench: $$run fails before the mend: $$(grep -m 1 "^BENCH FAIL: $$check:" $$log | cut -c 1-150)"; \
+		else echo "mend-bench: $$run shows no failure of $$check before the mend, see $$log"; missed=$$((missed + 1)); fi; \
+	done; \
+	test $$missed -eq 0 || { echo "mend-bench: FAIL"; exit 1; }
+	@echo "mend-bench: PASS"
 
 # Run the project's own checks in the copy, on the final netlist and layout
 # by default: make eco1-check ECO1_CHECKS="scan-shift xcheck" ECO1_CHECK_RESULTS=checks
@@ -134,16 +189,19 @@ eco1-checks: eco1-tree
 	@$(eco1_make) scan-isolation
 	@$(MAKE) --no-print-directory eco1-check
 
-# Compare the bump feed points of the ECO's configuration with the floorplan
+# Compare the bump feed points of release 1.1's configuration with its floorplan
+# The floorplan is read as it stands, so that a damaged copy is judged and
+# not built again.
 eco1-bumps:
-	@python3 scripts/bumps.py $(PNR_RESULTS)/floorplan.def --check signoff/nbu_eco1.toml
+	@test -f $(ECO1_PNR)/floorplan.def || { echo "eco1-bumps: no $(ECO1_PNR)/floorplan.def, run make eco1-floorplan first"; exit 1; }
+	@python3 scripts/bumps.py $(ECO1_PNR)/floorplan.def --check signoff/nbu_eco1.toml
 
 # Compare every endpoint's slack with release 1.0, in every mode, each
 # release with its own constraints
 eco1-slacks: $(ECO1_PNR)/slacks.txt
 
 $(ECO1_PNR)/slacks.txt: $(ECO1_PNR)/final.def $(PNR_RESULTS)/final.def scripts/endpoint_slacks.tcl scripts/slack_compare.py
-	@echo "eco1 slacks: timing release 1.0 and the patched layout"
+	@echo "eco1 slacks: timing release 1.0 and release 1.1"
 	@SLACKS_DB=$(PNR_RESULTS)/final.odb SLACKS_SPEF=$(PNR_RESULTS)/final.spef SLACKS_OUT=$(ECO1_PNR)/slacks_1.0.tsv \
 		$(PNR) scripts/endpoint_slacks.tcl > $(ECO1_PNR)/slacks_1.0.log 2>&1 || { tail -n 5 $(ECO1_PNR)/slacks_1.0.log; exit 1; }
 	@cd $(ECO1_TREE) && SLACKS_DB=../pnr/final.odb SLACKS_SPEF=../pnr/final.spef SLACKS_OUT=../pnr/slacks_final.tsv \
@@ -154,8 +212,8 @@ $(ECO1_PNR)/slacks.txt: $(ECO1_PNR)/final.def $(PNR_RESULTS)/final.def scripts/e
 
 # Build release 1.1 to its hand-off views and run its own checks
 eco1-signoff-build: eco1
-	@$(MAKE) --no-print-directory eco1-handoff eco1-checks eco1-bumps
+	@$(MAKE) --no-print-directory eco1-handoff eco1-check-floorplan eco1-bumps eco1-checks
 
-# Copy the ECO's sign-off reports into its hand-off
+# Copy release 1.1's sign-off reports into its hand-off
 eco1-handoff-reports:
 	@$(eco1_make) SIGNOFF_DIR=$(abspath $(BUILD))/signoff/nbu_eco1 handoff-reports

@@ -8,16 +8,16 @@ G1200_PNR := $(G1200)/pnr
 	g1200-route g1200-eco g1200-final g1200-gds g1200-picture g1200-check-floorplan g1200-bumps \
 	g1200-check g1200-checks g1200-handoff g1200-leakage g1200-paths g1200-slacks g1200-signoff-build g1200-handoff-reports
 
-# Copy the tree and apply ECO 1's patches, then the grade's, in order
+# Copy the tree and apply release 1.1's patches (ECO 1's, then ECO 2's), then
+# the grade's, in order
 # The copy holds what synthesis, the layout scripts, the testbench and the
 # project's own checks read, so that a make inside it sees release 2.0, and
 # the spare-gate script that the grade's settings name. Its paths stay
 # relative, so build/g1200/design.json names them again from the project's
 # root for the sign-off command.
-g1200_copied := $(eco1_copied) grades/g1200/pins.tcl grades/g1200/spares.tcl grades/g1200/vt_policy.tcl \
-	grades/g1200/last_fixes.tcl
+g1200_copied := $(eco1_copied) grades/g1200/spares.tcl grades/g1200/vt_policy.tcl grades/g1200/last_fixes.tcl
 g1200_own_patches := grades/g1200/design.patch grades/g1200/constraints.patch grades/g1200/settings.patch
-g1200_patches := $(eco1_patches) $(g1200_own_patches)
+g1200_patches := $(release11_patches) $(g1200_own_patches)
 g1200_tree_inputs = $(sort $(shell find $(g1200_copied) -type f)) $(g1200_patches) grades/g1200/handoff_misses.txt \
 	scripts/tree_design.py
 
@@ -52,7 +52,7 @@ g1200_make = cd $(G1200_TREE) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL 
 	-u HANDOFF_DIR -u HANDOFF_ODB -u HANDOFF_ODB_SPEF -u HANDOFF_PARASITICS -u HANDOFF_CHECK_DIR \
 	PNR_PIN_DEF=$(abspath $(PNR_RESULTS))/floorplan.def \
 	$(MAKE) --no-print-directory BUILD=.. PNR_THREADS=$(PNR_THREADS) SIM_THREADS=$(SIM_THREADS) SYNTH_THREADS=$(SYNTH_THREADS) \
-	FLOORPLAN_HOOKS="grades/g1200/pins.tcl $(abspath $(PNR_RESULTS))/floorplan.def" \
+	FLOORPLAN_HOOKS="flow/pin_copy.tcl $(abspath $(PNR_RESULTS))/floorplan.def" \
 	PLACE_HOOKS=grades/g1200/spares.tcl ECO_HOOKS="grades/g1200/vt_policy.tcl grades/g1200/last_fixes.tcl"
 
 # Synthesize to 833 ps, and prove the netlist equal to the patched RTL

@@ -1,9 +1,10 @@
 # Pins of release 1.0
 
 # Copy every signal pin's shape and place from release 1.0's floorplan DEF
-# The grade drops into release 1.0's slot, so its pins must stand where the
-# chip's abstract has them. The pin placer would choose other places for
-# another netlist.
+# A new layout of a later release drops into release 1.0's slot, so its pins
+# must stand where the chip's abstract has them. The pin placer would choose
+# other places for another netlist. A layout's settings name this script as
+# its pin script, and PNR_PIN_DEF names release 1.0's floorplan DEF.
 set pin_def $::env(PNR_PIN_DEF)
 if {![file exists $pin_def]} {
     error "pins: $pin_def is missing"
