@@ -23,11 +23,12 @@ file mkdir $results_folder
 
 # Differences allowed, in ps
 # The setup and hold arcs agree with the block's own checks to the Liberty's
-# two decimals. The clock-to-output arcs read up to 4.4 ps under the block's
-# own arrivals at the lightest load on route 03, so they get a wider margin.
+# two decimals. The clock-to-output arcs agreed within 0.7 ps on release
+# 1.1's layout of ECO 2, once the block took the model's load axis as the
+# output net's total capacitance.
 set slack_tolerance 0.5
 set check_tolerance 0.5
-set delay_tolerance 6.0
+set delay_tolerance 1.0
 
 set results {}
 proc judge {passed text} {
@@ -616,10 +617,21 @@ if {[catch {
                     }
                     continue
                 }
+                # The model's load axis is the output net's total capacitance,
+                # whose first point is the port net's own wire, so the block
+                # gets the rest of each point as its pin load
+                with_output_to_variable net_report [list report_net -digits 6 [get_nets $name]]
+                if {![regexp {Wire capacitance:\s*(\S+)} $net_report -> wire]} {
+                    error "no wire capacitance of the net $name: $net_report"
+                }
                 set worst [dict create late 0.0 early 0.0]
                 set worst_text [dict create late "" early ""]
                 foreach load $loads {
-                    set_load $load $port
+                    if {$load < $wire - 1e-4} {
+                        judge 0 "arcs $corner $interface $name clock-to-output: the model's load $load fF is under the net's own $wire fF"
+                        continue
+                    }
+                    set_load [expr {max(0.0, $load - $wire)} ] $port
                     foreach slew $slews {
                         set_input_transition $slew [get_ports $clock]
                         lassign [clock_arrival $clock $port] rise_early rise_late fall_early fall_late
