@@ -19,8 +19,12 @@ proc slvt_count {} {
 # little of the period, and the RVT gate's setup time (about 110 ps at SS)
 # takes most of it; the LVT and SLVT twins need about 80 and 65 ps. The
 # gates are held as built through the repairs, so each one whose enable
-# misses the routed margin steps to the next flavour here while the path
-# gains, before the hold repair reads the tree's new arrivals.
+# misses the routed margin steps through the faster flavours here as long as
+# the path gains, before the hold repair reads the tree's new arrivals. The
+# gate ends on the fastest, because an enable left just over the margin
+# stays the worst path, and the leakage recovery below takes its whole pass
+# back over the smallest loss there (the grade's LVT gate kept 13.0 ps, and
+# the recovery gave up at every margin from 6 to 15 ps).
 set block [ord::get_db_block]
 foreach end [find_timing_paths -path_delay max -group_path_count 20 -slack_max $routed_setup_margin] {
     set end_name [get_full_name [get_property $end endpoint]]
@@ -49,9 +53,6 @@ foreach end [find_timing_paths -path_delay max -group_path_count 20 -slack_max $
         puts [format "Threshold policy: root gate %s from %s to %s, setup at its enable from %.1f to %.1f ps" \
             $gate_name [$original getName] $faster $slack $new_slack]
         set slack $new_slack
-        if {$slack >= $routed_setup_margin} {
-            break
-        }
     }
     $gate setDoNotTouch $kept
 }
@@ -72,6 +73,18 @@ foreach inst $placed {
 # 10 and 3.5 ps under on the layout of ECO 2's mend, so it aims 3 ps beyond
 # the routed margin first, and 3 ps further each time it takes its pass back.
 set slvt_before [slvt_count]
+
+# Hold the scan-enable tree out of the recovery
+# With scan_en held at 0 the recovery sees no timing on that tree, and on
+# the layout of ECO 2's RTL it sized its buffers down until 125 SE pins read
+# 0.42 ns of slew against the 0.32 ns limit in sign-off's shift mode.
+set enable_tree {}
+foreach inst [$block getInsts] {
+    if {[string match scan_enable_* [$inst getName]]} {
+        lappend enable_tree [$inst getName]
+    }
+}
+set_dont_touch $enable_tree
 if {[sta::worst_slack -max] < 0} {
     error "threshold policy: worst slack [format %.1f [sta::worst_slack -max]] ps after the setup repair"
 }
@@ -82,6 +95,11 @@ foreach extra {3.0 6.0 9.0 12.0} {
         break
     }
     puts [format "Threshold policy: the recovery at a margin of %.1f ps changed nothing" $recovery_margin]
+}
+unset_dont_touch $enable_tree
+set violations [electrical_violation_count [list read_extracted $results_dir/eco_before.spef]]
+if {$violations > 0} {
+    error "threshold policy: $violations slew and load violations after the recovery"
 }
 
 # Free the changed cells for legalizing
