@@ -13,11 +13,11 @@ page tells you how to connect the block in the chip.
 Release 1.1
 -----------
 
-Release 1.1 changes the clamps of the switched region in scan mode. In
-functional use the block behaves as release 1.0 does. The change is an ECO on
-the routed layout of release 1.0, in which the ten clamp-control gates are
-replaced in free sites beside the old ones. The outline, pins, pin order,
-placement and clock tree stay those of release 1.0. For you this means:
+Release 1.1 changes the clamps of the switched region in scan mode, and mends
+three faults in functional use. It is a layout of its own in the slot of
+release 1.0: the outline, the pin shapes and the pin order are those of
+release 1.0, and the placement, clock tree and routing are new. For you this
+means:
 
 * In scan mode the clamps follow ``pwr_sw_iso``, where release 1.0 opened
   them. At 0 they pass the region, and at 1 every clamped output is 0 (see
@@ -33,47 +33,44 @@ placement and clock tree stay those of release 1.0. For you this means:
   ``shift`` SDC bounds ``pwr_sw_iso`` to one shift period from the port, with
   no hold check, as the functional SDCs bound it to one ``clk`` period, and
   does not time it against the capture clock.
-* In the SS view the setup arc of ``pwr_sw_iso`` against ``clk`` starts at
-  434.7 ps (390.5 ps in release 1.0) and that of ``rst_n`` at 518.8 ps
-  (491.1 ps), at the first point of each table, because the raw term of the
-  clamp enable now passes the new shared gate. The combinational arcs from
-  both ports to the clamped outputs are as many as in release 1.0 (1,610 from
-  ``pwr_sw_iso``).
-* Every hand-off view is built again from the ECO's database, into
+* In the SS view the setup arcs of ``pwr_sw_iso`` and ``rst_n`` against
+  ``clk`` start at 431.0 ps and 421.1 ps (390.5 ps and 491.1 ps in release
+  1.0), at the first point of each table. Each of the two ports has 1,610
+  combinational arcs to the clamped outputs, as in release 1.0.
+* A BIST start is refused when a port takes a transfer at the edge at which
+  the core handles the write, and every ready falls at that edge. ``STATUS``
+  bit 0 and the refusal read the idle state of the cycle in which the core
+  handles the access, so the block reads idle at once after ``rst_n``. The
+  counters take a response of ports 4 to 7 also when its handshake falls on
+  the edge at which the clamps close. Release 1.0 keeps these three faults:
+  it can take a start beside such a transfer and run the build alongside the
+  march, a start or ``STATUS`` read in flight across ``rst_n`` reads the
+  block as busy, and it misses that response (see the interface
+  specification, sections Registers and Memory BIST).
+* Every hand-off view is built from release 1.1's own layout, into
   ``build/eco1/handoff`` (see Hand-off views). The LEF keeps the outline and
-  pins of release 1.0.
+  pins of release 1.0. The read-back lists three clock-to-output arcs of the
+  SS model as misses (see Read-back).
 
-The clock tree, the placement of every other cell and the routing of every
-net that the patch did not touch are those of release 1.0, so the figures in
-these notes that come from release 1.0 (route 13, sign-off 05) still hold
-unless this section gives a new one.
-
-.. list-table:: Release 1.1 ECO
+.. list-table:: Release 1.1 layout
    :header-rows: 1
 
    * - Item
      - Result
-   * - Cells added, removed and moved
-     - 18 added (the clamp control's 14 and 4 buffers), 16 removed, 0 moved
-   * - Nets rerouted
-     - 40
-   * - Worst setup slack on the clamp paths to engines 4 to 7 in ``func``
-       at SS, release 1.0 and 1.1
-     - +60.3 ps and +57.3 ps (the flow's extracted timing)
-   * - Worst hold slack at FF in every mode, release 1.0 and 1.1
-     - +10.5 ps and +10.5 ps in the flow's timing; +10.3 ps in func and func_swoff and +9.5 ps in shift (+9.4 and +10.1 ps in release 1.0) in sign-off
-   * - ``capture-proof`` with ``pwr_sw_iso`` held at 0 and at 1
-     - both pass
-   * - ``region-scan`` on the final netlist, and on the release 1.0 netlist
-       (must fail)
-     - passes, and fails on release 1.0
-   * - ``clamp-hazard``: every clamp enable constant with ``scan_mode``
-       unknown while both sources close the clamps and while both open them
-     - passes; fails on release 1.0 while both close
+   * - Final DEF and GDS (md5)
+     - d382ec6c..., 0e238274...
+   * - Worst setup slack at SS, ``func`` and ``func_swoff``, in the flow
+     - +21.4 ps
+   * - Worst hold slack at FF in every mode, in the flow
+     - +12.0 ps
+   * - SRAM clock lead at the fast corner
+     - 20 ps target (50 ps in release 1.0)
+   * - ``capture-proof`` with ``pwr_sw_iso`` held at 0 and at 1,
+       ``region-scan``, ``clamp-hazard``
+     - pass
    * - Sign-off
-     - SIGNOFF PASS with 29 checks passed (sign-off 06); the release run of
-       its own configuration, ``signoff/nbu_eco1.toml``, from a clean clone
-       of commit 913ddef: SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 29 checks passed (sign-off 09, ``--record``): setup
+       +13.6 ps, hold +8.9 ps at FF, IR 1.80, 1.58 and 1.95%
 
 Release 2.0, the 1.2 GHz grade
 ------------------------------
@@ -191,11 +188,12 @@ Hand-off views
 --------------
 
 Release 1.1 is the one to integrate. ``make eco1-handoff`` builds its views
-from the ECO's final database (``build/eco1/pnr/final.odb``) into
-``build/eco1/handoff`` and reads them back there, in the ECO's copy of the
+from its final database (``build/eco1/pnr/final.odb``) into
+``build/eco1/handoff`` and reads them back there, in release 1.1's copy of the
 tree, with its constraints and UPF. ``make handoff`` and ``make
 handoff-check`` do the same for release 1.0 from ``build/pnr`` into
-``build/handoff`` (see Read-back below). ``make signoff`` builds both.
+``build/handoff`` (see Read-back below). ``make signoff`` builds all three
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -370,78 +368,88 @@ difference over its tolerance, and a step that does not finish fails too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 28 28
+   :widths: 28 12 20 20 20
 
    * - Read back
      - Tolerance
-     - Layout route 10
-     - Layout route 13 (release)
+     - Release 1.0 (route 13)
+     - Release 1.1
+     - Release 2.0
    * - The netlist, SPEF and SDC of each mode at each corner, against the
        routed database with the block's own constraints, on the worst setup
        and hold slack and on the worst slack into and out of each interface
      - 0.5 ps
-     - 0.00 ps in all 6 sessions (func 3.89 and 23.77 ps at SS, 216.94 and
-       3.73 ps at FF)
      - 0.00 ps in all 6 sessions (func 9.66 and 34.46 ps at SS, 227.05 and
        10.53 ps at FF)
+     - 0.00 ps in all 6 sessions (func 21.43 and 21.77 ps at SS, 235.25 and
+       11.98 ps at FF)
+     - 0.00 ps in all 6 sessions (func 5.14 and 36.43 ps at SS, 178.21 and
+       11.54 ps at FF)
    * - LEF and Liberty under an empty top, at a zero outside budget
      - links and times
-     - 2,656 pins agree, 2,654 timed ends, 41.5 and 27.1 ps at SS, 444.6 and
-       6.5 ps at FF
      - 2,656 pins agree, 2,654 timed ends, -16.87 and 36.67 ps at SS, 418.64
        and 10.55 ps at FF
+     - 2,656 pins agree, 2,654 timed ends, 33.27 and 21.86 ps at SS, 429.72
+       and 14.07 ps at FF
+     - 2,656 pins agree, 2,654 timed ends, -41.08 and 49.66 ps at SS, 340.61
+       and 20.64 ps at FF
    * - Setup and hold arcs of the sampled inputs, against the block's own
        checks
      - 0.5 ps
-     - 0.11 ps at most (25 arcs)
      - 0.26 ps at most at FF; at SS 0.62 ps on ``rst_n`` (a listed miss) and
        under 0.5 ps on the other 24 arcs
+     - 0.12 ps at SS and 0.15 ps at FF at most
+     - 0.25 ps at most at FF; at SS 9.9 ps under the block on ``pwr_sw_iso``
+       and ``rst_n`` (listed misses)
    * - Clock-to-output arcs of 12 sampled outputs, against the block's own
        arrivals without derate
-     - 6 ps
-     - model under the block by 2.7 ps late and 3.5 ps early at most
-       (``ctu_ready``, SS)
-     - model under the block by 2.4 ps late and 3.1 ps early at most
-       (``ctu_ready``, SS)
+     - 1.5 ps
+     - model over the block by 0.69 ps late and under by 0.17 ps early at
+       most (SS)
+     - model over the block by 0.66 ps late and under by 0.17 ps early at
+       most (SS)
+     - model over the block by 1.14 ps late and under by 0.17 ps early at
+       most (SS)
 
-Route 13's read-back times every session as the flow and sign-off do, with
-the inputs of a gate that share a net timed one by one; route 10's took the
-timer's default, under which a ``wb_data`` input path of route 13 reads
+The read-back times every session as the flow and sign-off do, with the
+inputs of a gate that share a net timed one by one; under the timer's
+default of timing them together, a ``wb_data`` input path of route 13 read
 6.19 ps of hold at FF against 12.03 ps. If your timer has such a setting,
 time each input alone.
 
-The empty top's -16.87 ps at SS is on the setup arc of ``rst_n`` (491 ps),
-which it counts from the reference register's late arrival. The block
-bounds ``rst_n`` by 909 ps from the port instead, in its SDC, and meets that
-bound; time ``rst_n`` and ``pwr_sw_iso`` by the SDC, as above.
+The model's clock-to-output tables are indexed by the output net's total
+capacitance, whose first point is the port net's own wire, so the read-back
+loads each output with every point less that wire.
 
-In release 1.0 the setup arc of ``rst_n`` at SS read 0.62 ps over the
-block's own check (491.14 against 490.52 ps at 0 ps slew), on a path from
-the port through the clamp enables into the scoreboard. The output load was
-ruled out by timing the block with it, and the port's 909 ps bound by
-writing the model without it; its cause was not found, and the read-back
-kept the verdict as a listed miss in ``flow/handoff_misses.txt``. The patch
-of release 1.1 changed that cone: the port's delay cell now drives a buffer
-and the shared clamp gate. On release 1.1 the read-back passes 53 checks
-with no listed miss (its own list, ``eco/eco1/handoff_misses.txt``, is
-empty). The sampled setup and hold arcs lie within 0.16 ps at
-SS and 0.18 ps at FF, ``rst_n`` within 0.03 ps, and the clock-to-output arcs
-within 2.4 ps late and 3.1 ps early. The empty top reads -44.48 ps of setup
-at SS, against -16.87 ps in release 1.0, which is the growth of the
-``rst_n`` arc at its first point (518.8 against 491.1 ps); the SDC bound
-replaces that arc. A listed row that no failing verdict matches
-fails the read-back, as seen once with a stale row added by hand.
+The empty top of release 1.0 reads -16.87 ps at SS on the setup arc of
+``rst_n`` (491 ps), which it counts from the reference register's late
+arrival. The block bounds ``rst_n`` and ``pwr_sw_iso`` by one ``clk`` period
+from the port instead, in its SDC, and meets that bound; time both ports by
+the SDC, as above. In release 1.0 the setup arc of ``rst_n`` at SS reads
+0.62 ps over the block's own check (491.14 against 490.52 ps at 0 ps slew),
+on a path from the port through the clamp enables into the scoreboard. The
+output load was ruled out by timing the block with it, and the port's bound
+by writing the model without it; its cause was not found, and the read-back
+keeps the verdict as a listed miss in ``flow/handoff_misses.txt``. Release
+1.1's read-back passes 53 checks with no listed miss (its own list,
+``eco/eco1/handoff_misses.txt``, is empty). The grade's read-back passes 52 checks with three listed misses in
+``grades/g1200/handoff_misses.txt``: the setup arcs of ``pwr_sw_iso`` and
+``rst_n`` at SS read 9.9 ps under the block's clocked check, with the
+ports' one-period bound left out; the cause is not proven, and both ports
+are timed by that bound. A listed row that no
+failing verdict matches fails the read-back, as seen once with a stale row
+added by hand.
 
 The sample takes the first, middle and last input and output of every
 interface, at clock and data slews of 0 and 40 ps and at the lightest load
-and the load nearest 10 fF. The late clock-to-output arcs are therefore up to
-3.7 ps optimistic at SS, which your setup margin at the outputs must cover.
+and the load nearest 10 fF.
 The combinational arcs from ``rst_n`` and ``pwr_sw_iso`` through the clamps to
 the outputs of engines 4 to 7 and ``scan_out[15:11]`` are not compared. The
 check was seen to fail on a Liberty copy with one setup value of ``ctu_valid``
-raised by 10 ps, and on an SDC copy with the CTU input budget raised by 10 ps,
+raised by 10 ps, on an SDC copy with the CTU input budget raised by 10 ps,
 which left the block's worst slack unchanged and moved the CTU input paths by
-10 ps.
+10 ps, and on release 1.1's slow Liberty with the early clock-to-output table
+of ``eng0_req_ready`` raised by 2 ps (1.87 ps over the block).
 
 Pins
 ----
@@ -482,9 +490,10 @@ SDC of each mode sets as input and output delays.
 Clocks
 ------
 
-Connect the core clock to ``clk`` (1.1 GHz) and the APB clock to ``pclk``
-(100 MHz). The two are asynchronous, and every crossing between them is
-inside the block. In scan shift ``clk`` runs at 100 MHz and ``pclk`` is not
+Connect the core clock to ``clk`` (1.1 GHz) and the APB clock to ``pclk`` (100
+MHz). The two are asynchronous, and every crossing between them is inside the
+block. The core does not need ``pclk``, so ``pclk`` can stop while no APB
+access is in flight. In scan shift ``clk`` runs at 100 MHz and ``pclk`` is not
 used, because the block gives its ``pclk`` registers ``clk`` while
 ``scan_mode`` is 1. The clock root is near the middle of the block, under the
 clock pin on the north edge.
@@ -577,17 +586,22 @@ can read ``pwr_sw_idle``, which is 1 when the region has nothing in flight.
      - Timing
    * - Stop engines 4 to 7 and wait for ``pwr_sw_idle``
      - Optional. Without it, the requests, responses and open candidates of
-       engines 4 to 7 are dropped at isolation.
+       engines 4 to 7 are dropped at isolation. ``pwr_sw_idle`` is
+       registered, so sample it no earlier than the second ``clk`` edge after
+       the last request handshake of engines 4 to 7.
    * - Raise ``pwr_sw_iso``
      - At least 4 ``clk`` cycles before ``VDD_SW`` begins to fall.
    * - Switch ``VDD_SW`` off, and later on
      - Any time while ``pwr_sw_iso`` is 1.
    * - Lower ``pwr_sw_iso``
-     - At least 4 ``clk`` cycles after ``VDD_SW`` is good.
+     - At least 4 ``clk`` cycles after ``VDD_SW`` is good. If engines 4 to 7
+       are to take part in the next CTUs, lower it while ``ctu_ready`` is
+       high (see the interface specification, section Releases).
    * - Engines 4 to 7 served again
      - The block takes about 7 cycles to release the region (2 to
-       synchronize, 4 in reset, 1 to open the clamps). Fetches are served
-       from the next CTU built with engines 4 to 7 in its mask.
+       synchronize, 4 in reset with the clamps closed, 1 for the ports to
+       raise ``req_ready``). Fetches are served from the next CTU built with
+       engines 4 to 7 in its mask.
 
 The 4-cycle margins are counted in ``clk`` cycles, so ``clk`` must run across
 both changes of ``pwr_sw_iso``. While ``rst_n`` is low the raw
@@ -632,10 +646,11 @@ with ``pwr_sw_iso`` at 0 the clamps pass the region.
      - 8
      - 0
      - no release arrives, and the masks leave engines 4 to 7 out instead
-   * - busy, word and error flags of ports 4 to 7
+   * - busy flags of ports 4 to 7, with their word and error reports, which
+       are not used
      - 12
      - 0
-     - the counters and the idle bit see nothing of the region
+     - the idle bit sees nothing of the region
    * - BIST fail flags of group 1's two macros
      - 2
      - 0
@@ -947,7 +962,8 @@ Memory BIST
 
 The BIST runs March C- on all 13 macros in parallel at ``clk`` and is run
 through the APB registers (see the interface specification, sections
-Registers and Memory BIST). Both clocks must run.
+Registers and Memory BIST). The march runs on ``clk``, and each access needs
+``pclk``.
 
 .. list-table:: BIST registers
    :header-rows: 1
@@ -969,14 +985,18 @@ Registers and Memory BIST). Both clocks must run.
      - ``BIST_FAIL``, read only
      - bits 12:0, set for each macro that was tested and failed
 
-#. Wait until ``STATUS`` bit 0 (idle) is 1.
+#. Wait until ``STATUS`` bit 0 (idle) is 1, and present no CTU command,
+   writeback beat or engine request until the next step ends.
 #. Write 0x2 to ``CTRL``. A slave error means that the block was not idle,
-   and nothing was started.
+   or took a transfer at the edge at which the core handled the write, and
+   nothing was started.
 #. Poll ``STATUS`` until bit 3 (done) is 1. The march takes 2,560 ``clk``
    cycles (ten operations on each of 256 words), and bit 3 rises 2,564
    cycles after the core takes the write, about 2.3 us at 1.1 GHz. Each APB
-   access adds about 4 ``pclk`` cycles for its crossing. Every ready of the
-   block is low meanwhile, and ``pwr_sw_iso`` must not change.
+   access adds about 4 ``pclk`` cycles for its crossing. The ready outputs
+   of the engine, CTU and writeback ports are low from the edge at which the
+   core takes the write to the edge after bit 3 rises, and ``pwr_sw_iso``
+   must not change.
 #. Read ``BIST_PASS`` and ``BIST_FAIL``.
 #. Start the next picture with a picture start, because the BIST overwrites
    the memories.

@@ -116,10 +116,12 @@ CTU commands
      - bank to build
    * - 23
      - ``edge_top``
-     - no CTU row above (y = 0)
+     - top picture edge: set at y = 0, and allowed at any other CTU (a slice
+       or tile start). The row above is then not used and not waited for
    * - 24
      - ``edge_left``
-     - no CTU to the left (x = 0)
+     - left picture edge: set at x = 0, and allowed at any other CTU. The CTU
+       to the left is then not used
    * - 25
      - ``edge_right``
      - last CTU of its row, x = W-1 (informational, the block uses W)
@@ -354,7 +356,8 @@ A fetch is served when its bank is loaded, the engine is in the bank's
 participation mask and the engine has not released the bank. Until then it
 waits in the port's intake register, and the port accepts no other request.
 
-An op 3 (reserved) request is served like a fetch and answered with kind 3.
+An op 3 (reserved) request is served like a fetch and answered with kind 3,
+also on a pending word, which it never parks.
 
 A served fetch of a word that is not pending returns kind 0 with the entry's
 data. Without contention ``rsp_valid`` is first sampled high at edge 4, the
@@ -406,7 +409,8 @@ loaded, or by an engine outside the mask) is ignored and counted in
 a fetch of that bank parked. A bank is free once every engine in its mask has
 released it.
 
-Engines must keep three rules:
+The engines must keep the first two rules, and the CTU control and the power
+controller the third:
 
 * An engine sends requests for the next CTU only after releasing the bank of
   the current one, because a fetch or candidate that waits in the intake
@@ -418,8 +422,12 @@ Engines must keep three rules:
   CTU. A release that reaches an unloaded bank is ignored, and the bank is
   then never freed. An engine that has no use for a CTU fetches its header
   (entry 49) and then releases it.
-* After isolation ends, engines 4 to 7 work on the first CTU whose build
-  starts after their ``req_ready`` has risen.
+* If engines 4 to 7 are to take part, lower ``pwr_sw_iso`` only while
+  ``ctu_ready`` is high, and present no command from then, and from the end
+  of ``rst_n``, until ``eng4_req_ready`` to ``eng7_req_ready`` are high.
+  Engines 4 to 7 then work on exactly the CTUs whose commands are accepted
+  after that. The mask of a command accepted earlier may or may not hold
+  them, because it is latched when the build starts.
 
 Writeback
 ~~~~~~~~~
@@ -498,6 +506,12 @@ follows.
      - A candidate checked in the broadcast cycle of its word waits one cycle
        and is then answered against the bank. One opened in the broadcast
        cycle is compared with the broadcast word as it opens.
+   * - a release and the late word of the engine's open candidate
+     - A release taken at or before the edge of the ``wb`` handshake of the
+       candidate's word squashes the candidate. A release taken later leaves
+       it to be answered against the word, also while its verdict waits
+       behind an older candidate. A release that waits behind a parked fetch
+       counts as taken one edge before it leaves the intake register.
    * - a double release
      - ignored and counted, see Releases
    * - a fetch of an unloaded phase
@@ -508,7 +522,7 @@ follows.
        takes the saved copy when that writeback has happened and the line
        store otherwise, so it always gets row y-1.
    * - a BIST start during traffic
-     - refused with ``apb_pslverr``, nothing changes
+     - refused with ``apb_pslverr``, see Memory BIST
    * - an APB access during the APB reset
      - not accepted (``apb_pready`` low) until ``presetn`` has been high for
        two ``pclk`` edges
@@ -533,10 +547,13 @@ accepts a transfer while the logic behind it is in reset: ``req_ready``,
        scoreboard and forwarding buffer empty, BIST results cleared. The SRAM
        contents are kept but never used before they are written again. An
        APB access that is in flight waits until the core leaves reset and is
-       then completed.
+       then completed. A read returns the value of before the reset if the
+       core handled it before, and that of after otherwise, so either can be
+       seen.
    * - ``presetn``
      - Resets the ``pclk`` side of the APB interface only. Core traffic goes
-       on, and registers keep their values.
+       on, and registers keep their values. A ``CTRL`` write that it cuts
+       short may or may not take effect.
    * - region reset
      - Held while the region is isolated and for 4 ``clk`` cycles after
        isolation ends. Resets ports 4 to 7 and group 1 only.
@@ -547,6 +564,12 @@ must have been low for 4 ``pclk`` cycles before ``rst_n`` rises, so that no
 request left over from the power-up state of the APB side reaches the core. The first request after a
 reset ends can be given in the first cycle in which the port's ready is
 high.
+
+After ``rst_n`` the region stays isolated until the synchronizer has taken
+``pwr_sw_iso``, and in reset for 4 cycles more. With ``pwr_sw_iso`` at 0,
+``eng4_req_ready`` to ``eng7_req_ready`` therefore rise about 10 cycles after
+``rst_n``, against about 4 for ``ctu_ready``. A command taken before they
+rise may be built with or without engines 4 to 7 (see Releases).
 
 Switched region
 ---------------
@@ -568,7 +591,8 @@ least 4 cycles after VDD_SW is good.
 
 ``pwr_sw_idle`` is 1 when the region is isolated, or when ports 4 to 7 hold no
 request, parked fetch, response or open candidate and no build is writing
-group 1.
+group 1. It is registered, so it follows one cycle late: it falls at the
+edge after one of ports 4 to 7 takes a request.
 
 Scan mode and isolation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,11 +670,15 @@ Registers
 ---------
 
 Registers are 32 bits wide. Every access crosses into the core through a
-handshake and takes about 4 ``pclk`` cycles. An access to an address not in
-the table, a write to a read-only register or a read of ``CTRL`` ends with
-``apb_pslverr``, returns 0 and changes nothing. Counters wrap and are cleared by ``rst_n`` and by
-``CTRL.CLEAR``. Events in the cycle in which ``CLEAR`` acts are not counted.
-A write of ``CTRL`` that is refused (see Memory BIST) does not clear either.
+handshake and takes about 4 ``pclk`` cycles. The core handles it in one
+``clk`` cycle, and a read returns the values of that cycle. An access to an
+address not in the table, a write to a read-only register or a read of
+``CTRL`` ends with ``apb_pslverr``, returns 0 and changes nothing. Counters
+wrap and are cleared by ``rst_n`` and by ``CTRL.CLEAR``. Events in the cycle
+in which ``CLEAR`` acts are not counted. ``CLEAR`` acts at the edge that ends
+the cycle in which the core handles the write, or one edge later when it is
+written with ``BIST_START`` and the start is taken. A write of ``CTRL`` that
+is refused (see Memory BIST) does not clear either.
 
 .. list-table::
    :header-rows: 1
@@ -673,12 +701,12 @@ A write of ``CTRL`` that is refused (see Memory BIST) does not clear either.
      - RO
      - bit 0 idle, bit 1 region isolated, bit 2 BIST running, bit 3 BIST done,
        bits 5:4 loaded flags of group 0's banks 1 and 0 (1 from the end of
-       the build until the bank is free), bit 6 build waiting on its
-       dependency
+       the build until the bank is free), bit 6 a held command waiting for
+       the CTU above and to the right to be written back (not for its bank)
    * - 0x010
      - ``CTU_COUNT``
      - RO
-     - CTUs built
+     - CTUs built, each counted when its build ends
    * - 0x014
      - ``WORD_COUNT``
      - RO
@@ -706,20 +734,36 @@ A write of ``CTRL`` that is refused (see Memory BIST) does not clear either.
 
 The block is idle when no command is held or being built, every bank is free,
 every accepted CTU has been written back, and the ports, the forwarding
-buffer and the scoreboard are empty.
+buffer and the scoreboard are empty. ``STATUS`` bit 0 shows this state as it
+is in the cycle in which the core handles the read, so the block reads idle
+at once after ``rst_n``.
+
+The counters take the responses of ports 4 to 7 at their pins, after the
+clamps, so a response whose handshake falls on the edge at which the clamps
+close is counted.
 
 Memory BIST
 -----------
 
-A write of ``CTRL.BIST_START`` = 1 is refused with ``apb_pslverr`` unless the
-block is idle. Otherwise the BIST runs a March C- test on all 13 macros in
-parallel at ``clk``, with solid backgrounds, and takes about 2,600 cycles.
-While it runs, every ready output is low and ``STATUS`` bit 2 is 1. A start clears
-``STATUS`` bit 3, ``BIST_PASS`` and ``BIST_FAIL``. At the
-end ``STATUS`` bit 3 is set and each macro's bit is set in ``BIST_PASS`` or
-``BIST_FAIL``. A macro of the switched region that is isolated when the test
-starts is not tested, and neither of its bits is set. ``pwr_sw_iso`` must not
-change while the BIST runs. Macro numbering:
+A write of ``CTRL.BIST_START`` = 1 is refused with ``apb_pslverr`` unless, in
+the cycle in which the core handles it, the block is idle and no port takes
+a transfer (CTU command, writeback beat or engine request) at the edge that
+ends that cycle. From that edge the ready outputs of the engine, CTU and
+writeback ports are low, for one cycle if the start is refused. If it is
+taken, they stay low until the edge after ``STATUS`` bit 3 rises, and no
+build starts before then. The APB stays usable throughout.
+
+A start that is taken runs a March C- test on all 13 macros in parallel at
+``clk``, with solid backgrounds, which takes about 2,600 cycles. While it
+runs, ``STATUS`` bit 2 is 1 and bit 0 reads idle. A start clears ``STATUS``
+bit 3, ``BIST_PASS`` and ``BIST_FAIL``. At the end ``STATUS`` bit 3 is set and
+each macro's bit is set in ``BIST_PASS`` or ``BIST_FAIL``. A start that the
+core handles while the BIST runs ends without a slave error, because the block
+reads idle, and is ignored, and the run goes on. Only a start handled in the
+last cycle of the run, which ends at the edge at which bit 3 rises, begins a
+new run at the next edge. A macro of the switched region that is isolated when
+the test starts is not tested, and neither of its bits is set. ``pwr_sw_iso``
+must not change while the BIST runs. Macro numbering:
 
 .. list-table::
    :header-rows: 1

@@ -24,29 +24,28 @@ typical-only SRAM views are estimates as well.
 The RTL is frozen. No change to ``rtl/`` is made from here on except as an
 ECO, and the outline is fixed (see Floorplan).
 
-Release 1.1 changes only the clamp control in scan mode (see Switched
-region). It is made as an ECO on the routed layout of release 1.0, not as a
-new layout. The ten clamp-control gates are replaced by cells of the new
-function, placed in free sites beside the old ones, and only the nets whose
-pins changed are rerouted. Every other cell, the pins, the outline and the
-clock tree stay as they are. The new gate sits on the clamp paths from the
-clamp registers to the pins of engines 4 to 7, which were once the worst
-paths in ``func``. With the placement frozen only sizing can recover them, so
-they are timed at the first placement of the patch.
+Release 1.1 changes the clamp control in scan mode (see Switched region). In
+functional use it also mends the refusal of a BIST start, the idle bit of
+``STATUS`` and the count of the responses of ports 4 to 7 (see the interface
+specification, sections Registers and Memory BIST). It is a layout of its
+own in the slot of release 1.0: the outline, the pin shapes and the pin
+order are those of release 1.0, and synthesis, placement, the clock tree and
+routing are done again for the patched RTL.
 
 The tree holds release 1.0: its RTL, testbench, design file, constraints,
 UPF, synthesis script and layout scripts, so that ``make`` rebuilds the 1.0
-database with its released DEF checksum. Release 1.1 is ECO 1. Its changes
-to the RTL, testbench, design file, UPF, scan shift constraints and
-synthesis script are patches (``eco/eco1/*.patch`` and
-``tools/synth_eco1.patch``), which ``make eco1-tree`` applies to a copy of
-the tree in ``build/eco1/src``. The ECO stage (``eco/eco1/patch.tcl``) runs
-in that copy on the routed database of release 1.0 in ``build/pnr``, and
-writes release 1.1's layout and views under ``build/eco1``.
-``signoff/nbu_eco1.toml`` signs it off with the block's limits, a
-``[frozen]`` table that starts from ``build/pnr/final.def``, and goals on the
-ECO's size: no cell of release 1.0 moved or resized, at most 24 cells added,
-20 removed and 60 nets rerouted. This specification describes release 1.1,
+database with its released DEF checksum. Release 1.1 is ECO 1 and ECO 2.
+ECO 1's changes to the RTL, testbench, design file, UPF, scan shift
+constraints and synthesis script are patches (``eco/eco1/*.patch`` and
+``tools/synth_eco1.patch``). ECO 2 mends the RTL (``eco/eco2/rtl.patch``)
+and sets release 1.1's layout apart (``eco/eco2/settings.patch``: pins
+copied from release 1.0's floorplan, and an SRAM clock lead of 20 ps, see
+SRAM clock lead). ``make eco1-tree`` applies the patches of ECO 1 and then
+those of ECO 2 to a copy of the tree in ``build/eco1/src``, and ``make eco1``
+runs the tree's flow in that copy and writes release 1.1's layout and views
+under ``build/eco1``. ``signoff/nbu_eco1.toml`` signs it off with the
+block's limits and a ``[frozen]`` table that holds its pins, pin order and
+outline to those of ``build/pnr/final.def``. This specification describes release 1.1,
 and says where release 1.0 differs. Release 2.0 puts release 1.1 on a new
 layout at 1.2 GHz (see Release 2.0, the 1.2 GHz grade).
 
@@ -103,8 +102,8 @@ Units
        squash in the order of opening per engine.
      - VDD
    * - ``nbu_apb_regs``
-     - Control, status and counters on ``pclk``, with handshake crossings to
-       the core.
+     - Control, status and counters on ``clk``, with the APB side on ``pclk``
+       and handshake crossings between the two.
      - VDD
    * - ``nbu_mbist``
      - March C- test of all 13 macros in parallel, with a compare in each SRAM
@@ -414,7 +413,7 @@ isolation.
 Idle means both rails on, the clock running and no CTU in flight. Only three
 parts must see an event in the cycle it arrives: the request intakes (one
 78-bit register per port), the CTU control, which must take a command, and
-the register file, which runs on ``pclk``. No reconstruction beat can arrive
+the register file, whose APB side runs on ``pclk``. No reconstruction beat can arrive
 while no CTU is in flight, so the writeback, forwarding buffer, stager and
 groups start only after the CTU control has accepted a command, and the
 scoreboard and the rest of a port only after its intake has. Their gates can
@@ -432,9 +431,18 @@ and VSS is shared and joined in metal. The UPF declares both domains and an
 isolation strategy at the parent. The clamps are ``nbu_iso_clamp`` instances
 in ``nbu_top``, placed on the always-on side of the fence. Every signal that
 leaves the region is clamped, which includes the engine 4 to 7 outputs, the
-candidate and release traffic to the scoreboard and the CTU control, the BIST
-flags of the region's two macros, and the scan outputs of the region's chains.
-Outputs clamp to 0, which keeps every valid and ready low.
+candidate and release traffic to the scoreboard and the CTU control, the busy
+flags of ports 4 to 7 for the idle terms, the BIST flags of the region's two
+macros, and the scan outputs of the region's chains. Outputs clamp to 0,
+which keeps every valid and ready low.
+
+The status clamp group also passes the ports' own word and error reports,
+which are registered one edge after the handshake and are not used. The
+counters take the responses of ports 4 to 7 instead from their pins after
+the clamps (``rsp_valid``, ``rsp_kind`` and ``rsp_ready``), at the
+handshake, in always-on registers. A response taken at the edge at which the
+clamps close is therefore counted (see the interface specification, section
+Registers).
 
 In functional use each of the ten clamp groups is closed by a ``clk``
 register of its own (``clamp_closed_q``), which follows the synchronized
@@ -446,37 +454,44 @@ registers (the scoreboard, the CTU control, the counters) inside their setup
 window. A release or candidate could then be half taken. From the register
 the clamp changes just after a clock edge, on an ordinary timed path.
 
+In the table, S is the edge at which the synchronized copy rises and F the
+edge at which it falls.
+
 .. list-table:: Isolation sequence
    :header-rows: 1
    :widths: 35 15 50
 
    * - Step
-     - Cycles
+     - Edge
      - Effect
    * - ``pwr_sw_iso`` rises
-     - 2
-     - synchronized copy rises
+     - S, the second or third edge after it
+     - synchronized copy rises, ``STATUS`` bit 1 reads 1
    * - region isolated
-     - at once
-     - region held in reset, bits 4 to 7 of every mask cleared, open
-       candidates of engines 4 to 7 dropped, group 1 no longer built,
-       ``pwr_sw_idle`` high
-   * - clamps close
-     - 1
-     - clamp register set
+     - S+1
+     - region reset and clamp registers set, so the region is held in reset,
+       its outputs are clamped to 0 and group 1 is no longer built. A
+       response of ports 4 to 7 taken at this edge is still counted
+   * - masks follow
+     - S+2
+     - bits 4 to 7 of every mask cleared, open candidates of engines 4 to 7
+       dropped, ``pwr_sw_idle`` high
    * - VDD_SW off, later on and good
      - any
      - power controller
    * - ``pwr_sw_iso`` falls
-     - 2
+     - F, the second or third edge after it
      - synchronized copy falls
    * - region reset
-     - 4
+     - F+1 to F+3
      - region gates forced on, region in reset, clamps closed
-   * - clamps open
-     - 1
-     - ports 4 to 7 can raise ``req_ready``, fetches wait for the next CTU
-       built with engines 4 to 7 in its mask
+   * - region released
+     - F+4
+     - region reset and clamp registers cleared, clamps open
+   * - ports ready
+     - F+5
+     - ports 4 to 7 raise ``req_ready``, fetches wait for the next CTU built
+       with engines 4 to 7 in its mask
 
 The rise is asynchronous and can miss the first edge, so the clamps are closed
 at most 4 cycles after it. This is why the power controller must raise
@@ -756,6 +771,13 @@ slow corner shrinks to about 21 ps at the fast corner after OCV. At least
 launches read data earlier and adds to the read path's margin, and the
 address and write-data paths into the macros give it up.
 
+Release 1.1's own layout takes a lead of 20 ps at the fast corner, as the
+1.2 GHz grade does (see SRAM clock lead of the grade). Its tree could not
+give the 50 ps of release 1.0 to both banks of group 0, whose root gate
+reached the clock root for the first. With 20 ps the data paths, whose
+fastest takes about 70 ps from its clock edge, cover the rest of the macros'
+input hold, and hold repair pads any input that falls short.
+
 Timing budgets
 --------------
 
@@ -848,10 +870,9 @@ Block size
 
 The plan's 48,000 instances counted the synthesized logic with a share for
 the tree and repairs. Synthesis of release 1.0 gave 43,298 cells, and of
-release 1.1 gives 43,227 by its own count. The release 1.1 layout (route 13
-with the clamp control patched in) has 54,306 placed standard cells, taps and
-fillers aside, and the 13 macros, counted by kind from their names with
-``scripts/cell_kinds.py`` on its final DEF:
+release 1.1 gives 43,293 by its own count. Release 1.1's layout has 53,900
+placed standard cells, taps and fillers aside, and the 13 macros, counted by
+kind from their names with ``scripts/cell_kinds.py`` on its final DEF:
 
 .. list-table::
    :header-rows: 1
@@ -859,22 +880,22 @@ fillers aside, and the 13 macros, counted by kind from their names with
    * - Cells
      - Count
    * - from synthesis, and cells that repair added under netlist names
-     - 43,705
+     - 43,316
    * - repair buffers for slew, load and setup
-     - 5,108
+     - 4,834
+   * - hold cells
+     - 1,670
    * - output port buffers
      - 1,653
-   * - hold cells
-     - 1,362
    * - clock tree, SRAM clock buffers and gate delay buffers
-     - 1,143
-   * - input port buffers (875 of them delay cells)
+     - 1,095
+   * - input port buffers (877 of them delay cells)
      - 902
    * - scan enable tree and scan output buffers
-     - 433
+     - 430
 
-The block is therefore 13% over the plan's count in placed cells and 10%
-under it in synthesized cells. The hold cells include 184 that the routed
+The block is therefore 12% over the plan's count in placed cells and 10%
+under it in synthesized cells. The hold cells include 211 that the routed
 repair adds to its margin of 11.9 ps, which leaves 6 ps for flat timing at
 the chip level.
 
@@ -990,8 +1011,9 @@ The project's own scripts cover what the sign-off command does not measure.
 ``make signoff`` runs them on the final netlist and layout of each release,
 after every stage of the flow and before the sign-off command. Release 1.0
 opens every clamp in scan mode, so ``region-scan``, ``clamp-hazard`` and the
-capture proof with ``pwr_sw_iso`` held at 1 apply to release 1.1 alone, which
-``make eco1-checks`` runs in the ECO's copy of the tree.
+capture proof with ``pwr_sw_iso`` held at 1 apply to releases 1.1 and 2.0,
+which ``make eco1-checks`` and ``make g1200-checks`` run in their copies of
+the tree.
 
 .. list-table::
    :header-rows: 1
@@ -1289,8 +1311,11 @@ Decisions
   Without this bound the writeback can trail the builds without limit and no
   tag width is safe. With it, the slot read for CTU k holds CTU k-1 or CTU
   k-5, which the 3-bit tag separates.
-* After isolation ends, each engine of the region works on the first CTU
-  whose build starts after its ``req_ready`` rises.
+* Engines 4 to 7 work on exactly the CTUs whose commands are accepted after
+  their ``req_ready`` has risen. ``pwr_sw_iso`` is lowered only while
+  ``ctu_ready`` is high, and no command is presented until then, so no
+  command that is held across the end of isolation can take them into its
+  mask (see the interface specification, section Releases).
 * The deadlock result assumes that the writeback of a CTU starts after every
   engine of its mask has released it.
 
@@ -1300,20 +1325,22 @@ Release 2.0, the 1.2 GHz grade
 Release 2.0 is the block for the chip's 1.2 GHz grade, named ``g1200``. It
 has the function of release 1.1 on a new layout in the same slot, with
 ``clk`` at 833 ps. It is not an ECO. It gets its own synthesis, floorplan,
-placement, clock tree and route, and the tree still builds releases 1.0 and
-1.1 as they were released. At 4Kp60 the faster clock gives about 9,800
+placement, clock tree and route, and the tree still builds release 1.0 as
+it was released. The grade was planned on release 1.1's first layout, ECO 1
+on the routed layout of release 1.0 (sign-off 07), and the figures of
+release 1.1 in this section are that layout's. At 4Kp60 the faster clock gives about 9,800
 cycles per CTU (1.2 GHz over 60 x 34 CTUs and 60 pictures per second gives
 9,804) against 8,987 at 1.1 GHz, which leaves about 9% more cycles for
 candidate re-fetches.
 
-``make g1200-tree`` copies the tree to ``build/g1200/src`` and applies ECO
-1's patches and then the grade's own, in that order. You run the grade's
-stages with ``make g1200-synth``, ``g1200-place``, ``g1200-route`` and the
-others, or with ``make g1200`` up to the GDS. Each runs in the copy and
-writes its results under ``build/g1200``. The grade's patches sit under
-``grades/g1200/`` and set the period in the design file and the period and
-port budgets in the constraints. The sign-off configuration of the grade,
-``signoff/nbu_g1200.toml``, includes the locked limits in
+``make g1200-tree`` copies the tree to ``build/g1200/src`` and applies release
+1.1's patches (ECO 1's, then ECO 2's) and then the grade's own, in that order.
+You run the grade's stages with ``make g1200-synth``, ``g1200-place``,
+``g1200-route`` and the others, or with ``make g1200`` up to the GDS. Each
+runs in the copy and writes its results under ``build/g1200``. The grade's
+patches sit under ``grades/g1200/`` and set the period in the design file and
+the period and port budgets in the constraints. The sign-off configuration of
+the grade, ``signoff/nbu_g1200.toml``, includes the locked limits in
 ``signoff/nbu_g1200.limits.toml``.
 
 These stay as they are in release 1.1:
@@ -1321,7 +1348,7 @@ These stay as they are in release 1.1:
 * Function, ports, modes, ``QUEUE_DEPTH`` 2, the 4-cycle latencies of the
   fetch and late-word paths and the throughput goals (see Pipelines and
   latency and Credits and throughput). The RTL is that of release 1.1, built
-  as the copy with ECO 1's patches applied.
+  as the copy with release 1.1's patches applied.
 * The outline of 260.82 x 173.88 um and the pin shapes and pin order of
   release 1.0, so that the grade fits the chip's slot and abstract. The
   grade's sign-off compares them with the final layout of release 1.0.
