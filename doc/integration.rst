@@ -49,8 +49,7 @@ means:
   specification, sections Registers and Memory BIST).
 * Every hand-off view is built from release 1.1's own layout, into
   ``build/eco1/handoff`` (see Hand-off views). The LEF keeps the outline and
-  pins of release 1.0. The read-back lists three clock-to-output arcs of the
-  SS model as misses (see Read-back).
+  pins of release 1.0.
 
 .. list-table:: Release 1.1 layout
    :header-rows: 1

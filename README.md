@@ -120,12 +120,12 @@ the content of its inputs changes.
 
 | Command | Result |
 |---|---|
-| `make signoff` | all three releases: release 1.0 from the netlist to the GDS, its hand-off views, their read-back and its own checks; then release 1.1, the patch, final stage, GDS, views and own checks; then release 2.0 from synthesis to the GDS, its views, own checks, leakage and path-class reports; then `signoff run` on the three configurations one after the other (`SIGNOFF_JOBS=2` runs two side by side, which took up to 46.5 GB of a 47 GB machine), and their reports into each hand-off. `SIGNOFF_ARGS=--record` passes options to the sign-off command |
+| `make signoff` | all three releases: release 1.0 from the netlist to the GDS, its hand-off views, their read-back and its own checks; then release 1.1 from synthesis to the GDS in its copy of the tree, its views and own checks; then release 2.0 from synthesis to the GDS, its views, own checks, leakage and path-class reports; then `signoff run` on the three configurations one after the other (`SIGNOFF_JOBS=2` runs two side by side, which took up to 46.5 GB of a 47 GB machine), and their reports into each hand-off. `SIGNOFF_ARGS=--record` passes options to the sign-off command |
 | `signoff run signoff/NAME.toml --release` | one release's whole sign-off with its planted faults (`nbu` 9, `nbu_eco1` 12, `nbu_g1200` 12) |
 | `make synth`, `make floorplan place cts groute route eco final gds` | release 1.0, stage by stage, in `build/synth` and `build/pnr` |
 | `make handoff handoff-check` | release 1.0's views in `build/handoff`, read back in fresh sessions |
 | `make eco1-tree`, `make eco1`, `make eco1-handoff`, `make eco1-checks`, `make eco1-mend-bench` | release 1.1: the patched copy, its layout to the GDS and picture, the views with their read-back, the own checks, and the mend bench on the RTL before and after ECO 2, in `build/eco1` |
-| `make g1200-tree` | the copy of the tree with ECO 1's patches and then the grade's in `build/g1200/src`, and its design file `build/g1200/design.json`; the build stops on a patch that does not apply |
+| `make g1200-tree` | the copy of the tree with ECO 1's patches, then ECO 2's, then the grade's own in `build/g1200/src`, and its design file `build/g1200/design.json`; the build stops on a patch that does not apply |
 | `make g1200-synth`, `make g1200-place`, `make g1200` | release 2.0's netlist, placement, and the whole layout to the GDS and picture, in `build/g1200`; the layout copies its pins from release 1.0's floorplan, which is built first |
 | `make g1200-handoff`, `make g1200-checks`, `make g1200-leakage`, `make g1200-paths`, `make g1200-slacks` | release 2.0's views with their read-back, its own checks, leakage by threshold flavour, the timing of its SRAM inputs and raw clamp term, and its endpoint slack histograms beside release 1.1's |
 | `make scan-shift xcheck netlist-bench region-x capture-x capture-proof`, `make idle-power layout-figures` | the project's own checks on the netlist and layout that `CHECK_NETLIST` and `CHECK_LAYOUT` name (`doc/spec.rst`, section Verification) |
