@@ -22,10 +22,12 @@ MACRO_MODELS := $(sort $(wildcard sim/*.v))
 # The stamp holds the sums of the stage's inputs and its command, and is
 # rewritten only when they change, so that a stage runs again on new content
 # and never on a new date alone. $(call content_stamp,INPUTS,COMMAND)
+# Each make writes the new stamp under a name of its own, because the
+# layouts of the releases run side by side and share release 1.0's stamps.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1) /dev/null; echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@D)): inputs changed"; fi
+	@new=$@.new.$$$$; { md5sum $(1) /dev/null; echo '$(2)'; } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $(@D)): inputs changed"; fi
 endef
 
 stamp-force:
