@@ -447,9 +447,10 @@ CTU x says, so a beat must name the CTU that is being written back. Its CTU y
 (bits 203:198) is not read, because the line store is indexed by column group
 and the left store by slot. The
 block can take one beat per cycle. It
-drops ``wb_ready`` for one cycle when it saves the above-left group, and
-holds it low while the stager checks the left-store slot that a right-column
-beat writes.
+drops ``wb_ready`` for one cycle when it saves the above-left group, so no
+beat is taken at edge 1 after the handshake of bottom-row group 15. It also
+holds ``wb_ready`` low while the stager checks the left-store slot that a
+right-column beat writes.
 
 Responses and queues
 ~~~~~~~~~~~~~~~~~~~~

@@ -80,6 +80,90 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# Take back SRAM clock trims that starve a macro's read paths
+# The clock stage trims each macro's lead to its launching registers before
+# any repair. On the grade's routed design of ECO 3 a line-store bank trimmed
+# by ten buffers missed its read into a context bank by 16 ps, while the
+# paths into it kept 50 ps. Where the settings ask for it, a macro's last
+# trim buffer is taken out while that raises the worse of its input and
+# output setup slacks at the slow corner, and its inputs keep the routed
+# hold margin at the fast corner.
+proc macro_input_pins {name} {
+    return [get_pins -quiet "$name/addr_in* $name/we_in* $name/ce_in* $name/wd_in* $name/w_mask_in*"]
+}
+proc macro_setup_balance {name} {
+    set slack 1e9
+    foreach paths [list \
+        [find_timing_paths -to [macro_input_pins $name] -path_delay max -scene slow -group_path_count 1] \
+        [find_timing_paths -through [get_pins -quiet "$name/rd_out*"] -path_delay max -scene slow -group_path_count 1]] {
+        if {[llength $paths]} {
+            set slack [expr {min($slack, [get_property [lindex $paths 0] slack])}]
+        }
+    }
+    return $slack
+}
+proc macro_input_hold {name} {
+    set paths [find_timing_paths -to [macro_input_pins $name] -path_delay min -scene fast -group_path_count 1]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+if {$macro_trim_balance} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        set own_buffer [net_driver [[$inst findITerm clk] getNet]]
+        set removed 0
+        set balance [macro_setup_balance $name]
+        while {$own_buffer ne "NULL"} {
+            set buffer_input [$own_buffer findITerm A]
+            set trim_net [$buffer_input getNet]
+            set trim [net_driver $trim_net]
+            if {$trim eq "NULL" || ![string match *_trim* [$trim getName]]} {
+                break
+            }
+
+            # Bypass the trim, and keep it out only where the macro gains
+            # The tree's cells are held for the repair, and are freed here
+            # for the change alone.
+            $own_buffer setDoNotTouch 0
+            $buffer_input disconnect
+            $buffer_input connect [[$trim findITerm A] getNet]
+            set bypassed [macro_setup_balance $name]
+            if {$bypassed <= $balance || [macro_input_hold $name] < $routed_hold_margin} {
+                $buffer_input disconnect
+                $buffer_input connect $trim_net
+                $own_buffer setDoNotTouch 1
+                break
+            }
+            $own_buffer setDoNotTouch 1
+            set frozen [lsearch -all -inline -not -exact $frozen $trim]
+            set placed [lsearch -all -inline -not -exact $placed $trim]
+            $trim setDoNotTouch 0
+            odb::dbInst_destroy $trim
+            odb::dbNet_destroy $trim_net
+            set balance $bypassed
+            incr removed
+        }
+        if {$removed > 0} {
+            puts [format "Routed repair: %s, %d trim buffers taken out of its clock, worst setup slack in and out %.1f ps" \
+                $name $removed $balance]
+        }
+    }
+}
+
 with_scan_controls_free {repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin} {read_extracted $results_dir/eco_before.spef}
 if {$setup_before < $routed_setup_margin} {
     repair_timing -setup -setup_margin $routed_setup_margin

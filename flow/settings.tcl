@@ -105,6 +105,7 @@ set serpentine_band 10.0
 
 # Clock tree
 set scan_order_band 3.0
+set macro_trim_balance 0
 set synchronized_ports {clk pclk scan_en scan_mode rst_n presetn pwr_sw_iso}
 set held_ports {scan_en scan_mode}
 set port_delay_cell HB2xp67_ASAP7_75t_R

@@ -1,18 +1,19 @@
 # Lepidolite-NBU sign-off configuration, release 1.1
 
 # Release 1.1 is the patched copy of the tree in build/eco1/src, which make
-# eco1-tree writes (ECO 1's patches, then ECO 2's), with a layout of its own
-# in build/eco1 in the slot of release 1.0. The design file names the copy's
-# files from the project's root. Crossings, allowed inputs, scan, outline,
+# eco1-tree writes (ECO 1's patches, then ECO 2's and ECO 3's), with a layout
+# of its own in build/eco1 in the slot of release 1.0. The design file names
+# the copy's files from the project's root. Crossings, allowed inputs, scan, outline,
 # power and bumps are release 1.0's, as in signoff/nbu.toml.
 include = "signoff/nbu_eco1.limits.toml"
 design = "$design_file"
 
 # The design file and the synthesized netlist may be swapped (-D): for
 # release 1.0's, to see ECO 1's bench, gatesim, equiv and rtl checks fail on
-# the frozen design, as runs/eco-01.rst records; for build/eco1/unmended/design.json
-# (make eco1-design-unmended), to see the bench of ECO 2's mend fail on the
-# RTL before it.
+# the frozen design, as runs/eco-01.rst records; for
+# build/eco1/unmended/eco2/design.json or build/eco1/unmended/eco3/design.json
+# (make eco1-design-unmended), to see the bench of ECO 2's or ECO 3's mend
+# fail on the RTL before it.
 [vars]
 design_file = "build/eco1/design.json"
 synth_netlist = "build/eco1/synth/nbu_top.v"
@@ -73,6 +74,15 @@ top = "start_count_tb"
 files = ["build/eco1/src/tests/cases/start_count_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=start_command", "+test=start_port", "+test=reset", "+test=count", "+test=clear"]
+
+# Late words whose beats follow bottom-row group 15, with parked fetches,
+# candidates and releases around them, and wb_ready at the save; every run
+# fails on the RTL before ECO 3's mend (make eco1-mend-bench)
+[[extra_bench]]
+top = "late_word_tb"
+files = ["build/eco1/src/tests/cases/late_word_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=forward", "+test=verdict", "+test=ready", "+test=random +seed=1", "+test=random +seed=2"]
 
 # Resets, each through two flops of its own domain
 [[crossing]]

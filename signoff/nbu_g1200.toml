@@ -1,10 +1,10 @@
 # Lepidolite-NBU sign-off configuration, release 2.0 (the 1.2 GHz grade)
 
 # Release 2.0 is the patched copy of the tree in build/g1200/src, which make
-# g1200-tree writes (ECO 1's patches, then the grade's), with a layout of its
-# own in build/g1200. The design file names the copy's files from the
-# project's root. Crossings, allowed inputs, scan and bumps are the block's,
-# as in signoff/nbu_eco1.toml.
+# g1200-tree writes (ECO 1's, ECO 2's and ECO 3's patches, then the grade's),
+# with a layout of its own in build/g1200. The design file names the copy's
+# files from the project's root. Crossings, allowed inputs, scan and bumps
+# are the block's, as in signoff/nbu_eco1.toml.
 include = "signoff/nbu_g1200.limits.toml"
 design = "$design_file"
 
@@ -76,6 +76,15 @@ top = "start_count_tb"
 files = ["build/g1200/src/tests/cases/start_count_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=start_command", "+test=start_port", "+test=reset", "+test=count", "+test=clear"]
+
+# Late words whose beats follow bottom-row group 15, with parked fetches,
+# candidates and releases around them, and wb_ready at the save; every run
+# fails on the RTL before ECO 3's mend (make eco1-mend-bench)
+[[extra_bench]]
+top = "late_word_tb"
+files = ["build/g1200/src/tests/cases/late_word_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=forward", "+test=verdict", "+test=ready", "+test=random +seed=1", "+test=random +seed=2"]
 
 # Resets, each through two flops of its own domain
 [[crossing]]

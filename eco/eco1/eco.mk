@@ -1,4 +1,4 @@
-# Release 1.1: release 1.0 with the patches of ECO 1 and ECO 2, on a layout of its own
+# Release 1.1: release 1.0 with the patches of ECO 1, ECO 2 and ECO 3, on a layout of its own
 
 ECO1 := $(BUILD)/eco1
 ECO1_TREE := $(ECO1)/src
@@ -6,22 +6,26 @@ ECO1_PNR := $(ECO1)/pnr
 
 .PHONY: eco1 eco1-design-rtl-1.0 eco1-design-unmended eco1-tree eco1-synth eco1-equiv eco1-equiv-place eco1-floorplan eco1-place \
 	eco1-report eco1-cts eco1-groute eco1-route eco1-eco eco1-final eco1-gds eco1-picture eco1-check-floorplan eco1-handoff \
-	eco1-check eco1-checks eco1-mend-bench eco1-bumps eco1-slacks eco1-handoff-reports eco1-signoff-build
+	eco1-check eco1-checks eco1-mend-bench eco1-mend-bench-eco2 eco1-mend-bench-eco3 eco1-bumps eco1-slacks eco1-handoff-reports eco1-signoff-build
 
-# Copy the tree and apply the patches of ECO 1, then of ECO 2, in order
+# Copy the tree and apply the patches of ECO 1, ECO 2 and ECO 3, in order
 # The copy holds what synthesis, the layout scripts, the testbench and the
 # project's own checks read, so that a make inside it sees release 1.1. Its
 # paths stay relative, so build/eco1/design.json names them again from the
 # project's root for the sign-off command. ECO 1 makes the clamps hold in
 # scan mode; ECO 2 mends the BIST start's refusal, the readies' hold and the
 # count of region responses at isolation, and gives release 1.1 pins copied
-# from release 1.0's floorplan for its new layout.
+# from release 1.0's floorplan for its new layout; ECO 3 lowers wb_ready for
+# the above-left save, so that no beat waits behind it, and trims each SRAM
+# clock only as far as the macro's read paths allow.
 eco1_copied := Makefile design.json rtl tb model sim upf constraints tools flow scripts tests doc/spec.rst doc/interface.rst
 eco1_patches := eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/design.patch eco/eco1/upf.patch \
 	eco/eco1/constraints.patch tools/synth_eco1.patch
 eco2_rtl_patches := eco/eco2/rtl.patch
 eco2_patches := $(eco2_rtl_patches) eco/eco2/settings.patch
-release11_patches := $(eco1_patches) $(eco2_patches)
+eco3_rtl_patches := eco/eco3/rtl.patch
+eco3_patches := $(eco3_rtl_patches) eco/eco3/settings.patch
+release11_patches := $(eco1_patches) $(eco2_patches) $(eco3_patches)
 eco1_tree_inputs = $(sort $(shell find $(eco1_copied) -type f)) $(release11_patches) eco/eco1/handoff_misses.txt \
 	scripts/tree_design.py
 
@@ -54,22 +58,29 @@ eco1-design-rtl-1.0: $(ECO1)/design_rtl_1.0.json
 $(ECO1)/design_rtl_1.0.json: $(ECO1)/design.json design.json
 	@python3 scripts/tree_design.py $(ECO1_TREE) $@ --rtl-from design.json
 
-# Write a design file with release 1.1's RTL before ECO 2's mend, on which
-# the bench of the mend (tests/cases/start_count_tb.sv) must fail: ECO 2's RTL
-# patches are taken back from a copy of the patched RTL
-eco1-design-unmended: $(ECO1)/unmended/design.json
-$(ECO1)/unmended/design.json: $(ECO1)/design.json $(eco2_rtl_patches)
-	@rm -rf $(ECO1)/unmended
-	@mkdir -p $(ECO1)/unmended
-	@cp -r $(ECO1_TREE)/rtl $(ECO1)/unmended/rtl
-	@for file in $(eco2_rtl_patches); do \
-		patch -d $(ECO1)/unmended -p1 -R --no-backup-if-mismatch --reject-file=- --quiet < $$file || \
-			{ echo "eco1: $$file does not come out of the patched RTL"; exit 1; }; \
+# Write a design file with release 1.1's RTL before one mend, on which the
+# bench of that mend must fail: the mend's RTL patches are taken back from a
+# copy of the patched RTL, in build/eco1/unmended/eco2 for ECO 2 and
+# build/eco1/unmended/eco3 for ECO 3
+mends := eco2 eco3
+eco1-design-unmended: $(foreach mend,$(mends),$(ECO1)/unmended/$(mend)/design.json)
+
+define unmended_design
+$(ECO1)/unmended/$(1)/design.json: $(ECO1)/design.json $(2)
+	@rm -rf $(ECO1)/unmended/$(1)
+	@mkdir -p $(ECO1)/unmended/$(1)
+	@cp -r $(ECO1_TREE)/rtl $(ECO1)/unmended/$(1)/rtl
+	@for file in $(2); do \
+		patch -d $(ECO1)/unmended/$(1) -p1 -R --no-backup-if-mismatch --reject-file=- --quiet < $$$$file || \
+			{ echo "eco1: $$$$file does not come out of the patched RTL"; exit 1; }; \
 	done
 	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 		design["files"] = [path.replace(sys.argv[2], sys.argv[3], 1) for path in design["files"]]; \
 		json.dump(design, open(sys.argv[4], "w"), indent=2)' \
-		$(ECO1)/design.json $(ECO1_TREE)/rtl/ $(ECO1)/unmended/rtl/ $@
+		$(ECO1)/design.json $(ECO1_TREE)/rtl/ $(ECO1)/unmended/$(1)/rtl/ $$@
+endef
+$(eval $(call unmended_design,eco2,$(eco2_rtl_patches)))
+$(eval $(call unmended_design,eco3,$(eco3_rtl_patches)))
 
 # Run make in the copy, with its own results under build/eco1
 # The variables that this make exports name release 1.0's results, so they
@@ -145,33 +156,53 @@ eco1-check-floorplan:
 	@$(eco1_make) PNR_RESULTS=../$(ECO1_FLOORPLAN_CHECK) -o ../$(ECO1_FLOORPLAN_CHECK)/place.odb \
 		CHECK_DB=../pnr/place.odb CHECK_FLOORPLAN_DEF=../pnr/floorplan.def check-floorplan
 
-# Run the bench of ECO 2's mend (tests/cases/start_count_tb.sv) in the copy
-# on release 1.1's RTL, where every run must pass, and on the RTL before the
-# mend, where each run of a fault must fail on the check of that fault:
-# run:check pairs, with - for a run that checks what the RTL did before too
-MEND_BENCH_RUNS := start_command:start_collision start_port:start_collision reset:reset_start count:response_count clear:-
-mend_bench_design = python3 scripts/bench_design.py $(ECO1_TREE)/design.json $(ECO1)/mend_bench/$(1).json --top start_count_tb \
-	--file tests/cases/start_count_tb.sv $(foreach run,$(MEND_BENCH_RUNS),--plusargs +test=$(firstword $(subst :, ,$(run)))) $(2)
-eco1-mend-bench: $(ECO1)/unmended/design.json
-	@mkdir -p $(ECO1)/mend_bench
-	@$(call mend_bench_design,mended)
-	@$(call mend_bench_design,unmended,--rtl-dir ../unmended/rtl)
-	@echo "mend-bench: release 1.1's RTL"
-	@$(eco1_make) DESIGN_JSON=../mend_bench/mended.json BUILD=../mend_bench/mended sim
-	@echo "mend-bench: the RTL before the mend, where every run must fail"
-	@if $(eco1_make) DESIGN_JSON=../mend_bench/unmended.json BUILD=../mend_bench/unmended sim \
-			> $(abspath $(ECO1))/mend_bench/unmended.log 2>&1; then \
-		echo "mend-bench: FAIL: every run passed on the RTL before the mend"; exit 1; fi
-	@number=0; missed=0; for pair in $(MEND_BENCH_RUNS); do \
-		number=$$((number + 1)); run=$${pair%%:*}; check=$${pair#*:}; \
-		test "$$check" = - && continue; \
-		log=$(ECO1)/mend_bench/unmended/sim/run_$$number.log; \
-		if grep -q "^BENCH FAIL: $$check:" $$log; then \
-			echo "mend-bench: $$run fails before the mend: $$(grep -m 1 "^BENCH FAIL: $$check:" $$log | cut -c 1-150)"; \
-		else echo "mend-bench: $$run shows no failure of $$check before the mend, see $$log"; missed=$$((missed + 1)); fi; \
+# Run the bench of each mend in the copy on release 1.1's RTL, where every
+# run must pass, and on the RTL before that mend, where each run of a fault
+# must fail on the check of that fault. A mend names its bench's top and
+# file, and its runs as run:check pairs. A check of - marks a run that checks
+# what the RTL did before too, and a comma joins a run's further plusargs
+# (random,seed=1 runs +test=random +seed=1).
+comma := ,
+# ECO 2: the BIST start against transfers and across rst_n, the count of
+# region responses at isolation, and the clear written with a start
+mend_bench_eco2 := start_count_tb tests/cases/start_count_tb.sv
+mend_runs_eco2 := start_command:start_collision start_port:start_collision reset:reset_start count:response_count clear:-
+# ECO 3: late words whose beats follow bottom-row group 15, parked fetches and
+# candidates on them, and wb_ready at the save
+mend_bench_eco3 := late_word_tb tests/cases/late_word_tb.sv
+mend_runs_eco3 := forward:forward_latency verdict:candidate_verdict ready:ready_drop random,seed=1:forward_latency \
+	random,seed=2:forward_latency
+
+mend_bench_design = python3 scripts/bench_design.py $(ECO1_TREE)/design.json $(ECO1)/mend_bench/$(1)/$(2).json \
+	--top $(word 1,$(mend_bench_$(1))) --file $(word 2,$(mend_bench_$(1))) \
+	$(foreach run,$(mend_runs_$(1)),--plusargs "+test=$(subst $(comma), +,$(firstword $(subst :, ,$(run))))") $(3)
+
+define mend_bench
+eco1-mend-bench-$(1): $(ECO1)/unmended/$(1)/design.json
+	@mkdir -p $(ECO1)/mend_bench/$(1)
+	@$$(call mend_bench_design,$(1),mended)
+	@$$(call mend_bench_design,$(1),unmended,--rtl-dir ../unmended/$(1)/rtl)
+	@echo "mend-bench $(1): release 1.1's RTL"
+	@$$(eco1_make) DESIGN_JSON=../mend_bench/$(1)/mended.json BUILD=../mend_bench/$(1)/mended sim
+	@grep -h "^FIGURE" $(ECO1)/mend_bench/$(1)/mended/sim/run_*.log | sort | uniq | sed "s/^/mend-bench $(1): /"
+	@echo "mend-bench $(1): the RTL before the mend, where every run of a fault must fail"
+	@if $$(eco1_make) DESIGN_JSON=../mend_bench/$(1)/unmended.json BUILD=../mend_bench/$(1)/unmended sim \
+			> $(abspath $(ECO1))/mend_bench/$(1)/unmended.log 2>&1; then \
+		echo "mend-bench $(1): FAIL: every run passed on the RTL before the mend"; exit 1; fi
+	@number=0; missed=0; for pair in $(mend_runs_$(1)); do \
+		number=$$$$((number + 1)); run=$$$${pair%%:*}; check=$$$${pair#*:}; \
+		test "$$$$check" = - && continue; \
+		log=$(ECO1)/mend_bench/$(1)/unmended/sim/run_$$$$number.log; \
+		if grep -q "^BENCH FAIL: $$$$check:" $$$$log; then \
+			echo "mend-bench $(1): $$$$run fails before the mend: $$$$(grep -m 1 "^BENCH FAIL: $$$$check:" $$$$log | cut -c 1-150)"; \
+		else echo "mend-bench $(1): $$$$run shows no failure of $$$$check before the mend, see $$$$log"; missed=$$$$((missed + 1)); fi; \
 	done; \
-	test $$missed -eq 0 || { echo "mend-bench: FAIL"; exit 1; }
-	@echo "mend-bench: PASS"
+	test $$$$missed -eq 0 || { echo "mend-bench $(1): FAIL"; exit 1; }
+	@echo "mend-bench $(1): PASS"
+endef
+$(foreach mend,$(mends),$(eval $(call mend_bench,$(mend))))
+
+eco1-mend-bench: $(foreach mend,$(mends),eco1-mend-bench-$(mend))
 
 # Run the project's own checks in the copy, on the final netlist and layout
 # by default: make eco1-check ECO1_CHECKS="scan-shift xcheck" ECO1_CHECK_RESULTS=checks

@@ -8,8 +8,8 @@ G1200_PNR := $(G1200)/pnr
 	g1200-route g1200-eco g1200-final g1200-gds g1200-picture g1200-check-floorplan g1200-bumps \
 	g1200-check g1200-checks g1200-handoff g1200-leakage g1200-paths g1200-slacks g1200-signoff-build g1200-handoff-reports
 
-# Copy the tree and apply release 1.1's patches (ECO 1's, then ECO 2's), then
-# the grade's, in order
+# Copy the tree and apply release 1.1's patches (ECO 1's, ECO 2's, then
+# ECO 3's), then the grade's, in order
 # The copy holds what synthesis, the layout scripts, the testbench and the
 # project's own checks read, so that a make inside it sees release 2.0, and
 # the spare-gate script that the grade's settings name. Its paths stay
