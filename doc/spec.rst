@@ -778,6 +778,14 @@ reached the clock root for the first. With 20 ps the data paths, whose
 fastest takes about 70 ps from its clock edge, cover the rest of the macros'
 input hold, and hold repair pads any input that falls short.
 
+The trims are set before any repair, against launching registers whose
+paths the repairs then change. In releases 1.1 and 2.0 the routed repair
+takes a macro's trim buffers back one at a time while that raises the worse
+of its input and output setup slacks at the slow corner and its inputs keep
+the routed hold margin at the fast corner (``macro_trim_balance``). A
+line-store bank trimmed to its late writeback registers otherwise leaves its
+read into a context bank short.
+
 Timing budgets
 --------------
 
@@ -1001,6 +1009,16 @@ ids in order, and the second the model's kind and data. A port whose queue
 drops the second entry's id as it shifts (a mutant of ``engine[3]``'s port
 that the testbench lets pass) fails it. The sign-off command counts an extra
 bench in its coverage and mutant checks, but not at a release.
+
+Releases 1.1 and 2.0 add a bench at the ports for each mend of the function.
+``start_count_tb`` drives BIST starts against transfers at the edge that
+takes them and across ``rst_n``, responses of the region at isolation, and a
+clear written with a start. ``late_word_tb`` sweeps parked fetches and
+candidates around the beat that follows bottom-row group 15, with releases
+before, at and after the word's handshake. It also checks ``wb_ready`` across
+a CTU's beats and prints the longest forward latency that it measured.
+``make eco1-mend-bench`` runs each bench on the RTL before its mend, where
+every run of a fault must fail, and after it, where every run must pass.
 
 The runs print the figures that the sign-off limits hold: the throughput of
 each group in the workload run, that of group 0 in the region run, and the
@@ -1389,6 +1407,14 @@ corner (see Timing budgets and Hold).
      - 10%
    * - hold
      - at FF, with 6 ps left for flat timing at the chip level
+   * - routed setup margin
+     - 6 ps, against 3 ps for the block at 909 ps
+
+The routed repair of the grade keeps 6 ps of setup in hand. Its input paths
+end 2 to 3.5 ps under the margin after the leakage recovery and the hold
+repair, and the sign-off timing reads an input path up to 3.1 ps worse than
+the flow, because it counts the port budget from a register of its own
+choice.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1564,7 +1590,8 @@ RVT fails and SLVT last, and the idle share is measured after each repair
 that adds SLVT. The routed repair of the grade then gives the slack beyond
 its margin back as leakage (``grades/g1200/vt_policy.tcl``). It swaps cells
 to slower flavours and sizes them down wherever every path through them
-keeps 6 ps, twice the routed setup margin, with SLVT barred, and the cells
+keeps 3 ps beyond the grade's routed setup margin of 6 ps, and 3 ps more on
+each retry after it takes its pass back, with SLVT barred, and the cells
 that it changes are legalized and routed again in the same stage.
 ``make g1200-leakage`` measures the leakage of each flavour on the final
 layout, and what LVT and SLVT add over their RVT twins.
@@ -1612,7 +1639,7 @@ Pins
 ~~~~
 
 The floorplan of the grade copies the shape, layer and place of every
-signal pin from the floorplan of release 1.0 (``grades/g1200/pins.tcl``),
+signal pin from the floorplan of release 1.0 (``flow/pin_copy.tcl``),
 because the pin placer would choose other places for another netlist. The
 sign-off configuration compares the pins, their order and the outline with
 the final layout of release 1.0.
