@@ -14,7 +14,7 @@ Release 1.1
 -----------
 
 Release 1.1 changes the clamps of the switched region in scan mode, and mends
-three faults in functional use. It is a layout of its own in the slot of
+four faults in functional use. It is a layout of its own in the slot of
 release 1.0: the outline, the pin shapes and the pin order are those of
 release 1.0, and the placement, clock tree and routing are new. For you this
 means:
@@ -34,9 +34,9 @@ means:
   no hold check, as the functional SDCs bound it to one ``clk`` period, and
   does not time it against the capture clock.
 * In the SS view the setup arcs of ``pwr_sw_iso`` and ``rst_n`` against
-  ``clk`` start at 431.0 ps and 421.1 ps (390.5 ps and 491.1 ps in release
-  1.0), at the first point of each table. Each of the two ports has 1,610
-  combinational arcs to the clamped outputs, as in release 1.0.
+  ``clk`` start at 462.0 ps and 464.5 ps for a rising input, at the first
+  point of each table. Each of the two ports has 1,610 combinational arcs to
+  the clamped outputs, as in release 1.0.
 * A BIST start is refused when a port takes a transfer at the edge at which
   the core handles the write, and every ready falls at that edge. ``STATUS``
   bit 0 and the refusal read the idle state of the cycle in which the core
@@ -47,6 +47,13 @@ means:
   march, a start or ``STATUS`` read in flight across ``rst_n`` reads the
   block as busy, and it misses that response (see the interface
   specification, sections Registers and Memory BIST).
+* ``wb_ready`` is low at the edge after the handshake of bottom-row group 15,
+  so the beat that follows it is taken one edge later, and its word reaches
+  a parked fetch at edge 4 after its own handshake. Release 1.0 keeps this
+  fault: it takes that beat at the next edge and forwards its word at
+  edge 5, and a candidate released at the edge after the word's handshake is
+  squashed instead of answered against the word (see the interface
+  specification, sections Fetches and Writeback).
 * Every hand-off view is built from release 1.1's own layout, into
   ``build/eco1/handoff`` (see Hand-off views). The LEF keeps the outline and
   pins of release 1.0.
