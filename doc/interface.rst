@@ -450,7 +450,9 @@ block can take one beat per cycle. It
 drops ``wb_ready`` for one cycle when it saves the above-left group, so no
 beat is taken at edge 1 after the handshake of bottom-row group 15. It also
 holds ``wb_ready`` low while the stager checks the left-store slot that a
-right-column beat writes.
+right-column beat writes. A group 15 beat taken while a right-column beat
+waits for that check is saved when the check ends, with ``wb_ready`` still
+low, so ``wb_ready`` does not fall again for that save once it has risen.
 
 Responses and queues
 ~~~~~~~~~~~~~~~~~~~~

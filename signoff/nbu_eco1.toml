@@ -76,13 +76,14 @@ timescale = "1ns/1ps"
 plusargs = ["+test=start_command", "+test=start_port", "+test=reset", "+test=count", "+test=clear"]
 
 # Late words whose beats follow bottom-row group 15, with parked fetches,
-# candidates and releases around them, and wb_ready at the save; every run
-# fails on the RTL before ECO 3's mend (make eco1-mend-bench)
+# candidates and releases around them, and wb_ready at the save, also where
+# group 15 waits behind a slot check; every run fails on the RTL before ECO
+# 3's mend (make eco1-mend-bench)
 [[extra_bench]]
 top = "late_word_tb"
 files = ["build/eco1/src/tests/cases/late_word_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=forward", "+test=verdict", "+test=ready", "+test=random +seed=1", "+test=random +seed=2"]
+plusargs = ["+test=forward", "+test=verdict", "+test=ready", "+test=random +seed=1", "+test=random +seed=2", "+test=lock"]
 
 # Resets, each through two flops of its own domain
 [[crossing]]

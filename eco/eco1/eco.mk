@@ -16,8 +16,8 @@ ECO1_PNR := $(ECO1)/pnr
 # scan mode; ECO 2 mends the BIST start's refusal, the readies' hold and the
 # count of region responses at isolation, and gives release 1.1 pins copied
 # from release 1.0's floorplan for its new layout; ECO 3 lowers wb_ready for
-# the above-left save, so that no beat waits behind it, and trims each SRAM
-# clock only as far as the macro's read paths allow.
+# the above-left save, so that no beat waits behind it, and takes SRAM clock
+# trims back in the routed repair where a macro's read paths need the time.
 eco1_copied := Makefile design.json rtl tb model sim upf constraints tools flow scripts tests doc/spec.rst doc/interface.rst
 eco1_patches := eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/design.patch eco/eco1/upf.patch \
 	eco/eco1/constraints.patch tools/synth_eco1.patch
@@ -168,10 +168,10 @@ comma := ,
 mend_bench_eco2 := start_count_tb tests/cases/start_count_tb.sv
 mend_runs_eco2 := start_command:start_collision start_port:start_collision reset:reset_start count:response_count clear:-
 # ECO 3: late words whose beats follow bottom-row group 15, parked fetches and
-# candidates on them, and wb_ready at the save
+# candidates on them, and wb_ready at the save, also behind a slot check
 mend_bench_eco3 := late_word_tb tests/cases/late_word_tb.sv
 mend_runs_eco3 := forward:forward_latency verdict:candidate_verdict ready:ready_drop random,seed=1:forward_latency \
-	random,seed=2:forward_latency
+	random,seed=2:forward_latency lock:lock_drop
 
 mend_bench_design = python3 scripts/bench_design.py $(ECO1_TREE)/design.json $(ECO1)/mend_bench/$(1)/$(2).json \
 	--top $(word 1,$(mend_bench_$(1))) --file $(word 2,$(mend_bench_$(1))) \

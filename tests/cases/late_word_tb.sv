@@ -282,6 +282,8 @@ module late_word_tb;
     return (192'(PICTURE_WIDTH) << 12) | 192'(x);
   endfunction
 
+  int command_edge;
+
   task automatic send_command(int x, bit phase, int limit);
     int waited;
     @(negedge clk);
@@ -292,6 +294,7 @@ module late_word_tb;
       @(edge_seen);
       waited++;
     end while (!ctu_taken && waited < limit);
+    command_edge = cycle;
     @(negedge clk);
     ctu_valid = 1'b0;
     ctu_cmd = '0;
@@ -991,6 +994,168 @@ module late_word_tb;
       ready_trial(positions[i]);
   endtask
 
+  // Build of CTU (1,0) against the writeback of CTU (0,0)
+  // Every engine fetches the header of CTU (0,0) and releases bank 0 right
+  // away, so that the writeback can start while bank 1 is still being built.
+  task automatic lock_setup();
+    logging = 0;
+    core_reset(10);
+    send_command(0, 1'b0, 400);
+    fork
+      begin
+        for (int n = 0; n < PORTS; n++)
+          fork
+            automatic int port = n;
+            begin
+              fetch_header(port, 1'b0, 0);
+              send_request(port, OP_RELEASE, 1'b0, 0, RELEASE_ID, 400);
+            end
+          join_none
+        wait fork;
+      end
+    join
+  endtask
+
+  // Offer the beats back to back with wb_valid held high
+  task automatic lock_stream(int limit);
+    int position;
+    int waited;
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < GROUPS; i++)
+        beat_edge[k][i] = -1;
+    position = 0;
+    waited = 0;
+    @(negedge clk);
+    stream_start = cycle + 1;
+    stream_end = -1;
+    while (position < BEATS && waited < limit) begin
+      offer_beat(position);
+      @(edge_seen);
+      waited++;
+      if (wb_taken) begin
+        beat_edge[plan_kind[position]][plan_index[position]] = cycle;
+        stream_end = cycle;
+        position++;
+      end
+      @(negedge clk);
+    end
+    idle_beat();
+  endtask
+
+  function automatic bit ready_low_at(int edge_number);
+    foreach (ready_low_edges[i])
+      if (ready_low_edges[i] == edge_number)
+        return 1;
+    return 0;
+  endfunction
+
+  // wb_ready around group 15 while a right-column beat waits
+  // Interface specification, Writeback: no beat is taken at edge t+1 after
+  // the handshake of group 15 at edge t. A group 15 beat taken while a
+  // right-column beat waits for the stager's check of its left-store slot is
+  // saved when the check ends, with wb_ready still low, so wb_ready does not
+  // fall again for that save once it has risen. Specification, Data flow,
+  // and interface specification, Ordering and collisions: the build of CTU
+  // (1,0) checks the slot of CTU (0,0) once, so no other check can hold a
+  // later beat of the same writeback.
+  // A trial whose pair is taken before the check starts can see a later
+  // right-column beat held, which is allowed, so the rise is judged only in
+  // trials that held the pair's beat (wb_ready low at t+1 and t+2).
+  int lock_held = 0;
+
+  task automatic lock_trial(int position, int column, int offset);
+    string trial;
+    string lows;
+    string drop_beat;
+    int row15_edge;
+    int low_run;
+    int rise_edge;
+    int taken;
+    bit held;
+    trial = $sformatf("lock: beat r%0d at position %0d, group 15 next, first beat %0d edges after the command",
+                      column, position, offset);
+    trials++;
+    new_words();
+    clear_plan();
+    clear_roles();
+    place(KIND_COLUMN, column, position);
+    place(KIND_ROW, 15, position + 1);
+    fill_plan();
+    lock_setup();
+
+    // Command for CTU (1,0) in bank 1 and the writeback of CTU (0,0)
+    ready_low_edges.delete();
+    watch_ready = 1;
+    fork
+      begin
+        cycles(offset < 0 ? -offset : 0);
+        send_command(1, 1'b1, 400);
+      end
+      begin
+        cycles(offset > 0 ? offset : 0);
+        lock_stream(400);
+      end
+    join
+    cycles(4);
+    watch_ready = 0;
+
+    // Measure the drop after group 15
+    taken = 0;
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < GROUPS; i++)
+        if (beat_edge[k][i] >= 0)
+          taken++;
+    row15_edge = beat_edge[KIND_ROW][15];
+    low_run = 0;
+    while (row15_edge >= 0 && ready_low_at(row15_edge + 1 + low_run))
+      low_run++;
+    rise_edge = row15_edge + 1 + low_run;
+    held = low_run > 1;
+    if (held)
+      lock_held++;
+    lows = "";
+    foreach (ready_low_edges[i])
+      lows = {lows, ready_low_edges[i] >= row15_edge ? $sformatf(" t+%0d", ready_low_edges[i] - row15_edge)
+                                                     : $sformatf(" t-%0d", row15_edge - ready_low_edges[i])};
+    note($sformatf("%s: command at edge %0d, first offer at edge %0d, group 15 at edge t = %0d, last beat at edge %0d, wb_ready low at%s%s",
+                   trial, command_edge, stream_start, row15_edge, stream_end,
+                   lows == "" ? string'(" no edge") : lows, held ? string'(", beat held") : string'("")));
+
+    // Check the beats, the drop and the rise
+    if (taken != BEATS) begin
+      fail("lock_drop", $sformatf("%s: %0d of %0d beats taken", trial, taken, BEATS));
+      return;
+    end
+    drop_beat = "";
+    for (int p = 0; p < BEATS; p++)
+      if (beat_edge[plan_kind[p]][plan_index[p]] == row15_edge + 1)
+        drop_beat = $sformatf("%s%0d", plan_kind[p] == KIND_ROW ? "b" : "r", plan_index[p]);
+    if (drop_beat != "")
+      fail("lock_drop", $sformatf("%s: beat %s taken at edge t+1 after group 15 (edge %0d), wb_ready low at%s",
+                                  trial, drop_beat, row15_edge, lows == "" ? string'(" no edge") : lows));
+    foreach (ready_low_edges[i])
+      if (held && ready_low_edges[i] > rise_edge && ready_low_edges[i] < stream_end) begin
+        fail("lock_drop", $sformatf("%s: wb_ready rose at t+%0d after group 15 (edge %0d) and fell again at t+%0d, before the last beat at t+%0d",
+                                    trial, rise_edge - row15_edge, row15_edge, ready_low_edges[i] - row15_edge,
+                                    stream_end - row15_edge));
+        break;
+      end
+  endtask
+
+  // Sweep the pair across the build of CTU (1,0)
+  // The slot check has no documented cycle, so the right-column beat is
+  // offered at every edge from 4 before the command handshake to 79 after it.
+  task automatic test_lock();
+    int positions [3] = '{0, 6, 13};
+    int columns [3] = '{4, 15, 9};
+    foreach (positions[i])
+      for (int beat_time = -4; beat_time < 80; beat_time++)
+        lock_trial(positions[i], columns[i], beat_time - positions[i]);
+    note($sformatf("lock: %0d of %0d trials took group 15 while a right-column beat was held", lock_held, trials));
+    if (lock_held == 0)
+      fail("lock_coverage", "no trial took group 15 while a right-column beat waited for the slot check");
+  endtask
+
   // Random beat orders, gaps, fetches, candidates and releases
   // A port parks a fetch or opens candidates, never both, because a release
   // behind a parked fetch is timed by the intake register and not by its
@@ -1114,7 +1279,8 @@ module late_word_tb;
       "verdict": test_verdict();
       "ready": test_ready();
       "random": test_random();
-      default: fail("run", $sformatf("unknown run '%s', expected forward, verdict, ready or random", test_name));
+      "lock": test_lock();
+      default: fail("run", $sformatf("unknown run '%s', expected forward, verdict, ready, random or lock", test_name));
     endcase
     if (trials == 0)
       fail("run", "no trial ran");
