@@ -64,13 +64,14 @@ means:
    * - Item
      - Result
    * - Final DEF and GDS (md5)
-     - d382ec6c..., 0e238274...
+     - 85e235bd..., 389cb6be...
    * - Worst setup slack at SS, ``func`` and ``func_swoff``, in the flow
-     - +21.4 ps
+     - +24.3 ps and +32.4 ps
    * - Worst hold slack at FF in every mode, in the flow
      - +12.0 ps
    * - SRAM clock lead at the fast corner
-     - 20 ps target (50 ps in release 1.0)
+     - 20 ps target (50 ps in release 1.0), trims balanced in the routed
+       repair
    * - ``capture-proof`` with ``pwr_sw_iso`` held at 0 and at 1,
        ``region-scan``, ``clamp-hazard``
      - pass
@@ -387,34 +388,33 @@ difference over its tolerance, and a step that does not finish fails too.
      - 0.5 ps
      - 0.00 ps in all 6 sessions (func 9.66 and 34.46 ps at SS, 227.05 and
        10.53 ps at FF)
-     - 0.00 ps in all 6 sessions (func 21.43 and 21.77 ps at SS, 235.25 and
-       11.98 ps at FF)
-     - 0.00 ps in all 6 sessions (func 5.14 and 36.43 ps at SS, 178.21 and
-       11.54 ps at FF)
+     - 0.00 ps in all 6 sessions (func 24.30 and 17.88 ps at SS, 221.05 and
+       11.97 ps at FF)
+     - 0.00 ps in all 6 sessions (func 6.09 and 32.88 ps at SS, 180.98 and
+       12.03 ps at FF)
    * - LEF and Liberty under an empty top, at a zero outside budget
      - links and times
      - 2,656 pins agree, 2,654 timed ends, -16.87 and 36.67 ps at SS, 418.64
        and 10.55 ps at FF
-     - 2,656 pins agree, 2,654 timed ends, 33.27 and 21.86 ps at SS, 429.72
-       and 14.07 ps at FF
-     - 2,656 pins agree, 2,654 timed ends, -41.08 and 49.66 ps at SS, 340.61
-       and 20.64 ps at FF
+     - 2,656 pins agree, 2,654 timed ends, 0.75 and 19.16 ps at SS, 425.17
+       and 12.77 ps at FF
+     - 2,656 pins agree, 2,654 timed ends, -34.78 and 34.77 ps at SS, 362.39
+       and 12.53 ps at FF
    * - Setup and hold arcs of the sampled inputs, against the block's own
        checks
      - 0.5 ps
      - 0.26 ps at most at FF; at SS 0.62 ps on ``rst_n`` (a listed miss) and
        under 0.5 ps on the other 24 arcs
-     - 0.12 ps at SS and 0.15 ps at FF at most
-     - 0.25 ps at most at FF; at SS 9.9 ps under the block on ``pwr_sw_iso``
-       and ``rst_n`` (listed misses)
+     - 0.13 ps at SS and 0.10 ps at FF at most
+     - 0.12 ps at SS and 0.14 ps at FF at most
    * - Clock-to-output arcs of 12 sampled outputs, against the block's own
        arrivals without derate
      - 1.5 ps
      - model over the block by 0.69 ps late and under by 0.17 ps early at
        most (SS)
-     - model over the block by 0.66 ps late and under by 0.17 ps early at
+     - model over the block by 0.71 ps late and under by 0.16 ps early at
        most (SS)
-     - model over the block by 1.14 ps late and under by 0.17 ps early at
+     - model over the block by 0.64 ps late and under by 0.17 ps early at
        most (SS)
 
 The read-back times every session as the flow and sign-off do, with the
@@ -437,14 +437,11 @@ on a path from the port through the clamp enables into the scoreboard. The
 output load was ruled out by timing the block with it, and the port's bound
 by writing the model without it; its cause was not found, and the read-back
 keeps the verdict as a listed miss in ``flow/handoff_misses.txt``. Release
-1.1's read-back passes 53 checks with no listed miss (its own list,
-``eco/eco1/handoff_misses.txt``, is empty). The grade's read-back passes 52 checks with three listed misses in
-``grades/g1200/handoff_misses.txt``: the setup arcs of ``pwr_sw_iso`` and
-``rst_n`` at SS read 9.9 ps under the block's clocked check, with the
-ports' one-period bound left out; the cause is not proven, and both ports
-are timed by that bound. A listed row that no
+1.1's read-back and the grade's each pass 53 checks with no listed miss
+(their own lists, ``eco/eco1/handoff_misses.txt`` and
+``grades/g1200/handoff_misses.txt``, are empty). A listed row that no
 failing verdict matches fails the read-back, as seen once with a stale row
-added by hand.
+added by hand and once with the grade's two rows on its layout of ECO 3.
 
 The sample takes the first, middle and last input and output of every
 interface, at clock and data slews of 0 and 40 ps and at the lightest load

@@ -1576,10 +1576,10 @@ Threshold voltages and leakage
 
 Leakage, not the SLVT count, limits the Vt mix. At SS and 100 C an SLVT cell
 leaks about 44 times its RVT twin (an AO21x1 leaks 35.1 against 0.80 nW),
-and an LVT cell about 7 times. Release 1.1 has no SLVT cell, and its idle
-power is 12.9% of full load (1.88 against 14.56 mW). Idle and full-load
-dynamic power both scale with the clock, to 2.05 and 15.88 mW at 1.2 GHz, so
-the share stays near 12.9%. The leakage L that LVT and SLVT cells add comes
+and an LVT cell about 7 times. A layout of release 1.1 without SLVT cells
+measured an idle power of 12.9% of full load (1.88 against 14.56 mW). Idle
+and full-load dynamic power both scale with the clock, to 2.05 and 15.88 mW
+at 1.2 GHz, so the share stays near 12.9%. The leakage L that LVT and SLVT cells add comes
 on top of both, and the 15% limit gives::
 
    (2.05 + L) / (15.88 + L) <= 0.15   for L up to about 0.39 mW

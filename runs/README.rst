@@ -300,6 +300,28 @@ Runs that decided something have a record in this folder.
      - 0 router, 0 DRC
      - released DEF and GDS of both; 9 of 9 and 12 of 12 planted faults caught
      - eco-01.rst
+   * - 1.1 layout 02, ECO 2
+     - cf4e3c1
+     - GDS, hand-off, own checks; sign-off 09 with --record: SIGNOFF PASS,
+       29 passed
+     - +21.4 (flow), +13.6 (sign-off)
+     - 0
+     - +12.0 (flow), +8.9 (sign-off, FF)
+     - not kept
+     - 0 router
+     - 53,900 standard cells, no SLVT; DEF d382ec6c, GDS 0e238274
+     - eco-02.rst
+   * - 1.1 layout 05, ECO 3
+     - 191bafc
+     - GDS, hand-off, own checks; sign-off 11 with --record: SIGNOFF PASS,
+       29 passed
+     - +24.3 (flow), +28.9 (sign-off)
+     - 0
+     - +12.0 (flow), +6.5 (sign-off, FF, shift)
+     - 232 tracks
+     - 0 router, 0 DRC
+     - 53,496 standard cells, 1,488 SLVT; DEF 85e235bd, GDS 389cb6be
+     - eco-03.rst
 
 Release 2.0, the 1.2 GHz grade
 ------------------------------

@@ -1,0 +1,142 @@
+ECO 03: a late word whose beat follows bottom-row group 15
+==========================================================
+
+A fault of the writeback was seen in simulation at the ports of
+``nbu_top``. When a beat was taken at the edge right after the handshake of
+bottom-row group 15, its word reached a parked fetch at edge 5 after its
+handshake instead of 4, and a candidate released one edge after that
+handshake was squashed instead of answered against the word. Every release
+had it. ECO 3 mends it in the RTL (``eco/eco3/rtl.patch``, after ECO 1's and
+ECO 2's patches), and releases 1.1 and 2.0 were laid out again and signed off
+with the same limits. Release 1.0 keeps the fault. Unless a run is named,
+every figure below comes from ``make eco1`` or ``make g1200`` on 8 threads.
+
+The cause and the mend
+----------------------
+
+A group 15 beat stays in the writeback's main register for a second cycle
+while the old line-store group is saved as the above-left neighbour
+(``needs_save``). ``wb_ready`` is registered (``ready_q``) and fell only on
+``skid_next_valid``, so it was still high in the save cycle. The beat taken
+then waited in the skid register and reached the main register, the decode,
+the forwarding buffer and the scoreboard's compare a cycle late.
+
+The patch lowers ``ready_q`` at the edge that loads a group 15 beat into the
+main register, from the pins or from the skid register (``save_next``). No
+beat is taken in the save cycle, and a CTU's 32 beats still take 33 cycles.
+A beat held for the stager's check of its slot (``locked``) still lets the
+next beat into the skid register. That lock lasts only while the next CTU is
+built, before its banks are loaded, so no fetch or candidate can wait then
+for a word behind it. This follows from the build order and was not tested.
+
+The bench
+---------
+
+``tests/cases/late_word_tb.sv`` was written from the interface specification
+and the fault report, at the ports only, by an author who did not write the
+mend. A second pass tightened its ``ready_drop`` check to the sentence that
+the interface specification's Writeback section now carries (no beat at edge
+1 after group 15's handshake). ``make eco1-mend-bench`` runs it on release
+1.1's RTL and on the RTL with ECO 3's patch taken back:
+
+.. code-block:: text
+
+   mend-bench eco3: FIGURE forward_latency_cycles 4
+   mend-bench eco3: forward fails before the mend: BENCH FAIL: forward_latency: forward: all ports on entry 32, its beat next after group 15: 8 parked fetches wrong, first port 0 fetch of entry 32: rsp
+   mend-bench eco3: verdict fails before the mend: BENCH FAIL: candidate_verdict: verdict: port 3 candidate on entry 42, beat 1 after group 15, release 1 edges after the word: 1 verdicts wrong, first p
+   mend-bench eco3: ready fails before the mend: BENCH FAIL: ready_drop: ready: group 15 at position 0: wb_ready low at t+2 and beat b0 taken at edge t+1, expected wb_ready low at t+1 alone and no be
+   mend-bench eco3: random,seed=1 fails before the mend: BENCH FAIL: forward_latency: random: trial 5: 1 parked fetches wrong, first port 0 fetch of entry 45: rsp_valid first high at edge 5 after the handsha
+   mend-bench eco3: random,seed=2 fails before the mend: BENCH FAIL: forward_latency: random: trial 3: 1 parked fetches wrong, first port 0 fetch of entry 34: rsp_valid first high at edge 5 after the handsha
+   mend-bench eco3: PASS
+
+Before the mend the bench prints ``FIGURE forward_latency_cycles 5``. Its
+``forward_word`` and ``responses`` checks do not fail before the mend; they
+were seen to fail on a copy of the design with one output changed behind a
+wrapper (a flipped data bit, a repeated response), which is not kept. The
+bench has no ``rsp_ready`` back-pressure and uses CTUs (0,0) and (1,0) only.
+It is an extra bench in both sign-off configurations.
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Result
+   * - 1.1 layout 03
+     - ECO 3's RTL, the settings of layout 02
+     - final setup +4.7 ps, hold +12.0 ps: line-store bank 3's read into
+       ``u_group0.bank_port[0]`` (``wd_in[56]``) was the worst path; not kept
+   * - grade 17
+     - ECO 3's RTL, the grade's settings of grade 16
+     - routed repair stopped at -1.9 ps on the same path (``wd_in[58]``)
+   * - 1.1 layout 04, grade 18
+     - each SRAM clock trim kept in the clock stage only where it raised the
+       worse of the macro's input and output setup slacks
+     - the grade's tree unchanged, stopped at -1.9 ps; 1.1 final +13.3 ps.
+       Withdrawn, see below
+   * - 1.1 layout 05, grade 19
+     - the same balance in the routed repair instead
+       (``macro_trim_balance``, ``eco/eco3/settings.patch``)
+     - 1.1: 7 trims out of five macros' clocks, final +24.3 ps ``func``,
+       +32.4 ps ``func_swoff``, hold +12.0 ps, 53,496 standard cells, 1,488
+       SLVT; DEF 85e235bd, GDS 389cb6be. Grade: 3 trims out, final +1.9 ps
+       on ``ctu_valid`` to ``u_apb_regs.clear_start_q``
+   * - grade 20
+     - the grade's routed setup margin from 3 to 6 ps
+     - final +6.1 ps, hold +12.0 ps; the leakage recovery gave nothing back
+       at margins 9 to 18 ps (3,692 SLVT kept); 54,527 standard cells;
+       DEF 1501e494, GDS 38c0d6e5
+
+The clock stage trims each macro's lead to its earliest launching register
+before any repair. On grade 17, line-store bank 3's clock ran through ten
+trim buffers (265 ps at SS) and reached the macro at 339 ps, against 191 ps at
+the context bank that its read data is written into in the same cycle. On
+the routed wires before repair its input paths kept +50.5 ps and its read
+-21.1 ps. A balance judged in the clock stage saw -15.2 ps in and -32.3 ps
+out, because the repairs on the global routes had not yet gained their 65 ps
+on the input paths, and kept every trim. In the routed repair the same rule
+takes the last trim out while the worse of the two slacks rises and the
+inputs keep the routed hold margin at FF:
+
+.. code-block:: text
+
+   Routed repair: u_linestore.bank\[2\].u_samples.u_macro, 1 trim buffers taken out of its clock, worst setup slack in and out 26.5 ps
+   Routed repair: u_linestore.bank\[3\].u_samples.u_macro, 2 trim buffers taken out of its clock, worst setup slack in and out 5.8 ps
+
+Release 1.0's settings leave the balance off, and its layout rebuilds to the
+released sums.
+
+Sign-off's slack check (``--only slack``) read grade 19 at +0.9 ps setup on
+the ``ctu_valid`` path, 1.0 ps under the flow. The grade's inputs end 2 to
+3.5 ps under the routed margin after the leakage recovery and hold repair,
+and sign-off has read an input path up to 3.1 ps worse than the flow, so the
+grade now keeps 6 ps (grade 20: +8.1 ps setup and +9.8 ps hold in the same
+check). With that margin the leakage recovery takes its pass back at every
+margin that it tries. The LVT and SLVT cells of grade 20 add 0.41 mW of
+leakage at SS, over the budget of about 0.35 mW that the specification
+derives from the idle limit, and the idle share measures 14.6% against 15%.
+
+Two runs stopped at their start because both makes rewrote release 1.0's
+stamps through one temporary name; each stamp is now written under a name
+of its own.
+
+Own checks
+----------
+
+Release 1.1 on layout 05 (``make eco1-signoff-build``, ``make
+eco1-mend-bench``): check-floorplan (53.71%), bumps, scan-isolation,
+scan-shift 16 of 16, xcheck, netlist-bench, region-x, region-scan, capture-x,
+capture-proof at 0 and 1, clamp-hazard, idle power 14.3% (2.117 against
+14.817 mW), layout-figures (56.3%, SLVT 2.78%), both mend benches: all pass.
+Hand-off read-back: 53 passed, no listed miss.
+
+Release 2.0 on grade 20 (``make g1200-signoff-build``): check-floorplan
+(53.70%), bumps, scan-isolation, the netlist checks, region-scan, capture-x,
+capture-proof, clamp-hazard, idle power 14.6% (2.329 against 16.003 mW),
+layout-figures (56.5%, SLVT 6.77%): all pass. Worst macro input +6.1 ps and
+raw clamp term +37.3 ps at SS (``make g1200-paths``). Hand-off read-back: 53
+passed; the setup arcs of ``pwr_sw_iso`` and ``rst_n``, listed as misses on
+grade 16, agree with the block, so the grade's list of misses is empty.
