@@ -46,3 +46,168 @@ foreach end [find_timing_paths -path_delay max -group_path_count 50 -slack_max $
 }
 puts [format "Last fixes: %d of %d swaps kept, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     $swapped $tried [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Hang late port registers on an earlier net of their own clock branch
+# Sign-off holds the clock of every register at a port within 5% of the
+# period (41.65 ps) of the mean of those registers. On grade 20 four
+# registers of the region group's bank 0 came 52.7 ps after the mean at SS,
+# behind the delay buffers that give the group's registers back the time
+# that its raised gate took. Each register beyond the window, less a margin
+# for the new wire, moves up its own branch, below its gate, to the net whose
+# arrival lies nearest the mean, and the move is kept only where the worst
+# hold and setup slacks stay where they were.
+proc port_skew_registers {} {
+    set block [ord::get_db_block]
+    set skipped {clk pclk scan_en scan_mode rst_n presetn pwr_sw_iso}
+    set found [dict create]
+    foreach direction {INPUT OUTPUT} {
+        set seen [dict create]
+        set pending {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getName] ni $skipped && [$bterm getIoType] eq $direction && [$bterm getNet] ne "NULL"} {
+                lappend pending [$bterm getNet]
+            }
+        }
+        while {[llength $pending] > 0} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            if {[dict exists $seen [$net getId]] || [$net getSigType] in {CLOCK POWER GROUND}} {
+                continue
+            }
+            dict set seen [$net getId] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set register [regexp {^(SDF|DFF)} [$master getName]]
+                set sequential [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}]
+                if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+                    if {$register && [[$iterm getMTerm] getName] in {D SI}} {
+                        dict set found [$inst getName] $inst
+                    } elseif {!$sequential} {
+                        foreach other [$inst getITerms] {
+                            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                                lappend pending [$other getNet]
+                            }
+                        }
+                    }
+                } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+                    if {$register} {
+                        dict set found [$inst getName] $inst
+                    } elseif {!$sequential} {
+                        foreach other [$inst getITerms] {
+                            if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                                lappend pending [$other getNet]
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+proc slow_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+proc net_source {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set skew_window [expr {0.05 * [get_property [get_clocks clk] period]}]
+set skew_margin 10.0
+set arrivals [dict create]
+foreach inst [port_skew_registers] {
+    set arrival [slow_arrival "[$inst getName]/CLK"]
+    if {$arrival ne ""} {
+        dict set arrivals $inst $arrival
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set moved 0
+dict for {inst arrival} $arrivals {
+    if {abs($arrival - $mean) <= $skew_window - $skew_margin} {
+        continue
+    }
+
+    # Gather the nets of the register's branch below its gate
+    set clock_pin [$inst findITerm CLK]
+    set home [$clock_pin getNet]
+    set top $home
+    while {1} {
+        set source [net_source $top]
+        if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+            break
+        }
+        set top [[[$source getInst] findITerm A] getNet]
+    }
+    set branch {}
+    set pending [list $top]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set source [net_source $net]
+        if {$source ne "NULL" && $net ne $home} {
+            set net_arrival [slow_arrival "[[$source getInst] getName]/[[$source getMTerm] getName]"]
+            if {$net_arrival ne "" && abs($net_arrival - $mean) <= $skew_window - $skew_margin} {
+                lappend branch [list $net $net_arrival]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]
+                && ![regexp {_(clock|trim)[0-9]*$} [$load getName]]} {
+                lappend pending [[$load findITerm Y] getNet]
+            }
+        }
+    }
+
+    # Try the nets nearest the register's own arrival first, and keep the
+    # first move under which the worst setup slack stays and hold is met
+    # The hold repair below pads what a move takes from the hold margin.
+    set setup_floor [expr {min($routed_setup_margin, [sta::worst_slack -max])}]
+    set hold_floor 0.0
+    set best ""
+    set tried {}
+    foreach candidate [lsort -real -decreasing -index 1 $branch] {
+        set net [lindex $candidate 0]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        set new_arrival [slow_arrival "[$inst getName]/CLK"]
+        lappend tried [format "%s %.1f ps, setup %.2f, hold %.2f" [$net getName] $new_arrival \
+            [sta::worst_slack -max] [sta::worst_slack -min]]
+        if {$new_arrival ne "" && abs($new_arrival - $mean) <= $skew_window - $skew_margin
+            && [sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor} {
+            set best $net
+            break
+        }
+    }
+    if {$best eq ""} {
+        $clock_pin disconnect
+        $clock_pin connect $home
+        puts [format "Last fixes: %s left on %s at %.1f ps, %+.1f ps from the port registers' mean, floors %.2f and %.2f ps; tried %s" \
+            [$inst getName] [$home getName] $arrival [expr {$arrival - $mean}] $setup_floor $hold_floor [join $tried "; "]]
+        continue
+    }
+    puts [format "Last fixes: %s from %s to %s, clock %.1f to %.1f ps at SS against a mean of %.1f ps" \
+        [$inst getName] [$home getName] [$best getName] $arrival $new_arrival $mean]
+    incr moved
+}
+puts [format "Last fixes: %d of %d port registers moved, mean clock arrival %.1f ps at SS, window %.1f ps" \
+    $moved [dict size $arrivals] $mean $skew_window]
+
+# Pad the hold that the moves took
+if {$moved > 0 && [sta::worst_slack -min] < $routed_hold_margin} {
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
+    set_dont_use $delay_cells
+}
+puts [format "Last fixes: worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

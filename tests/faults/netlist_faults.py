@@ -143,14 +143,15 @@ def open_clamp(netlist, arguments):
     if not cell.startswith("AND2"):
         sys.exit(f"netlist-faults: clamp {clamp} is a {cell}, not an AND2")
     # Look for the enable along the buffers in front of each pin, because a
-    # repair may have buffered clamp_n and left its name on either side
+    # repair may have buffered clamp_n and left its name on either side, at
+    # the top or inside u_iso_control
     for pin in ("A", "B"):
         net = netlist.net(clamp, pin)
         names = [net]
         while net in netlist.drivers and PASS_CELL.match(netlist.cell(netlist.drivers[net][0])):
             net = netlist.net(netlist.drivers[net][0], "A")
             names.append(net)
-        enables = [name for name in names if name.startswith("clamp_n")]
+        enables = [name for name in names if re.search(r"(^|\.)clamp_n", name)]
         if enables:
             log(f"{arguments.port}: clamp {clamp}, enable {enables[0]} on pin {pin}")
             netlist.tie(clamp, pin, 1)
