@@ -88,7 +88,13 @@ Layouts
      - the grade's routed setup margin from 3 to 6 ps
      - final +6.1 ps, hold +12.0 ps; the leakage recovery gave nothing back
        at margins 9 to 18 ps (3,692 SLVT kept); 54,527 standard cells;
-       DEF 1501e494, GDS 38c0d6e5
+       DEF 1501e494, GDS 38c0d6e5. Sign-off 12 failed ``clocks``: port
+       register skew 52.7 ps at SS against 41.65 ps
+   * - grade 21
+     - late port registers moved up their own clock branch in the grade's
+       last fixes
+     - four registers moved; final +6.1 ps, hold +12.0 ps; DEF 22e5e031,
+       GDS 29cb2a93
 
 The clock stage trims each macro's lead to its earliest launching register
 before any repair. On grade 17, line-store bank 3's clock ran through ten
@@ -119,6 +125,25 @@ margin that it tries. The LVT and SLVT cells of grade 20 add 0.41 mW of
 leakage at SS, over the budget of about 0.35 mW that the specification
 derives from the idle limit, and the idle share measures 14.6% against 15%.
 
+Sign-off 12 (``--record``) on grade 20 passed every check but ``clocks``:
+four port registers of the region group (``fail_q`` and ``check_q`` of the
+banks, ``pending1_q[7]``, ``last_grant_q[0]``) reached their clock up to
+52.7 ps after the port registers' mean of 365.2 ps at SS, against 41.65 ps.
+They hang behind the three delay buffers that give the group's registers
+back the time that its raised gate took. The grade's last fixes now move
+each port register beyond the window, less 10 ps for the new wire, to the
+net of its own branch below its gate whose arrival is nearest its own and
+inside the window, and keep the move where the worst setup slack stays and
+hold is met; the hold repair pads what the moves take. ``check_q`` first
+stayed, because its move took the worst hold to 11.33 ps, under the routed
+margin, before that repair:
+
+.. code-block:: text
+
+   Last fixes: u_region.u_group.bank_port\[1\].u_bank.check_q$_SDFF_PP0_ from clknet_leaf_4_u_region_u_group__0001_ to clknet_0_u_region_u_group__0001_, clock 420.3 to 383.7 ps at SS against a mean of 365.4 ps
+   Last fixes: 4 of 4355 port registers moved, mean clock arrival 365.4 ps at SS, window 41.7 ps
+   Last fixes: worst setup slack 6.0 ps, worst hold slack 12.0 ps
+
 Two runs stopped at their start because both makes rewrote release 1.0's
 stamps through one temporary name; each stamp is now written under a name
 of its own.
@@ -140,3 +165,25 @@ layout-figures (56.5%, SLVT 6.77%): all pass. Worst macro input +6.1 ps and
 raw clamp term +37.3 ps at SS (``make g1200-paths``). Hand-off read-back: 53
 passed; the setup arcs of ``pwr_sw_iso`` and ``rst_n``, listed as misses on
 grade 16, agree with the block, so the grade's list of misses is empty.
+
+Sign-off
+--------
+
+Sign-off 11, release 1.1: ``signoff run signoff/nbu_eco1.toml --record``
+(``make signoff-run-nbu_eco1``) in the working tree of 3c03cda on layout
+05: SIGNOFF PASS, 29 passed. Setup +28.9 ps func (``main_data_q[163]`` of
+the writeback to the scoreboard), +35.3 ps func_swoff, +5.48 ns shift; hold
++6.5 ps at FF in shift (``eng5_req_word[5]`` to its intake register) and
++8.9 ps in func; port register skew 43.8 ps against 45.45 ps; IR VDD 1.42%,
+VDD_SW 1.64%, VSS 1.96%; power 87.9 mW; synth_cells 43,304; frozen pins,
+pin order and outline 0 changes; coverage 100% and 100%; mutants 28 of 30
+and 20 of 20. The survivors were ``~writeback_busy`` (listed since release
+1.0) and ``main_free`` stuck at 0 in ``save_next``'s skid term, which the
+bench's ``lock`` run, added after this sign-off, catches. The grade's
+first run beside it was killed for want of memory; sign-off 12 ran alone.
+
+The release run of release 1.1 (``--release``, working tree of 6c98e37)
+failed one planted fault's build and passed every other check, 30 in all:
+``region_clamp_open`` found no net named ``clamp_n`` in front of the clamp,
+because on layout 05 the name survives only inside ``u_iso_control``. The
+builder now matches the name at either level.
