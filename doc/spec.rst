@@ -1016,7 +1016,8 @@ takes them and across ``rst_n``, responses of the region at isolation, and a
 clear written with a start. ``late_word_tb`` sweeps parked fetches and
 candidates around the beat that follows bottom-row group 15, with releases
 before, at and after the word's handshake. It also checks ``wb_ready`` across
-a CTU's beats and prints the longest forward latency that it measured.
+a CTU's beats, also where group 15 waits behind the stager's slot check, and
+prints the longest forward latency that it measured.
 ``make eco1-mend-bench`` runs each bench on the RTL before its mend, where
 every run of a fault must fail, and after it, where every run must pass.
 

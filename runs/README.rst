@@ -439,3 +439,35 @@ router's, over the adjusted capacity, at the global-route stage.
      - 0 router, 0 DRC, LVS clean
      - DEF 35c84505, GDS 7477d0f7
      - g1200-place-01.rst
+   * - grade 16, ECO 2
+     - root gates to their fastest flavour, recovery retries, the
+       scan-enable tree held out (grades 11 to 16)
+     - GDS, hand-off, own checks; sign-off 10 with --record: SIGNOFF PASS,
+       29 passed
+     - +5.1
+     - +11.5 (flow), +7.8 (sign-off, FF, shift)
+     - not kept
+     - 0 router
+     - 54,850 placed, 1,630 SLVT; DEF 201cd5c5, GDS 67bf7f4b
+     - eco-02.rst
+   * - grade 20, ECO 3
+     - ECO 3's RTL, routed trim balance, routed setup margin 6 ps
+       (grades 17 to 20)
+     - GDS, hand-off, own checks; sign-off 12 with --record: SIGNOFF FAIL,
+       port register skew 52.7 ps
+     - +6.1 (flow), +8.1 (sign-off)
+     - +12.0 (flow), +9.8 (sign-off, FF)
+     - 217 tracks
+     - 0 router
+     - 54,527 standard cells, 3,692 SLVT; DEF 1501e494, GDS 38c0d6e5
+     - eco-03.rst
+   * - grade 21, ECO 3
+     - late port registers moved to the region group's trunk net
+     - GDS, hand-off, own checks; sign-off 13 with --record: SIGNOFF FAIL,
+       clock slew 72.1 ps at TT on 3 pins
+     - +6.1 (flow), +8.1 (sign-off)
+     - +12.0 (flow), +9.8 (sign-off, FF)
+     - 217 tracks
+     - 0 router, 0 DRC
+     - 54,528 placed; DEF 22e5e031, GDS 29cb2a93
+     - eco-03.rst

@@ -112,8 +112,7 @@ inputs keep the routed hold margin at FF:
    Routed repair: u_linestore.bank\[2\].u_samples.u_macro, 1 trim buffers taken out of its clock, worst setup slack in and out 26.5 ps
    Routed repair: u_linestore.bank\[3\].u_samples.u_macro, 2 trim buffers taken out of its clock, worst setup slack in and out 5.8 ps
 
-Release 1.0's settings leave the balance off, and its layout rebuilds to the
-released sums.
+Release 1.0's settings leave the balance off.
 
 Sign-off's slack check (``--only slack``) read grade 19 at +0.9 ps setup on
 the ``ctu_valid`` path, 1.0 ps under the flow. The grade's inputs end 2 to
@@ -158,12 +157,12 @@ capture-proof at 0 and 1, clamp-hazard, idle power 14.3% (2.117 against
 14.817 mW), layout-figures (56.3%, SLVT 2.78%), both mend benches: all pass.
 Hand-off read-back: 53 passed, no listed miss.
 
-Release 2.0 on grade 20 (``make g1200-signoff-build``): check-floorplan
+Release 2.0 on grade 21 (``make g1200-signoff-build``): check-floorplan
 (53.70%), bumps, scan-isolation, the netlist checks, region-scan, capture-x,
 capture-proof, clamp-hazard, idle power 14.6% (2.329 against 16.003 mW),
 layout-figures (56.5%, SLVT 6.77%): all pass. Worst macro input +6.1 ps and
 raw clamp term +37.3 ps at SS (``make g1200-paths``). Hand-off read-back: 53
-passed; the setup arcs of ``pwr_sw_iso`` and ``rst_n``, listed as misses on
+passed (grade 20 gave the same); the setup arcs of ``pwr_sw_iso`` and ``rst_n``, listed as misses on
 grade 16, agree with the block, so the grade's list of misses is empty.
 
 Sign-off
@@ -187,3 +186,37 @@ failed one planted fault's build and passed every other check, 30 in all:
 ``region_clamp_open`` found no net named ``clamp_n`` in front of the clamp,
 because on layout 05 the name survives only inside ``u_iso_control``. The
 builder now matches the name at either level.
+
+Sign-off 13, release 2.0: ``signoff run signoff/nbu_g1200.toml --record`` in
+the working tree of 2b9b3ed on grade 21: SIGNOFF FAIL, 28 passed, ``clocks``
+failed. Port register skew 29.8 ps passes, but the moved registers hang on
+the group's trunk net and three of them see a clock slew of 72.1 ps at TT,
+against 60 ps (``u_region.u_group.pending1_q[7]`` the worst). Setup +8.1 ps
+(the stager's source register to a context bank's write data), +5.50 ns
+shift; hold +9.8 ps at FF; IR VDD 1.35%, VDD_SW 1.81%, VSS 2.13%; power
+95.7 mW; synth_cells 43,343, 54,528 placed; frozen 0 changes; coverage 100%
+and 100%; mutants 29 of 30 and 20 of 20, the survivor ``~writeback_busy``
+alone, so the ``lock`` run catches the skid-term mutant. Its figures are in
+``runs/signoff.csv``.
+
+Three further versions of the last fixes gave each late register a buffer
+of its own beside it, or one buffer for all four, fed from a net higher on
+the branch. None closed in the session. Every trial change on a trunk net
+drops that net's extracted wires for estimates, so the stage read the next
+trials' arrivals up to 60 ps off. One buffer for four registers spread
+across the group gave a 371 ps edge, and the stage stopped on its own check
+(a moved register 131 ps from the mean). ``grades/g1200/last_fixes.tcl`` is
+kept as at 2b9b3ed, which rebuilds grade 21 to the same sums.
+
+The release run of release 1.1, ``signoff run signoff/nbu_eco1.toml
+--release`` in the working tree of 2b9b3ed on layout 05: SIGNOFF PASS, 31
+passed, faults 12 of 12, record 23 of 23.
+
+``.ci/run`` in a fresh clone of 0f79f6c with an empty HOME: 19 passed, 0
+failed, 1,008 s; the grade's mutants there were 29 of 30.
+
+Not run: the release run of ``nbu_g1200``, ``make signoff`` from a clean
+clone, and ``make g1200-slacks`` against release 1.1's layout 05. Release
+1.0 was not laid out again after the routed repair gained the trim balance,
+which its settings leave off; its sums were last rebuilt at the start of the
+session, before that change.

@@ -14,26 +14,28 @@ to 7, built in two grades: 1.1 GHz (909 ps) and 1.2 GHz (833 ps).
 
 *Release 2.0, the 1.2 GHz grade, 260.82 x 173.88 um: signals on M2 to M7,
 the switched region on the east side. Drawn by `make g1200`
-(`build/g1200/pnr/routed.png`, grade 16, the layout of commit 81f34db).
+(`build/g1200/pnr/routed.png`, grade 21, the layout of commit 2b9b3ed).
 Release 1.1's layout: [doc/images/routed_1.1.png](doc/images/routed_1.1.png)
-(layout 02, commit cf4e3c1).*
+(layout 05, commit 191bafc).*
 
 ## Releases
 
 | Release | Clock | Configuration | Final DEF, GDS (md5) | State |
 |---|---|---|---|---|
-| 1.0 | 909 ps | `signoff/nbu.toml` | 0a12bec9..., 98f0c4dd... | signed off (commit 913ddef); keeps the three faults that ECO 2 mends (see below) |
-| 1.1 | 909 ps | `signoff/nbu_eco1.toml` | d382ec6c..., 0e238274... | SIGNOFF PASS, 29 passed (sign-off 09, `--record`); release run not run |
-| 2.0 | 833 ps | `signoff/nbu_g1200.toml` | 201cd5c5..., 67bf7f4b... | SIGNOFF PASS, 29 passed (sign-off 10, `--record`); release run not run |
+| 1.0 | 909 ps | `signoff/nbu.toml` | 0a12bec9..., 98f0c4dd... | signed off (commit 913ddef); keeps the faults that ECO 2 and ECO 3 mend (see below) |
+| 1.1 | 909 ps | `signoff/nbu_eco1.toml` | 85e235bd..., 389cb6be... | SIGNOFF PASS, 29 passed (sign-off 11, `--record`); release run SIGNOFF PASS, 31 passed, 12 of 12 faults caught |
+| 2.0 | 833 ps | `signoff/nbu_g1200.toml` | 22e5e031..., 29cb2a93... | **open**: sign-off 13 (`--record`) SIGNOFF FAIL, 28 passed, `clocks` failed (clock slew 72.1 ps at TT on 3 pins, limit 60 ps); release 2.0 of ECO 2 (grade 16, sign-off 10) was signed off but lacks ECO 3's mend |
 
 The tree is release 1.0. Release 1.1 is ECO 1 (`eco/eco1/`,
-`tools/synth_eco1.patch`) and ECO 2 (`eco/eco2/`), patches applied in that
-order to a copy of the tree in `build/eco1/src`, with a layout of its own in
+`tools/synth_eco1.patch`), ECO 2 (`eco/eco2/`) and ECO 3 (`eco/eco3/`),
+patches applied in that order to a copy of the tree in `build/eco1/src`,
+with a layout of its own in
 release 1.0's slot (pins copied from release 1.0's floorplan). Release 2.0 is
 the grade `g1200`: the same patches and the grade's own (`grades/g1200/`) in
 `build/g1200/src`, with its own synthesis and layout in the same slot. The
 releases for the chip are 1.1 for the 1.1 GHz bin and 2.0 for the 1.2 GHz
-bin; both have the function of release 1.1.
+bin; both have the function of release 1.1, and 2.0 is not yet signed off
+on it.
 
 ECO 2 mends three faults of the function: a BIST start taken while a port
 took a transfer at the edge at which the core took the start (the build then
@@ -43,65 +45,95 @@ the edge at which the clamps close. **Release 1.0 keeps these three
 faults.** The bench `tests/cases/start_count_tb.sv` fails on each before the
 mend and passes after it (`make eco1-mend-bench`); record `runs/eco-02.rst`.
 
+ECO 3 mends a fault of the writeback: a beat taken at the edge after the
+handshake of bottom-row group 15 reached the ports a cycle late, so a parked
+fetch on its word was answered at edge 5 instead of 4, and a candidate
+released one edge after the word's handshake was squashed instead of
+answered against the word. `wb_ready` now falls for the save of the
+above-left group. **Release 1.0 keeps this fault.** The bench
+`tests/cases/late_word_tb.sv` fails on it before the mend and passes after
+it (`make eco1-mend-bench`), and reports a forward latency of 4. Releases
+1.1 and 2.0 were laid out again by new runs, with SRAM clock trims taken
+back in the routed repair where a macro's read paths need the time, the
+grade's routed setup margin at 6 ps, and late port registers of the grade
+moved up their clock branch; record `runs/eco-03.rst`.
+
 ECO 1's patch stage, which made release 1.1's first layout on release 1.0's
 routed database (`eco/eco1/patch.tcl`, `eco/eco1/clamp_patch.py`), stays in
 the tree outside the build and CI; it runs at commit c6d1c0a.
 
 ## Release 2.0 against its targets
 
-Figures from sign-off 10 (`signoff run signoff/nbu_g1200.toml --record`,
-working tree of commit 81f34db, grade 16) and the own checks on the same
-layout, unless another run is named. SRAM timing, power and IR are
-estimates (typical-only SRAM views).
+Figures from sign-off 13 (`signoff run signoff/nbu_g1200.toml --record`,
+working tree of commit 2b9b3ed, grade 21) and the own checks on the same
+layout (`make g1200-signoff-build`). SRAM timing,
+power and IR are estimates (typical-only SRAM views).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 21 figures recorded | sign-off 10 | closed |
-| Release run | `--release` with every planted fault caught | not run on this layout | none | open |
-| Setup at 833 ps, SS | not negative | +5.1 ps func and func_swoff (`wb_valid` to a writeback clock gate's enable), +5.46 ns shift | sign-off 10 | closed |
-| Hold at FF | not negative, 6 ps left for flat timing | +9.2 ps func, +7.8 ps shift | sign-off 10 | closed |
-| Port register skew | at most 41.65 ps | 34.8 ps | sign-off 10 `clocks` | closed |
-| Static IR drop | at most 2.4% | VDD 1.34%, VDD_SW 1.84%, VSS 2.13% | sign-off 10 `ir` | closed, estimate |
-| SRAM inputs, raw clamp term | met | worst macro input +8.4 ps, raw clamp term +48.0 ps at SS in the flow | `make g1200-paths` | closed |
-| Outline and pins | release 1.0's | 0 changes | sign-off 10 `frozen` | closed |
-| Own checks | pass on the final netlist and layout | all pass (check-floorplan, bumps, scan-isolation, scan-shift, xcheck, netlist-bench, region-x, region-scan, capture-x, capture-proof at 0 and 1, clamp-hazard, idle power, layout figures, leakage) | `make g1200-checks` and others | closed |
-| Hand-off views | read back | 52 passed, 3 listed misses (setup arcs of `pwr_sw_iso` and `rst_n` at SS, 9.9 ps under the block with the port bound left out; cause not proven) | `make g1200-handoff` | open (listed misses) |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30 and 20 of 20 with the extra benches, 27 of 30 and 18 of 20 by the locked testbench | sign-off 10 | closed |
-| Power at SS | recorded | 96.2 mW | sign-off 10 | recorded, estimate |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `clocks` failed | sign-off 13 | **open** |
+| Clock slew | at most 60 ps at TT | 72.1 ps on `u_region.u_group.pending1_q[7]` and two other moved registers, 3 of 9,645 pins | sign-off 13 `clocks` | **open** |
+| Port register skew | at most 41.65 ps | 29.8 ps (52.7 ps on grade 20, sign-off 12) | sign-off 13 `clocks` | closed |
+| Release run | `--release` | not run | none | open |
+| Setup at 833 ps, SS | not negative | +8.1 ps func and func_swoff (stager to a context bank's write data), +5.50 ns shift | sign-off 13 | closed |
+| Hold at FF | not negative, 6 ps left for flat timing | +9.8 ps | sign-off 13 | closed |
+| Static IR drop | at most 2.4% | VDD 1.35%, VDD_SW 1.81%, VSS 2.13% | sign-off 13 `ir` | closed, estimate |
+| Outline and pins | release 1.0's | 0 changes | sign-off 13 `frozen` | closed |
+| Idle standard-cell power | at most 15% | 14.6% (2.329 against 16.003 mW) | `make g1200-checks` | closed |
+| SLVT share | at most 28% | 6.77% (3,692 cells) | `make g1200-checks` | closed |
+| Own checks | pass on the final netlist and layout | all pass (check-floorplan, bumps, scan-isolation, the netlist checks, region-scan, capture-x, capture-proof, clamp-hazard, idle power, layout figures) | `make g1200-signoff-build` | closed |
+| Hand-off views | read back | 53 passed, no listed miss | `make g1200-handoff` | closed |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30 and 20 of 20 (survivor `~writeback_busy`) | sign-off 13 | closed |
+| Power at SS | recorded | 95.7 mW | sign-off 13 | recorded, estimate |
 
 ## Release 1.1 against its targets
 
-From sign-off 09 (`signoff run signoff/nbu_eco1.toml --record`, working tree
-of commit dc061e5, layout 02) and the own checks on the same layout.
+From sign-off 11 (`signoff run signoff/nbu_eco1.toml --record`, working tree
+of commit 3c03cda, layout 05) and the own checks on the same layout.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | closed |
-| Release run | `--release` | not run on this layout | open |
-| Setup at 909 ps, SS | not negative | +13.6 ps func, +5.47 ns shift | closed |
-| Hold at FF | not negative, 6 ps left | +8.9 ps | closed |
-| Static IR drop | at most 2.4% | VDD 1.80%, VDD_SW 1.58%, VSS 1.95% | closed, estimate |
-| Idle standard-cell power | at most 15% | 13.1% (1.890 against 14.393 mW) | closed |
-| Own checks, mend bench | pass | all pass | closed |
+| Release run | `--release` | SIGNOFF PASS, 31 passed, faults 12 of 12, record 23 of 23 (working tree of 2b9b3ed) | closed |
+| Setup at 909 ps, SS | not negative | +28.9 ps func, +35.3 ps func_swoff, +5.48 ns shift | closed |
+| Hold at FF | not negative, 6 ps left | +6.5 ps shift, +8.9 ps func | closed |
+| Port register skew | at most 45.45 ps | 43.8 ps | closed |
+| Static IR drop | at most 2.4% | VDD 1.42%, VDD_SW 1.64%, VSS 1.96% | closed, estimate |
+| Idle standard-cell power | at most 15% | 14.3% (2.117 against 14.817 mW) | closed |
+| SLVT share | at most 28% | 2.78% (1,488 cells) | closed |
+| Forward latency | at most 4 cycles | 4, the locked testbench and the mend bench | closed |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30 and 20 of 20 with the extra benches (survivors `~writeback_busy` and `main_free` in `save_next`, which the mend bench's `lock` run added after sign-off 11 catches) | closed |
+| Own checks, mend benches | pass | all pass | closed |
 | Hand-off views | read back | 53 passed, no listed miss | closed |
-| Power at SS | recorded | 87.5 mW | recorded, estimate |
+| Power at SS | recorded | 87.9 mW | recorded, estimate |
 
 ## Open items and known weaknesses
 
-- Not run on the layouts of ECO 2: the release runs (`--release`) of
-  `nbu_eco1` and `nbu_g1200`, `make signoff` from a clean clone, and
-  `.ci/run` in a fresh clone (its new steps, the mend bench and release
-  1.1's placement, have not run in CI); `make g1200-slacks` against release
-  1.1's new layout.
-- The grade's hand-off model reads the setup arcs of `pwr_sw_iso` and
-  `rst_n` 9.9 ps under the block's clocked check (listed misses); both ports
-  are timed by their one-period SDC bound.
-- The grade's writeback root clock gate is SLVT, chosen in the routed repair
-  (`grades/g1200/vt_policy.tcl`); the leakage recovery's acceptance is
-  sensitive to the worst path and retries at wider margins.
+- Release 2.0 is not signed off on ECO 3's RTL. Sign-off 13 fails only
+  `clocks`: the grade's last fixes (`grades/g1200/last_fixes.tcl`) hang four
+  late port registers of the region group on the group's trunk net
+  `clknet_0_u_region_u_group__0001_`, which brings their clock into the
+  port window but reaches three of them with a 72.1 ps edge at TT. Attempts
+  to feed them from a buffer of their own did not converge in the session:
+  each trial change on a trunk net leaves the stage's timing on estimated
+  wires, and the next trials read arrivals up to 60 ps off (`runs/eco-03.rst`).
+  The release run of `nbu_g1200` was not run.
+- Not run on the layouts of ECO 3: `make signoff` from a clean clone, and
+  `make g1200-slacks` against release 1.1's new layout. `.ci/run` passed in
+  a fresh clone with an empty HOME on commit 0f79f6c (19 steps, 1,008 s).
+- The grade's LVT and SLVT cells add 0.41 mW of leakage at SS (grade 21,
+  `make g1200-leakage`), over the budget of about 0.35 mW that the
+  specification derives from the idle limit; the idle share itself measures
+  14.6% against 15%. With the routed setup margin at 6 ps the leakage
+  recovery gave nothing back at any margin that it tried.
+- A beat held for the stager's slot check still lets the next beat into the
+  skid register. No fetch or candidate can wait for that beat's word while
+  the next CTU is being built; this rests on the build order and was not
+  simulated with a waiting port.
 - A refused BIST start drops every ready for one cycle (documented).
-- The mend bench has no reference model, and QUEUE_DEPTH 1 cannot be set by
-  a bench.
+- The mend benches have no reference model, use CTUs (0,0) and (1,0), apply
+  no `rsp_ready` back-pressure in the late-word runs, and QUEUE_DEPTH 1
+  cannot be set by a bench.
 - Carried: release 1.0's `rst_n` Liberty arc miss; clamp hazard by ternary
   simulation only; `region-scan` by name; SRAM estimates; random or directed
   patterns; the `~writeback_busy` mutant survivor.
@@ -124,8 +156,8 @@ the content of its inputs changes.
 | `signoff run signoff/NAME.toml --release` | one release's whole sign-off with its planted faults (`nbu` 9, `nbu_eco1` 12, `nbu_g1200` 12) |
 | `make synth`, `make floorplan place cts groute route eco final gds` | release 1.0, stage by stage, in `build/synth` and `build/pnr` |
 | `make handoff handoff-check` | release 1.0's views in `build/handoff`, read back in fresh sessions |
-| `make eco1-tree`, `make eco1`, `make eco1-handoff`, `make eco1-checks`, `make eco1-mend-bench` | release 1.1: the patched copy, its layout to the GDS and picture, the views with their read-back, the own checks, and the mend bench on the RTL before and after ECO 2, in `build/eco1` |
-| `make g1200-tree` | the copy of the tree with ECO 1's patches, then ECO 2's, then the grade's own in `build/g1200/src`, and its design file `build/g1200/design.json`; the build stops on a patch that does not apply |
+| `make eco1-tree`, `make eco1`, `make eco1-handoff`, `make eco1-checks`, `make eco1-mend-bench` | release 1.1: the patched copy, its layout to the GDS and picture, the views with their read-back, the own checks, and the bench of each mend on the RTL before and after ECO 2 and ECO 3, in `build/eco1` |
+| `make g1200-tree` | the copy of the tree with ECO 1's patches, then ECO 2's and ECO 3's, then the grade's own in `build/g1200/src`, and its design file `build/g1200/design.json`; the build stops on a patch that does not apply |
 | `make g1200-synth`, `make g1200-place`, `make g1200` | release 2.0's netlist, placement, and the whole layout to the GDS and picture, in `build/g1200`; the layout copies its pins from release 1.0's floorplan, which is built first |
 | `make g1200-handoff`, `make g1200-checks`, `make g1200-leakage`, `make g1200-paths`, `make g1200-slacks` | release 2.0's views with their read-back, its own checks, leakage by threshold flavour, the timing of its SRAM inputs and raw clamp term, and its endpoint slack histograms beside release 1.1's |
 | `make scan-shift xcheck netlist-bench region-x capture-x capture-proof`, `make idle-power layout-figures` | the project's own checks on the netlist and layout that `CHECK_NETLIST` and `CHECK_LAYOUT` name (`doc/spec.rst`, section Verification) |
