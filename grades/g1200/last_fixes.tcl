@@ -47,15 +47,18 @@ foreach end [find_timing_paths -path_delay max -group_path_count 50 -slack_max $
 puts [format "Last fixes: %d of %d swaps kept, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     $swapped $tried [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Hang late port registers on an earlier net of their own clock branch
+# Take a delay buffer off the gate of late port registers
 # Sign-off holds the clock of every register at a port within 5% of the
 # period (41.65 ps) of the mean of those registers. On grade 20 four
-# registers of the region group's bank 0 came 52.7 ps after the mean at SS,
-# behind the delay buffers that give the group's registers back the time
-# that its raised gate took. Each register beyond the window, less a margin
-# for the new wire, moves up its own branch, below its gate, to the net whose
-# arrival lies nearest the mean, and the move is kept only where the worst
-# hold and setup slacks stay where they were.
+# registers of the region group came 52.7 ps after the mean at SS, behind
+# the delay buffers that give the group's registers back the time that its
+# raised gate took, and the clock tree's overshoot at SS. Hung on the
+# group's trunk instead (grade 21), they met the window but saw a 72 ps
+# clock edge at TT, against 60 ps. The first delay buffer after the gate of
+# a late register is therefore taken out, which moves every register of the
+# gate earlier, as long as some register is late and the worst setup slack
+# stays; the stage stops if a port register is still outside the window,
+# and the hold repair pads what the earlier clock takes from hold.
 proc port_skew_registers {} {
     set block [ord::get_db_block]
     set skipped {clk pclk scan_en scan_mode rst_n presetn pwr_sw_iso}
@@ -132,79 +135,79 @@ foreach inst [port_skew_registers] {
     }
 }
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+proc late_port_registers {registers mean window} {
+    set late {}
+    foreach inst $registers {
+        set arrival [slow_arrival "[$inst getName]/CLK"]
+        if {$arrival ne "" && abs($arrival - $mean) > $window} {
+            lappend late [list $inst $arrival]
+        }
+    }
+    return $late
+}
 set moved 0
-dict for {inst arrival} $arrivals {
-    if {abs($arrival - $mean) <= $skew_window - $skew_margin} {
-        continue
+set setup_floor [expr {min($routed_setup_margin, [sta::worst_slack -max])}]
+while {1} {
+    set late [late_port_registers [dict keys $arrivals] $mean [expr {$skew_window - $skew_margin}]]
+    if {[llength $late] == 0} {
+        break
     }
 
-    # Gather the nets of the register's branch below its gate
-    set clock_pin [$inst findITerm CLK]
-    set home [$clock_pin getNet]
-    set top $home
+    # Find the gate above the first late register and its first delay buffer
+    lassign [lindex $late 0] inst arrival
+    set net [[$inst findITerm CLK] getNet]
     while {1} {
-        set source [net_source $top]
+        set source [net_source $net]
         if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
             break
         }
-        set top [[[$source getInst] findITerm A] getNet]
+        set net [[[$source getInst] findITerm A] getNet]
     }
-    set branch {}
-    set pending [list $top]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set source [net_source $net]
-        if {$source ne "NULL" && $net ne $home} {
-            set net_arrival [slow_arrival "[[$source getInst] getName]/[[$source getMTerm] getName]"]
-            if {$net_arrival ne "" && abs($net_arrival - $mean) <= $skew_window - $skew_margin} {
-                lappend branch [list $net $net_arrival]
-            }
+    set delay ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match *_delay* [[$iterm getInst] getName]]} {
+            set delay [$iterm getInst]
         }
-        foreach iterm [$net getITerms] {
-            set load [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]
-                && ![regexp {_(clock|trim)[0-9]*$} [$load getName]]} {
-                lappend pending [[$load findITerm Y] getNet]
-            }
-        }
+    }
+    if {$delay eq ""} {
+        error [format "last fixes: %s lies %+.1f ps from the port registers' mean, with no delay buffer under its gate" \
+            [$inst getName] [expr {$arrival - $mean}]]
     }
 
-    # Try the nets nearest the register's own arrival first, and keep the
-    # first move under which the worst setup slack stays and hold is met
-    # The hold repair below pads what a move takes from the hold margin.
-    set setup_floor [expr {min($routed_setup_margin, [sta::worst_slack -max])}]
-    set hold_floor 0.0
-    set best ""
-    set tried {}
-    foreach candidate [lsort -real -decreasing -index 1 $branch] {
-        set net [lindex $candidate 0]
-        $clock_pin disconnect
-        $clock_pin connect $net
-        set new_arrival [slow_arrival "[$inst getName]/CLK"]
-        lappend tried [format "%s %.1f ps, setup %.2f, hold %.2f" [$net getName] $new_arrival \
-            [sta::worst_slack -max] [sta::worst_slack -min]]
-        if {$new_arrival ne "" && abs($new_arrival - $mean) <= $skew_window - $skew_margin
-            && [sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor} {
-            set best $net
-            break
+    # Bypass the buffer, and keep it out only where setup holds
+    set delay_net [[$delay findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$delay_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
         }
     }
-    if {$best eq ""} {
-        $clock_pin disconnect
-        $clock_pin connect $home
-        puts [format "Last fixes: %s left on %s at %.1f ps, %+.1f ps from the port registers' mean, floors %.2f and %.2f ps; tried %s" \
-            [$inst getName] [$home getName] $arrival [expr {$arrival - $mean}] $setup_floor $hold_floor [join $tried "; "]]
-        continue
+    $delay setDoNotTouch 0
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $load setDoNotTouch $kept
     }
-    puts [format "Last fixes: %s from %s to %s, clock %.1f to %.1f ps at SS against a mean of %.1f ps" \
-        [$inst getName] [$home getName] [$best getName] $arrival $new_arrival $mean]
+    if {[sta::worst_slack -max] < $setup_floor} {
+        error [format "last fixes: taking %s out leaves setup at %.1f ps" [$delay getName] [sta::worst_slack -max]]
+    }
+    set frozen [lsearch -all -inline -not -exact $frozen $delay]
+    set placed [lsearch -all -inline -not -exact $placed $delay]
+    set delay_name [$delay getName]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
     incr moved
+    puts [format "Last fixes: %s taken out for %s at %+.1f ps from the port registers' mean, worst setup slack %.1f ps" \
+        $delay_name [$inst getName] [expr {$arrival - $mean}] [sta::worst_slack -max]]
 }
-puts [format "Last fixes: %d of %d port registers moved, mean clock arrival %.1f ps at SS, window %.1f ps" \
-    $moved [dict size $arrivals] $mean $skew_window]
+puts [format "Last fixes: %d delay buffers taken out, mean port register clock %.1f ps at SS, window %.1f ps" \
+    $moved $mean $skew_window]
 
-# Pad the hold that the moves took
+# Pad the hold that the earlier clocks took
 if {$moved > 0 && [sta::worst_slack -min] < $routed_hold_margin} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
