@@ -390,7 +390,7 @@ difference over its tolerance, and a step that does not finish fails too.
        10.53 ps at FF)
      - 0.00 ps in all 6 sessions (func 24.30 and 17.88 ps at SS, 221.05 and
        11.97 ps at FF)
-     - 0.00 ps in all 6 sessions (func 6.09 and 32.91 ps at SS, 180.92 and
+     - 0.00 ps in all 6 sessions (func 6.09 and 32.81 ps at SS, 181.08 and
        12.03 ps at FF)
    * - LEF and Liberty under an empty top, at a zero outside budget
      - links and times
@@ -398,15 +398,15 @@ difference over its tolerance, and a step that does not finish fails too.
        and 10.55 ps at FF
      - 2,656 pins agree, 2,654 timed ends, 0.75 and 19.16 ps at SS, 425.17
        and 12.77 ps at FF
-     - 2,656 pins agree, 2,654 timed ends, -34.83 and 34.80 ps at SS, 362.32
-       and 12.57 ps at FF
+     - 2,656 pins agree, 2,654 timed ends, -34.69 and 34.70 ps at SS, 362.48
+       and 12.45 ps at FF
    * - Setup and hold arcs of the sampled inputs, against the block's own
        checks
      - 0.5 ps
      - 0.26 ps at most at FF; at SS 0.62 ps on ``rst_n`` (a listed miss) and
        under 0.5 ps on the other 24 arcs
      - 0.13 ps at SS and 0.10 ps at FF at most
-     - 0.13 ps at SS and 0.14 ps at FF at most
+     - 0.12 ps at SS and 0.14 ps at FF at most
    * - Clock-to-output arcs of 12 sampled outputs, against the block's own
        arrivals without derate
      - 1.5 ps

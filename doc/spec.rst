@@ -1417,6 +1417,13 @@ repair, and the sign-off timing reads an input path up to 3.1 ps worse than
 the flow, because it counts the port budget from a register of its own
 choice.
 
+The repairs after the clock tree raise some root gates and give their
+registers the time back through delay buffers, which leave a few port
+registers of the region's group more than 41.65 ps after the port
+registers' mean arrival at SS. The grade's last fixes
+(``grades/g1200/last_fixes.tcl``) take the first delay buffer after such a
+register's gate out, and the hold repair pads what the earlier clock takes.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -471,3 +471,13 @@ router's, over the adjusted capacity, at the global-route stage.
      - 0 router, 0 DRC
      - 54,528 placed; DEF 22e5e031, GDS 29cb2a93
      - eco-03.rst
+   * - grade 22, ECO 3
+     - a delay buffer taken off the region group's gate instead
+     - GDS, hand-off, own checks; sign-off 14 with --record: SIGNOFF PASS,
+       29 passed
+     - +6.1 (flow), +8.1 (sign-off)
+     - +12.0 (flow), +9.4 (sign-off, FF)
+     - 217 tracks
+     - 0 router, 0 DRC
+     - 54,527 placed, 3,692 SLVT; DEF 449970b2, GDS 65950543
+     - eco-03.rst

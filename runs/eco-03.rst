@@ -94,7 +94,12 @@ Layouts
      - late port registers moved up their own clock branch in the grade's
        last fixes
      - four registers moved; final +6.1 ps, hold +12.0 ps; DEF 22e5e031,
-       GDS 29cb2a93
+       GDS 29cb2a93. Sign-off 13 failed ``clocks``: clock slew 72.1 ps at TT
+   * - grade 22
+     - the first delay buffer after the region group's gate taken out
+       instead
+     - one buffer out; final +6.1 ps, hold +12.0 ps; DEF 449970b2, GDS
+       65950543. Sign-off 14: SIGNOFF PASS
 
 The clock stage trims each macro's lead to its earliest launching register
 before any repair. On grade 17, line-store bank 3's clock ran through ten
@@ -157,7 +162,8 @@ capture-proof at 0 and 1, clamp-hazard, idle power 14.3% (2.117 against
 14.817 mW), layout-figures (56.3%, SLVT 2.78%), both mend benches: all pass.
 Hand-off read-back: 53 passed, no listed miss.
 
-Release 2.0 on grade 21 (``make g1200-signoff-build``): check-floorplan
+Release 2.0 on grade 22 (``make g1200-signoff-build``; grade 21 gave the
+same results): check-floorplan
 (53.70%), bumps, scan-isolation, the netlist checks, region-scan, capture-x,
 capture-proof, clamp-hazard, idle power 14.6% (2.329 against 16.003 mW),
 layout-figures (56.5%, SLVT 6.77%): all pass. Worst macro input +6.1 ps and
@@ -205,8 +211,50 @@ the branch. None closed in the session. Every trial change on a trunk net
 drops that net's extracted wires for estimates, so the stage read the next
 trials' arrivals up to 60 ps off. One buffer for four registers spread
 across the group gave a 371 ps edge, and the stage stopped on its own check
-(a moved register 131 ps from the mean). ``grades/g1200/last_fixes.tcl`` is
-kept as at 2b9b3ed, which rebuilds grade 21 to the same sums.
+(a moved register 131 ps from the mean). Grade 21 rebuilt from 2b9b3ed to
+the same sums.
+
+The registers are late because of the delay buffers after the group's
+gate, and a probe on grade 21 with the first of them taken out read the
+same worst setup (+6.09 ps) and hold (+12.03 ps) slack. The grade's last
+fixes now take the first delay buffer after the gate of a late port
+register out, while any register is late, and stop the stage if setup
+falls or no delay buffer is left; the hold repair pads afterwards. Grade 22
+took one buffer out:
+
+.. code-block:: text
+
+   Last fixes: u_region_u_group_u_clock_gate_u_icg_delay42974 taken out for u_region.u_group.pending1_q\[7\]$_SDFF_PP0_ at +53.3 ps from the port registers' mean, worst setup slack 6.0 ps
+   Last fixes: worst setup slack 6.0 ps, worst hold slack 12.0 ps
+
+Sign-off 14, release 2.0: ``signoff run signoff/nbu_g1200.toml --record`` in
+the working tree of 8325aa9 on grade 22: SIGNOFF PASS, 29 passed. Setup
++8.1 ps func and func_swoff, +5.49 ns shift; hold +9.4 ps func and +9.8 ps
+shift at FF; port register skew 29.9 ps against 41.65 ps; clock slew
+30.3 ps at TT; IR VDD 1.35%, VDD_SW 1.79%, VSS 2.13%; power 95.7 mW;
+synth_cells 43,343, 54,527 placed; frozen 0 changes; coverage 100% and
+100%; mutants 29 of 30 and 20 of 20 (survivor ``~writeback_busy``). Its
+figures replace sign-off 13's in ``runs/signoff.csv``.
+
+.. list-table:: The grade's clocks check
+   :header-rows: 1
+
+   * - Sign-off
+     - Layout
+     - Port register skew at SS
+     - Clock slew at TT
+   * - 12
+     - grade 20
+     - 52.7 ps (fail)
+     - 30.3 ps
+   * - 13
+     - grade 21
+     - 29.8 ps
+     - 72.1 ps (fail)
+   * - 14
+     - grade 22
+     - 29.9 ps
+     - 30.3 ps
 
 The release run of release 1.1, ``signoff run signoff/nbu_eco1.toml
 --release`` in the working tree of 2b9b3ed on layout 05: SIGNOFF PASS, 31
@@ -215,8 +263,9 @@ passed, faults 12 of 12, record 23 of 23.
 ``.ci/run`` in a fresh clone of 0f79f6c with an empty HOME: 19 passed, 0
 failed, 1,008 s; the grade's mutants there were 29 of 30.
 
+Release 1.0 was rebuilt in the working tree of 9ac4c40 (``make gds``, with the trim
+balance in the routed repair, which its settings leave off) to its released
+sums, DEF 0a12bec9 and GDS 98f0c4dd.
+
 Not run: the release run of ``nbu_g1200``, ``make signoff`` from a clean
-clone, and ``make g1200-slacks`` against release 1.1's layout 05. Release
-1.0 was not laid out again after the routed repair gained the trim balance,
-which its settings leave off; its sums were last rebuilt at the start of the
-session, before that change.
+clone, and ``make g1200-slacks`` against release 1.1's layout 05.

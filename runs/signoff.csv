@@ -49,16 +49,16 @@ nbu_g1200,bench_request_latency_cycles,4
 nbu_g1200,bench_swoff_words_per_kcycle,984
 nbu_g1200,bench_workload_end_ns,11130
 nbu_g1200,bench_workload_start_ns,3357
-nbu_g1200,cell_area_um2,7900.55
+nbu_g1200,cell_area_um2,7900.45
 nbu_g1200,core_area_um2,43125.9
 nbu_g1200,die_area_um2,45351.4
 nbu_g1200,excepted_endpoints,9764
 nbu_g1200,exceptions,18
-nbu_g1200,hold_slack_ns,0.009829
+nbu_g1200,hold_slack_ns,0.009389
 nbu_g1200,max_delays_ns,10.833
 nbu_g1200,period_ns,0.833
-nbu_g1200,power_mw,95.6908
+nbu_g1200,power_mw,95.6882
 nbu_g1200,setup_slack_ns,0.008103
 nbu_g1200,synth_cells,43343
 nbu_g1200,timed_endpoints,70010
-nbu_g1200,wire_length_um,829246
+nbu_g1200,wire_length_um,829293

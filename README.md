@@ -14,7 +14,7 @@ to 7, built in two grades: 1.1 GHz (909 ps) and 1.2 GHz (833 ps).
 
 *Release 2.0, the 1.2 GHz grade, 260.82 x 173.88 um: signals on M2 to M7,
 the switched region on the east side. Drawn by `make g1200`
-(`build/g1200/pnr/routed.png`, grade 21, the layout of commit 2b9b3ed).
+(`build/g1200/pnr/routed.png`, grade 22, the layout of commit 8325aa9).
 Release 1.1's layout: [doc/images/routed_1.1.png](doc/images/routed_1.1.png)
 (layout 05, commit 191bafc).*
 
@@ -24,7 +24,7 @@ Release 1.1's layout: [doc/images/routed_1.1.png](doc/images/routed_1.1.png)
 |---|---|---|---|---|
 | 1.0 | 909 ps | `signoff/nbu.toml` | 0a12bec9..., 98f0c4dd... | signed off (commit 913ddef); keeps the faults that ECO 2 and ECO 3 mend (see below) |
 | 1.1 | 909 ps | `signoff/nbu_eco1.toml` | 85e235bd..., 389cb6be... | SIGNOFF PASS, 29 passed (sign-off 11, `--record`); release run SIGNOFF PASS, 31 passed, 12 of 12 faults caught |
-| 2.0 | 833 ps | `signoff/nbu_g1200.toml` | 22e5e031..., 29cb2a93... | **open**: sign-off 13 (`--record`) SIGNOFF FAIL, 28 passed, `clocks` failed (clock slew 72.1 ps at TT on 3 pins, limit 60 ps); release 2.0 of ECO 2 (grade 16, sign-off 10) was signed off but lacks ECO 3's mend |
+| 2.0 | 833 ps | `signoff/nbu_g1200.toml` | 449970b2..., 65950543... | SIGNOFF PASS, 29 passed (sign-off 14, `--record`); release run not run |
 
 The tree is release 1.0. Release 1.1 is ECO 1 (`eco/eco1/`,
 `tools/synth_eco1.patch`), ECO 2 (`eco/eco2/`) and ECO 3 (`eco/eco3/`),
@@ -34,8 +34,7 @@ release 1.0's slot (pins copied from release 1.0's floorplan). Release 2.0 is
 the grade `g1200`: the same patches and the grade's own (`grades/g1200/`) in
 `build/g1200/src`, with its own synthesis and layout in the same slot. The
 releases for the chip are 1.1 for the 1.1 GHz bin and 2.0 for the 1.2 GHz
-bin; both have the function of release 1.1, and 2.0 is not yet signed off
-on it.
+bin; both have the function of release 1.1.
 
 ECO 2 mends three faults of the function: a BIST start taken while a port
 took a transfer at the edge at which the core took the start (the build then
@@ -55,8 +54,9 @@ above-left group. **Release 1.0 keeps this fault.** The bench
 it (`make eco1-mend-bench`), and reports a forward latency of 4. Releases
 1.1 and 2.0 were laid out again by new runs, with SRAM clock trims taken
 back in the routed repair where a macro's read paths need the time, the
-grade's routed setup margin at 6 ps, and late port registers of the grade
-moved up their clock branch; record `runs/eco-03.rst`.
+grade's routed setup margin at 6 ps, and a delay buffer taken off the
+grade's region group gate for its late port registers; record
+`runs/eco-03.rst`.
 
 ECO 1's patch stage, which made release 1.1's first layout on release 1.0's
 routed database (`eco/eco1/patch.tcl`, `eco/eco1/clamp_patch.py`), stays in
@@ -64,27 +64,28 @@ the tree outside the build and CI; it runs at commit c6d1c0a.
 
 ## Release 2.0 against its targets
 
-Figures from sign-off 13 (`signoff run signoff/nbu_g1200.toml --record`,
-working tree of commit 2b9b3ed, grade 21) and the own checks on the same
-layout (`make g1200-signoff-build`). SRAM timing,
-power and IR are estimates (typical-only SRAM views).
+Figures from sign-off 14 (`signoff run signoff/nbu_g1200.toml --record`,
+working tree of commit 8325aa9, grade 22) and the own checks on the same
+layout (`make g1200-signoff-build`). SRAM timing, power and IR are
+estimates (typical-only SRAM views).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `clocks` failed | sign-off 13 | **open** |
-| Clock slew | at most 60 ps at TT | 72.1 ps on `u_region.u_group.pending1_q[7]` and two other moved registers, 3 of 9,645 pins | sign-off 13 `clocks` | **open** |
-| Port register skew | at most 41.65 ps | 29.8 ps (52.7 ps on grade 20, sign-off 12) | sign-off 13 `clocks` | closed |
-| Release run | `--release` | not run | none | open |
-| Setup at 833 ps, SS | not negative | +8.1 ps func and func_swoff (stager to a context bank's write data), +5.50 ns shift | sign-off 13 | closed |
-| Hold at FF | not negative, 6 ps left for flat timing | +9.8 ps | sign-off 13 | closed |
-| Static IR drop | at most 2.4% | VDD 1.35%, VDD_SW 1.81%, VSS 2.13% | sign-off 13 `ir` | closed, estimate |
-| Outline and pins | release 1.0's | 0 changes | sign-off 13 `frozen` | closed |
-| Idle standard-cell power | at most 15% | 14.6% (2.329 against 16.003 mW) | `make g1200-checks` | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off 14 | closed |
+| Release run | `--release` with every planted fault caught | not run on this layout | none | open |
+| Setup at 833 ps, SS | not negative | +8.1 ps func and func_swoff (the stager to a context bank's write data), +5.49 ns shift | sign-off 14 | closed |
+| Hold at FF | not negative, 6 ps left for flat timing | +9.4 ps func, +9.8 ps shift | sign-off 14 | closed |
+| Port register skew | at most 41.65 ps | 29.9 ps (52.7 ps on grade 20, sign-off 12) | sign-off 14 `clocks` | closed |
+| Clock slew | at most 60 ps at TT | 30.3 ps (72.1 ps on grade 21, sign-off 13) | sign-off 14 `clocks` | closed |
+| Static IR drop | at most 2.4% | VDD 1.35%, VDD_SW 1.79%, VSS 2.13% | sign-off 14 `ir` | closed, estimate |
+| Outline and pins | release 1.0's | 0 changes | sign-off 14 `frozen` | closed |
+| Idle standard-cell power | at most 15% | 14.6% (2.329 against 16.001 mW) | `make g1200-checks` | closed |
 | SLVT share | at most 28% | 6.77% (3,692 cells) | `make g1200-checks` | closed |
-| Own checks | pass on the final netlist and layout | all pass (check-floorplan, bumps, scan-isolation, the netlist checks, region-scan, capture-x, capture-proof, clamp-hazard, idle power, layout figures) | `make g1200-signoff-build` | closed |
+| SRAM inputs, raw clamp term | met | worst macro input +6.1 ps, raw clamp term +37.3 ps at SS in the flow | `make g1200-paths` | closed |
+| Own checks | pass on the final netlist and layout | all pass (check-floorplan, bumps, scan-isolation, the netlist checks, region-x, region-scan, capture-x, capture-proof, clamp-hazard, idle power, layout figures, leakage) | `make g1200-signoff-build` | closed |
 | Hand-off views | read back | 53 passed, no listed miss | `make g1200-handoff` | closed |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30 and 20 of 20 (survivor `~writeback_busy`) | sign-off 13 | closed |
-| Power at SS | recorded | 95.7 mW | sign-off 13 | recorded, estimate |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30 and 20 of 20 (survivor `~writeback_busy`) | sign-off 14 | closed |
+| Power at SS | recorded | 95.7 mW | sign-off 14 | recorded, estimate |
 
 ## Release 1.1 against its targets
 
@@ -109,19 +110,11 @@ of commit 3c03cda, layout 05) and the own checks on the same layout.
 
 ## Open items and known weaknesses
 
-- Release 2.0 is not signed off on ECO 3's RTL. Sign-off 13 fails only
-  `clocks`: the grade's last fixes (`grades/g1200/last_fixes.tcl`) hang four
-  late port registers of the region group on the group's trunk net
-  `clknet_0_u_region_u_group__0001_`, which brings their clock into the
-  port window but reaches three of them with a 72.1 ps edge at TT. Attempts
-  to feed them from a buffer of their own did not converge in the session:
-  each trial change on a trunk net leaves the stage's timing on estimated
-  wires, and the next trials read arrivals up to 60 ps off (`runs/eco-03.rst`).
-  The release run of `nbu_g1200` was not run.
-- Not run on the layouts of ECO 3: `make signoff` from a clean clone, and
-  `make g1200-slacks` against release 1.1's new layout. `.ci/run` passed in
+- Not run on the layouts of ECO 3: the release run (`--release`) of
+  `nbu_g1200`, `make signoff` from a clean clone, and `make g1200-slacks`
+  against release 1.1's new layout. `.ci/run` passed in
   a fresh clone with an empty HOME on commit 0f79f6c (19 steps, 1,008 s).
-- The grade's LVT and SLVT cells add 0.41 mW of leakage at SS (grade 21,
+- The grade's LVT and SLVT cells add 0.41 mW of leakage at SS (grade 22,
   `make g1200-leakage`), over the budget of about 0.35 mW that the
   specification derives from the idle limit; the idle share itself measures
   14.6% against 15%. With the routed setup margin at 6 ps the leakage
