@@ -260,8 +260,9 @@ The release run of release 1.1, ``signoff run signoff/nbu_eco1.toml
 --release`` in the working tree of 2b9b3ed on layout 05: SIGNOFF PASS, 31
 passed, faults 12 of 12, record 23 of 23.
 
-``.ci/run`` in a fresh clone of 0f79f6c with an empty HOME: 19 passed, 0
-failed, 1,008 s; the grade's mutants there were 29 of 30.
+``.ci/run`` in a fresh clone with an empty HOME: on 0f79f6c 19 passed, 0
+failed, 1,008 s, the grade's mutants there 29 of 30; on 3207ead 19 passed,
+0 failed, 948 s.
 
 Release 1.0 was rebuilt in the working tree of 9ac4c40 (``make gds``, with the trim
 balance in the routed repair, which its settings leave off) to its released
