@@ -75,9 +75,9 @@ means:
    * - ``capture-proof`` with ``pwr_sw_iso`` held at 0 and at 1,
        ``region-scan``, ``clamp-hazard``
      - pass
-   * - Sign-off
-     - SIGNOFF PASS, 29 checks passed (sign-off 09, ``--record``): setup
-       +13.6 ps, hold +8.9 ps at FF, IR 1.80, 1.58 and 1.95%
+
+The sign-off figures of this layout are in the README, section Release 1.1
+against its targets.
 
 Release 2.0, the 1.2 GHz grade
 ------------------------------
@@ -348,7 +348,7 @@ count the outside share differently.
      - 0 ps
      - 0 ps
 
-On route 13, the release layout, the ``clk`` budgets count from
+On route 13, release 1.0's layout, the ``clk`` budgets count from
 ``u_linestore.bank[1].u_samples.check_q$_SDFF_PP0_/CLK``, clocked at
 351.4 ps early and 407.7 ps late at SS and at 210.8 and 243.5 ps at FF, and
 the ``pclk`` budgets from ``u_apb_regs.held_wdata_q[1]$_DFFE_PP_/CLK``, at
@@ -557,13 +557,18 @@ too.
 
 The routed repair pads hold to 11.9 ps in the flow's own timing: the 5.9 ps
 by which the flow was seen to read an end better than the sign-off timing,
-and 6 ps more for flat timing at the chip level. In the sign-off timing the
-block leaves at least 9.4 ps of hold at FF on every path in every mode, so
+and 6 ps more for flat timing at the chip level. In the sign-off timing
+route 13 leaves at least 9.4 ps of hold at FF on every path in every mode, so
 about 3 ps remain for your clock's offset at the worst input once flat
-timing's loss is counted. The five worst ``clk`` hold paths at FF are all
-port inputs (9.4 to 9.9 ps), so every register-to-register path inside the
-block keeps at least 9.9 ps, over the 4 to 6 ps that flat timing has been
-seen to lose. The ``pclk`` paths keep at least 21.4 ps.
+timing's loss is counted. Its five worst ``clk`` hold paths at FF are all
+port inputs (9.4 to 9.9 ps), so every register-to-register path inside it
+keeps at least 9.9 ps, over the 4 to 6 ps that flat timing has been seen to
+lose. Its ``pclk`` paths keep at least 21.4 ps.
+
+Release 1.1's layout has a clock tree of its own, and its arrivals and port
+hold paths are not given on this page. Its worst hold at FF, in the README's
+table of its targets, is on a port input in mode ``shift`` and leaves less
+than 1 ps after flat timing's loss.
 
 Resets
 ------
@@ -875,7 +880,7 @@ chain crosses the region boundary. All 32 pins are on the north edge.
 The chains hold all 9,637 flip-flops, 6,812 on ``VDD`` and 2,825 in the
 region. Each flip-flop passes its inverted output on, so a chain of odd
 length inverts. The lengths follow from the flip-flop counts alone, and the
-clock tree stage of route 13, the release layout, gives the same ones. The chains are stitched by
+clock tree stage of route 13, release 1.0's layout, gives the same ones. The chains are stitched by
 location at placement and then stitched again by clock arrival after the
 clock tree, which keeps their members and lengths but changes their order.
 Take the order from the hand-off netlist of the layout that you integrate.
