@@ -92,11 +92,11 @@ the 16 scan chains on their pins are also unchanged, so your floorplan,
 supply and test wiring stay as they are. Ports, modes and the protocols of
 isolation, scan and BIST are those of release 1.1 (see Release 1.1).
 
-The measured figures elsewhere on this page (clock arrivals, plain delays,
-hold and read-back slacks, IR drop, chain lengths and cell counts) belong to
-releases 1.0 and 1.1 and do not hold for the grade. Take its own from its
-hand-off reports and SDC files, and take the members and order of each scan
-chain from its hand-off netlist.
+Elsewhere on this page, the clock arrivals, plain delays, hold slacks, IR
+drop and cell counts belong to releases 1.0 and 1.1 and do not hold for the
+grade, while the read-back table and the scan chain table give the grade's
+own. Take the others from its hand-off reports and SDC files, and take the
+order of each scan chain from its hand-off netlist.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -788,7 +788,7 @@ to ``scan_out[N]``. Chains 11 to 15 lie wholly in the switched region and
 leave it through the clamps, and chains 0 to 10 lie wholly on ``VDD``, so no
 chain crosses the region boundary. All 32 pins are on the north edge.
 
-.. list-table:: Scan chains, traced in the final netlist of run route-03
+.. list-table:: Scan chains of releases 1.1 and 2.0, traced by the scan-shift check in the final netlists of layout 05 and grade 22 (build of commit ded898d)
    :header-rows: 1
 
    * - Chain
@@ -798,19 +798,19 @@ chain crosses the region boundary. All 32 pins are on the north edge.
      - ``scan_out`` gives the data
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 619
+     - 620
      - no
-     - inverted
+     - as shifted in
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 619
+     - 620
      - no
-     - inverted
+     - as shifted in
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 619
+     - 620
      - no
-     - inverted
+     - as shifted in
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 620
@@ -818,19 +818,19 @@ chain crosses the region boundary. All 32 pins are on the north edge.
      - as shifted in
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 619
+     - 620
      - no
-     - inverted
+     - as shifted in
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 619
+     - 620
      - no
-     - inverted
+     - as shifted in
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 619
+     - 620
      - no
-     - inverted
+     - as shifted in
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - 620
@@ -838,14 +838,14 @@ chain crosses the region boundary. All 32 pins are on the north edge.
      - as shifted in
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
-     - 619
+     - 620
      - no
-     - inverted
+     - as shifted in
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
-     - 619
+     - 620
      - no
-     - inverted
+     - as shifted in
    * - 10
      - ``scan_in[10]``, ``scan_out[10]``
      - 620
@@ -877,13 +877,14 @@ chain crosses the region boundary. All 32 pins are on the north edge.
      - yes
      - inverted
 
-The chains hold all 9,637 flip-flops, 6,812 on ``VDD`` and 2,825 in the
+The chains hold all 9,645 flip-flops, 6,820 on ``VDD`` and 2,825 in the
 region. Each flip-flop passes its inverted output on, so a chain of odd
-length inverts. The lengths follow from the flip-flop counts alone, and the
-clock tree stage of route 13, release 1.0's layout, gives the same ones. The chains are stitched by
-location at placement and then stitched again by clock arrival after the
-clock tree, which keeps their members and lengths but changes their order.
-Take the order from the hand-off netlist of the layout that you integrate.
+length inverts. In release 1.0 (9,637 flip-flops, 6,812 on ``VDD``) chains
+0 to 2, 4 to 6, 8 and 9 hold 619 flip-flops and invert, and the others are
+as above. The chains are stitched by location at placement and then
+stitched again by clock arrival after the clock tree, which keeps their
+members and lengths but changes their order. Take the order from the
+hand-off netlist of the layout that you integrate.
 
 .. list-table:: Test control
    :header-rows: 1
