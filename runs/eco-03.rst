@@ -268,5 +268,35 @@ Release 1.0 was rebuilt in the working tree of 9ac4c40 (``make gds``, with the t
 balance in the routed repair, which its settings leave off) to its released
 sums, DEF 0a12bec9 and GDS 98f0c4dd.
 
+The grade's last fixes, seen to stop
+------------------------------------
+
+Both stops of the grade's last fixes (``grades/g1200/last_fixes.tcl``) were
+run on bad inputs, each in a copy of the grade's tree from the build of
+ded898d, by the router's routed repair stage (``flow/eco.tcl``, 8 threads)
+on grade 22's ``route.odb``. In each, the stage ended with an error and a
+non-zero exit, and wrote no ``eco.odb``:
+
+* Window: ``skew_margin`` at 40 ps instead of 10 ps, which narrows the window
+  to 1.65 ps. The first register outside it has no delay buffer under its
+  gate:
+
+  .. code-block:: text
+
+     Error: eco.tcl, 187 last fixes: u_writeback.ready_q$_SDFF_PP0_ lies +10.7 ps from the port registers' mean, with no delay buffer under its gate
+
+* Setup: the end ``u_region.u_group.pending1_q[7]`` given a maximum delay
+  that leaves it 1 ps over the worst setup slack (set_max_delay 724.7 ps,
+  its slack 115.3 to 7.0 ps). Taking the delay buffer out clocks the
+  register earlier:
+
+  .. code-block:: text
+
+     Error: eco.tcl, 187 last fixes: taking u_region_u_group_u_clock_gate_u_icg_delay42974 out leaves setup at -13.8 ps
+
+A third copy with the routed setup margin raised to 100 ps before the loop
+(the floor at the worst slack itself) took the same buffer out as grade 22
+and passed: that removal leaves the worst setup slack at 6.0 ps.
+
 Not run: the release run of ``nbu_g1200``, ``make signoff`` from a clean
 clone, and ``make g1200-slacks`` against release 1.1's layout 05.

@@ -114,10 +114,6 @@ of commit 3c03cda, layout 05) and the own checks on the same layout.
   `nbu_g1200`, `make signoff` from a clean clone, and `make g1200-slacks`
   against release 1.1's new layout. `.ci/run` passed in a fresh clone
   with an empty HOME on commit 3207ead (19 steps, 948 s).
-- The grade's last fixes stop the stage when a late port register has no
-  delay buffer left under its gate or setup falls; that stop has not been
-  seen to fail, while the buffered variants before it were seen to stop
-  the stage on their own check.
 - The grade's LVT and SLVT cells add 0.41 mW of leakage at SS (grade 22,
   `make g1200-leakage`), over the budget of about 0.35 mW that the
   specification derives from the idle limit; the idle share itself measures
