@@ -298,5 +298,73 @@ A third copy with the routed setup margin raised to 100 ps before the loop
 (the floor at the worst slack itself) took the same buffer out as grade 22
 and passed: that removal leaves the worst setup slack at 6.0 ps.
 
-Not run: the release run of ``nbu_g1200``, ``make signoff`` from a clean
-clone, and ``make g1200-slacks`` against release 1.1's layout 05.
+Endpoint slacks
+---------------
+
+``make g1200-slacks`` in a clean clone of ded898d times release 1.1's
+layout 05 at 909 ps with its own constraints and at 833 ps with the grade's,
+and grade 22 with the grade's, on extracted wires (``func``, setup at SS
+over 23,630 ends, hold at FF over 23,614):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup slack
+     - 1.1 at 909 ps
+     - 1.1 at 833 ps
+     - 2.0 at 833 ps
+   * - under 0
+     - 0
+     - 138
+     - 0
+   * - 0 to 10 ps
+     - 0
+     - 185
+     - 11
+   * - 10 to 25 ps
+     - 1
+     - 570
+     - 155
+   * - 25 to 50 ps
+     - 14
+     - 2,067
+     - 776
+   * - 50 to 100 ps
+     - 1,737
+     - 4,349
+     - 3,027
+   * - 100 to 200 ps
+     - 7,561
+     - 4,351
+     - 7,492
+   * - 200 ps and over
+     - 14,317
+     - 11,970
+     - 12,169
+   * - worst
+     - +24.3 ps
+     - -51.7 ps
+     - +6.1 ps
+
+Layout 05 at 833 ps misses at 138 ends by up to 51.7 ps, where an earlier
+layout of release 1.1 missed at 753 by up to 66.5 ps (run g1200-place-01). The
+worst hold at FF is +12.0 ps on all three, the routed repair's margin.
+
+Clean clone of ded898d
+----------------------
+
+A clone of ded898d beside the project (``git status`` clean, ``build/`` an
+empty link) ran ``make signoff-build`` in 28 minutes, with every final sum
+as released: release 1.0 DEF 0a12bec9 and GDS 98f0c4dd, release 1.1 DEF
+85e235bd and GDS 389cb6be, release 2.0 DEF 449970b2 and GDS 65950543. Every
+own check of the three releases passed; release 1.0's read-back gave 52
+passed with its 2 listed misses.
+
+The release run of release 2.0, ``signoff run signoff/nbu_g1200.toml
+--release`` in that clone: SIGNOFF PASS, 31 passed (lock, frozen and goals
+among them), faults 12 of 12, record 23 of 23, 26 minutes. A first run from
+a clone under ``/var/cache`` found no lock beside it, so its lock check was
+not applicable (SIGNOFF PASS, 30 passed); the clone was moved beside the
+project and the run made again.
+
+Not run: ``make signoff`` from a clean clone.

@@ -24,7 +24,7 @@ Release 1.1's layout: [doc/images/routed_1.1.png](doc/images/routed_1.1.png)
 |---|---|---|---|---|
 | 1.0 | 909 ps | `signoff/nbu.toml` | 0a12bec9..., 98f0c4dd... | signed off (commit 913ddef); keeps the faults that ECO 2 and ECO 3 mend (see below) |
 | 1.1 | 909 ps | `signoff/nbu_eco1.toml` | 85e235bd..., 389cb6be... | SIGNOFF PASS, 29 passed (sign-off 11, `--record`); release run SIGNOFF PASS, 31 passed, 12 of 12 faults caught |
-| 2.0 | 833 ps | `signoff/nbu_g1200.toml` | 449970b2..., 65950543... | SIGNOFF PASS, 29 passed (sign-off 14, `--record`); release run not run |
+| 2.0 | 833 ps | `signoff/nbu_g1200.toml` | 449970b2..., 65950543... | SIGNOFF PASS, 29 passed (sign-off 14, `--record`); release run SIGNOFF PASS, 31 passed, 12 of 12 faults caught |
 
 The tree is release 1.0. Release 1.1 is ECO 1 (`eco/eco1/`,
 `tools/synth_eco1.patch`), ECO 2 (`eco/eco2/`) and ECO 3 (`eco/eco3/`),
@@ -72,7 +72,7 @@ estimates (typical-only SRAM views).
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off 14 | closed |
-| Release run | `--release` with every planted fault caught | not run on this layout | none | open |
+| Release run | `--release` with every planted fault caught | SIGNOFF PASS, 31 passed, faults 12 of 12, record 23 of 23 (clean clone of ded898d) | release run | closed |
 | Setup at 833 ps, SS | not negative | +8.1 ps func and func_swoff (the stager to a context bank's write data), +5.49 ns shift | sign-off 14 | closed |
 | Hold at FF | not negative, 6 ps left for flat timing | +9.4 ps func, +9.8 ps shift | sign-off 14 | closed |
 | Port register skew | at most 41.65 ps | 29.9 ps (52.7 ps on grade 20, sign-off 12) | sign-off 14 `clocks` | closed |
@@ -110,10 +110,11 @@ of commit 3c03cda, layout 05) and the own checks on the same layout.
 
 ## Open items and known weaknesses
 
-- Not run on the layouts of ECO 3: the release run (`--release`) of
-  `nbu_g1200`, `make signoff` from a clean clone, and `make g1200-slacks`
-  against release 1.1's new layout. `.ci/run` passed in a fresh clone
-  with an empty HOME on commit 3207ead (19 steps, 948 s).
+- Not run on the layouts of ECO 3: `make signoff` whole from a clean
+  clone. Its build step, `make g1200-slacks` and release 2.0's release run
+  were run in a clean clone of ded898d ([runs/eco-03.rst](runs/eco-03.rst)).
+  `.ci/run` passed in a fresh clone with an empty HOME on commit 3207ead
+  (19 steps, 948 s).
 - The grade's LVT and SLVT cells add 0.41 mW of leakage at SS (grade 22,
   `make g1200-leakage`), over the budget of about 0.35 mW that the
   specification derives from the idle limit; the idle share itself measures
