@@ -565,10 +565,16 @@ port inputs (9.4 to 9.9 ps), so every register-to-register path inside it
 keeps at least 9.9 ps, over the 4 to 6 ps that flat timing has been seen to
 lose. Its ``pclk`` paths keep at least 21.4 ps.
 
-Release 1.1's layout has a clock tree of its own, and its arrivals and port
-hold paths are not given on this page. Its worst hold at FF, in the README's
-table of its targets, is on a port input in mode ``shift`` and leaves less
-than 1 ps after flat timing's loss.
+Release 1.1's layout has a clock tree of its own. In the sign-off run of a
+clean clone of commit ded898d (``make signoff-runs``), the mean arrival at
+its 4,348 ``clk`` port registers of mode ``func`` is 380.6 ps at SS and
+225.4 ps at FF, and at its 48 ``pclk`` port registers 90.9 and 52.2 ps. The
+largest distance from the mean is 32.8 ps at FF for ``clk`` (at SS, the
+port register skew in the README's table of its targets) and at most 1.5 ps for
+``pclk``. Its SDC files name its reference registers and give their
+arrivals in a comment above the budgets. Its worst hold at FF, in the same
+table, is on a port input in mode ``shift`` (``eng5_req_word[5]``) and
+leaves less than 1 ps after flat timing's loss.
 
 Resets
 ------
