@@ -367,4 +367,35 @@ a clone under ``/var/cache`` found no lock beside it, so its lock check was
 not applicable (SIGNOFF PASS, 30 passed); the clone was moved beside the
 project and the run made again.
 
-Not run: ``make signoff`` from a clean clone.
+The two other steps of ``make signoff`` then ran in the same clone:
+``make signoff-runs`` (the sign-off command on the three configurations,
+one after the other, 74 minutes) and the hand-off reports of the three
+releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, SS
+     - Hold, FF
+     - Record
+   * - ``nbu``
+     - SIGNOFF PASS, 29 passed
+     - +16.4 ps
+     - +9.4 ps
+     - 23 of 23
+   * - ``nbu_eco1``
+     - SIGNOFF PASS, 30 passed
+     - +28.9 ps
+     - +6.5 ps
+     - 23 of 23
+   * - ``nbu_g1200``
+     - SIGNOFF PASS, 30 passed
+     - +8.1 ps
+     - +9.4 ps
+     - 23 of 23
+
+Every figure of the three runs equals its row in ``runs/signoff.csv`` (for
+``nbu_eco1`` and ``nbu_g1200`` those of sign-offs 11 and 14) to the digits
+that the log prints. ``git status`` in the clone stayed clean.

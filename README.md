@@ -110,11 +110,12 @@ of commit 3c03cda, layout 05) and the own checks on the same layout.
 
 ## Open items and known weaknesses
 
-- Not run on the layouts of ECO 3: `make signoff` whole from a clean
-  clone. Its build step, `make g1200-slacks` and release 2.0's release run
-  were run in a clean clone of ded898d ([runs/eco-03.rst](runs/eco-03.rst)).
-  `.ci/run` passed in a fresh clone with an empty HOME on commit 3207ead
-  (19 steps, 948 s).
+- `make signoff` ran in a clean clone of ded898d in its three steps, one
+  by one (the build, the sign-off of the three configurations, each
+  SIGNOFF PASS, and the hand-off reports), with release 2.0's release run
+  and `make g1200-slacks` between them ([runs/eco-03.rst](runs/eco-03.rst)).
+  It was not run as one command. `.ci/run` passed in a fresh clone with an
+  empty HOME on commit 3207ead (19 steps, 948 s).
 - The grade's LVT and SLVT cells add 0.41 mW of leakage at SS (grade 22,
   `make g1200-leakage`), over the budget of about 0.35 mW that the
   specification derives from the idle limit; the idle share itself measures
