@@ -117,7 +117,7 @@ of commit 3c03cda, layout 05) and the own checks on the same layout.
   It was not run as one command. `.ci/run` passed in a fresh clone with an
   empty HOME on commit a174d98 (19 passed, about 12 minutes); that clone had
   no lock beside it, so the sign-off command's lock comparison was not
-  applicable there (its own lock step passed).
+  applicable there (the step `signoff lock` passed).
 - The grade's LVT and SLVT cells add 0.41 mW of leakage at SS (grade 22,
   `make g1200-leakage`), over the budget of about 0.35 mW that the
   specification derives from the idle limit; the idle share itself measures
